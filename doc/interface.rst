@@ -1,0 +1,648 @@
+Usedom-ACL interface
+====================
+
+Usedom-ACL classifies one 128-bit key in every core cycle and returns hit,
+rule index, action and tag exactly 12 cycles later. Rules are loaded and
+status is read over an AXI4-Lite port. An on-die thermal and voltage sensor
+is configured and read through the same port and drives an over-temperature
+alarm. This document gives everything seen at the ports and registers of the
+top level ``usedom_acl`` and of the classifier slice ``acl_slice``.
+
+The sizing parameter E (entries per field per group) is 8.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - core clock, 1.0 GHz
+   * - ``clk_axi``
+     - in
+     - AXI4-Lite clock, 500 MHz, from the same source as ``clk_core`` and
+       rising with every other ``clk_core`` rising edge
+   * - ``clk_sensor``
+     - in
+     - sensor clock, 125 MHz, asynchronous to the other two
+   * - ``rst_core_n``
+     - in
+     - core domain reset, active low
+   * - ``rst_axi_n``
+     - in
+     - AXI domain reset, active low
+   * - ``rst_sensor_n``
+     - in
+     - sensor domain reset, active low
+
+Each reset is asserted asynchronously into its domain's reset synchronizer
+and released synchronously. The synchronizer has two stages with
+asynchronous reset followed by two plain stages, so the domain reset is
+asserted at the second rising edge of its clock after the pin falls and is
+released after the fourth rising edge after the pin rises. All registers of
+the domain then see a synchronous reset. The minimum pin pulse is given below
+in cycles of every clock that the reset must clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - every pipeline valid bit, the configuration registers, the write
+       sequencer and any pending operation, the ECC counters, the core side
+       of both sensor handshakes
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - the AXI4-Lite engine only
+   * - ``rst_sensor_n``
+     - 4 ``clk_sensor`` cycles
+     - the sensor interface: loaded settings, samples, alarm, the sensor
+       side of both handshakes
+
+A reset of one domain alone has the following effect.
+
+* ``rst_core_n``: keys whose T1 edge falls while the core domain reset is
+  asserted are dropped and give no result, and results already in the
+  pipeline are lost (``res_valid`` is 0). Configuration returns to its reset
+  values, so lookups are disabled until CONTROL is written again. A pending
+  operation is abandoned: a rule row is either written whole or not at all,
+  and an action write either takes place or not. Memory contents are kept.
+  The AXI4-Lite port accepts no transfer while the core domain is in reset.
+  After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (now
+  at their reset values) are sent to the sensor domain once.
+* ``rst_axi_n``: the AXI4-Lite engine returns to idle. A transfer in progress
+  is abandoned without a response, and its register write may or may not
+  have taken effect. STAGING keeps its contents and an operation that is
+  already pending completes. Classification is not affected. The port accepts
+  no transfer while the AXI domain is in reset.
+* ``rst_sensor_n``: the alarm is deasserted and the sensor side forgets its
+  settings (its loaded flag is cleared). The core side then sends
+  SENSOR_CONTROL and SENSOR_THRESHOLD again without software action.
+  SENSOR_CODES keeps the last sample received. While the core side sees the
+  sensor domain in reset (STATUS.SENSOR_DOWN), every access to a SENSOR_
+  register is answered with SLVERR and changes nothing.
+
+With ``rst_core_n`` released before rising edge k of ``clk_core``, the core
+domain reset is asserted up to and including edge k+3. A key sampled at edge
+k+4 is the first that gives a result.
+
+Key input
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``key_valid``
+     - 1
+     - a key is present in this cycle
+   * - ``key_data``
+     - 128
+     - the lookup key
+   * - ``key_tag``
+     - 16
+     - opaque tag, returned with the result
+
+The link has no backpressure. A key is sampled at every rising edge of
+``clk_core`` at which ``key_valid`` is 1 (the T1 edge of that key). Key data
+and tag are ignored when ``key_valid`` is 0, and such a cycle is a free slot
+that the write sequencer may use (see Loads).
+
+The key holds five fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Key bits
+     - Contents
+   * - 0
+     - 127:96
+     - IPv4 source address
+   * - 1
+     - 95:64
+     - IPv4 destination address
+   * - 2
+     - 63:48
+     - L4 source port
+   * - 3
+     - 47:32
+     - L4 destination port
+   * - 4
+     - 31:0
+     - protocol (31:24), VLAN ID (23:12), DSCP (11:6), ingress port (5:0)
+
+Result output
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``res_valid``
+     - 1
+     - a result is present in this cycle
+   * - ``res_hit``
+     - 1
+     - some rule matched
+   * - ``res_rule``
+     - 13
+     - rule index {slice[1:0], group[5:0], rule[4:0]}
+   * - ``res_action``
+     - 32
+     - the rule's action, DEFAULT_ACTION or ERROR_ACTION
+   * - ``res_tag``
+     - 16
+     - the key's tag
+
+All result outputs come straight from registers. The result of a key whose
+T1 edge is edge n is driven from edge n+11 and is sampled downstream at edge
+n+12, so the latency is 12 cycles and results leave in key order, one per
+cycle at most. While ``res_valid`` is 0 every other result output is 0.
+
+Lookup
+------
+
+Each of the four slices holds 64 groups. Slice s selects group
+``g[i] = key[EXTRACT select i of slice s]`` for i = 0 to 5, with ``g[0]`` the
+least significant bit. A group has E entries and 32 rules. Entry e holds a
+128-bit value and a 128-bit mask, and field f of entry e matches when
+``((key ^ value) & mask)`` is zero over the field's key bits. A rule word is
+21 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule word bits
+     - Meaning
+   * - 0
+     - valid
+   * - 4:1
+     - code for field 0
+   * - 8:5
+     - code for field 1
+   * - 12:9
+     - code for field 2
+   * - 16:13
+     - code for field 3
+   * - 20:17
+     - code for field 4
+
+A code of 0 to E-1 selects the match of that entry for the field, code 15
+matches any key, and any other code never matches. A rule matches when it is
+valid and all five of its fields match. Each slice reports the lowest
+matching rule of its selected group, and the lowest slice with a match wins.
+The result is then ``res_hit`` = 1, ``res_rule`` = {slice, group, rule} and
+the action stored for that rule index. When no slice matches, the result is
+``res_hit`` = 0, ``res_rule`` = 0 and ``res_action`` = DEFAULT_ACTION.
+
+Lookups are enabled by CONTROL.ENABLE, which resets to 0 because the
+memories hold no defined content after power-up. The bit is sampled with the
+key at its T1 edge. A key sampled while it is 0 gives a miss with
+DEFAULT_ACTION, whatever the memories hold, and does not touch the ECC
+counters. A key sampled at or after the edge at which a CONTROL write takes
+effect uses the new value.
+
+The EXTRACT selects are sampled at the key's B2 edge (n+2), and
+DEFAULT_ACTION and ERROR_ACTION at its O1 edge (n+11). A register write takes
+effect no later than the edge at which BVALID of that write is first driven.
+Software that needs a defined outcome for the keys in flight must leave 12
+cycles between such a write and the keys that depend on it.
+
+Action memory and SEC-DED
+-------------------------
+
+The action of rule index i is word ``i[10:0]`` of action memory ``i[12:11]``.
+A stored word has 39 bits: data in bits 31:0 and check bits c0 to c6 in bits
+38:32. The code is a (39,32) Hsiao code. Data bit d is given the d-th 7-bit
+value with exactly three bits set, counting the values upward from 7 (so bit
+0 has 0x07, bit 1 has 0x0B, bit 2 has 0x0D, bit 3 has 0x0E, bit 4 has 0x13,
+and bit 31 has 0x62). Check bit j is the exclusive OR of the data bits whose
+value has bit j set. On a lookup hit the syndrome is the recomputed check
+bits XOR the stored ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Action returned
+     - Counted in
+   * - zero
+     - data bits as stored
+     - none
+   * - one bit set
+     - data bits as stored (a check bit was wrong)
+     - ECC_CORRECTED
+   * - equal to the value of data bit d
+     - data with bit d inverted
+     - ECC_CORRECTED
+   * - any other value
+     - ERROR_ACTION
+     - ECC_UNCORRECTABLE
+
+``res_hit`` and ``res_rule`` are those of the matching rule in every case.
+Each counted error also loads ECC_LAST_INDEX.
+
+Loads
+-----
+
+Software writes a whole memory row into STAGING0 to STAGING7 (256 bits, with
+STAGING0 as bits 31:0) and then writes COMMIT, which names the operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - COMMIT.OP
+     - Row or word written
+   * - rule row load
+     - 1
+     - row ROW of macro MACRO in slice SLICE, from STAGING bits 255:0
+   * - action write
+     - 2
+     - word INDEX of action memory SLICE, data from STAGING0, check bits
+       computed, then ECC_INJECT applied
+   * - action read
+     - 3
+     - word INDEX of action memory SLICE into ACTION_READ and
+       ACTION_READ_CHECK, raw
+
+In a slice, macros 0 to E-1 are the entry memories, so row g of macro e
+holds entry e of group g (value in bits 127:0, mask in bits 255:128).
+Macros E, E+1 and E+2 are the rule memories: row g of macro E+m holds rule
+words 12m to 12m+11 of group g, rule word 12m+j in bits 21j+20 to 21j. Macro
+E+2 holds rules 24 to 31 in bits 167:0, and its bits 255:168 are stored but
+not used. Likewise bits 255:252 of the other two rule macros.
+
+COMMIT is accepted only while STATUS.PENDING is 0. Accepting it sets
+PENDING, and the operation then travels down the lookup pipeline in free
+slots, in order with the keys around it. A rule row load uses two free slots
+(bits 127:0 in the first, bits 255:128 in the second). The slice holds the
+first half in its write register and writes the whole row when the second
+half arrives, so a lookup never sees a half-written row. Action operations
+use one free slot. The free slots used are the first cycles with
+``key_valid`` at 0 after the core domain has accepted COMMIT. A free cycle
+before the AW and W handshakes of the COMMIT write is never used, and every
+free cycle from the one in which its BVALID is first driven onwards is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - a lookup in a slot after the last slot of a row load or action write
+     - sees the new row or action
+   * - a lookup in a slot before the first slot of the operation, or between
+       the two slots of a row load
+     - sees the old row or action
+   * - COMMIT while PENDING is 1
+     - SLVERR, nothing changes
+   * - STAGING write while PENDING is 1
+     - SLVERR, nothing changes, so both halves of a row come from one
+       STAGING image
+   * - an AXI4-Lite read and write presented together
+     - the write is served first, then the read
+
+PENDING clears only when the operation has taken effect: the row or word is
+written, or the word read is held in ACTION_READ. This happens within 12
+cycles after the last slot of the operation. Under a full key load (no free
+slot) the operation waits and PENDING stays set.
+
+A rule spans three rule rows and up to E entry rows, so software changes a
+live rule by first clearing its valid bit, then writing the entries and the
+other rule words, and setting the valid bit last.
+
+AXI4-Lite port
+--------------
+
+The port has 16-bit addresses and 32-bit data, with the usual AWADDR,
+AWVALID, AWREADY, WDATA, WSTRB, WVALID, WREADY, BRESP, BVALID, BREADY,
+ARADDR, ARVALID, ARREADY, RDATA, RRESP, RVALID and RREADY signals, prefixed
+``s_axi_`` and in lower case. There is no AWPROT or ARPROT. The engine serves
+one transfer at a time. A write needs both its address and its data
+handshake, in either order or together, before it is performed. Address bits
+1:0 are ignored.
+
+Responses are OKAY (0) or SLVERR (2). A transfer answered with SLVERR changes
+nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
+unmapped address, a write with WSTRB other than 4'b1111, a write to a
+read-only register, and the refusals in the register table. While the AXI or
+the core domain is in reset, AWREADY, WREADY and ARREADY are 0, and BVALID and
+RVALID are 0.
+
+Registers
+---------
+
+Reset values are those after ``rst_core_n``, except STAGING, which no reset
+changes and which is undefined after power-up. The ``SENSOR_`` registers are
+refused with SLVERR while STATUS.SENSOR_DOWN is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - CONTROL
+     - RW
+     - 0x00000000
+     - 0 ENABLE (lookups enabled)
+   * - 0x004
+     - STATUS
+     - RO
+     - 0x00000000
+     - 0 PENDING, 1 SENSOR_DOWN (the sensor domain is in reset, as seen
+       through the core side's synchronizer)
+   * - 0x008
+     - COMMIT
+     - WO, reads 0
+     - none
+     - 1:0 OP, 3:2 SLICE, 7:4 MACRO, 13:8 ROW, 26:16 INDEX. SLVERR while
+       PENDING is 1, for OP 0, and for a row load with MACRO above E+2
+   * - 0x00C
+     - INFO
+     - RO
+     - 0x00000408
+     - 3:0 E, 7:4 reserved (0), 11:8 number of slices (4)
+   * - 0x010 to 0x02C
+     - STAGING0 to STAGING7
+     - RW
+     - undefined
+     - STAGING k holds row bits 32k+31 to 32k. Writes get SLVERR while
+       PENDING is 1
+   * - 0x040 to 0x05C
+     - EXTRACT0 to EXTRACT7
+     - RW
+     - select i = i
+     - EXTRACT 2s holds selects 0 to 3 of slice s in bits 6:0, 14:8, 22:16
+       and 30:24, EXTRACT 2s+1 selects 4 and 5 in bits 6:0 and 14:8. Each
+       select is a key bit number from 0 to 127
+   * - 0x060
+     - DEFAULT_ACTION
+     - RW
+     - 0x00000000
+     - action returned on a miss
+   * - 0x064
+     - ERROR_ACTION
+     - RW
+     - 0x00000000
+     - action returned on an uncorrectable error
+   * - 0x068
+     - ACTION_READ
+     - RO
+     - 0x00000000
+     - bits 31:0 of the word last read by an action read
+   * - 0x06C
+     - ACTION_READ_CHECK
+     - RO
+     - 0x00000000
+     - 6:0 bits 38:32 of that word
+   * - 0x070
+     - ECC_CORRECTED
+     - RW
+     - 0x00000000
+     - 15:0 count of corrected errors, saturating at 0xFFFF. A write of any
+       value clears it, and wins over a count in the same cycle
+   * - 0x074
+     - ECC_UNCORRECTABLE
+     - RW
+     - 0x00000000
+     - 15:0 count of uncorrectable errors, as ECC_CORRECTED
+   * - 0x078
+     - ECC_LAST_INDEX
+     - RW
+     - 0x00000000
+     - 12:0 rule index of the last counted error, 16 that error was
+       uncorrectable, 31 valid. A write of any value clears it
+   * - 0x07C
+     - ECC_INJECT
+     - RW
+     - 0x00000000
+     - 5:0 POSITION_A, 7 ENABLE_A, 13:8 POSITION_B, 15 ENABLE_B. The next
+       action write inverts stored bit POSITION_A if ENABLE_A is set and
+       stored bit POSITION_B if ENABLE_B is set (equal positions cancel,
+       positions above 38 invert nothing). The register returns to 0 when
+       the COMMIT of that action write is accepted
+   * - 0x080
+     - SENSOR_CONTROL
+     - RW
+     - 0x00000000
+     - 0 EN, 13:8 TRIM, 17:16 SEL, driven to the sensor's pins of those
+       names
+   * - 0x084
+     - SENSOR_THRESHOLD
+     - RW
+     - 0x0FFF0FFF
+     - 11:0 SET, 27:16 CLEAR
+   * - 0x088
+     - SENSOR_CODES
+     - RO
+     - 0x00000000
+     - 11:0 TEMP, 25:16 VOLT of the last sample received, 31 a sample has
+       been received since the core domain reset
+   * - 0x08C
+     - SENSOR_STATUS
+     - RO
+     - 0x00000000
+     - 0 ALARM, 1 LOADED (the sensor domain holds the current settings)
+
+Unlisted fields read as 0 and are ignored on writes.
+
+Sensor
+------
+
+The sensor ``tvsensor`` is a black box of the analog team. Its outputs
+launch from its CLK pin (``clk_sensor``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Timing
+     - Description
+   * - CLK
+     - in
+     -
+     - conversion clock
+   * - EN
+     - in
+     - setup 0.8 ns, hold 0.3 ns
+     - enables conversions
+   * - TRIM[5:0]
+     - in
+     - setup 0.8 ns, hold 0.3 ns
+     - temperature trim, a signed offset
+   * - SEL[1:0]
+     - in
+     - setup 0.8 ns, hold 0.3 ns
+     - conversion interval of 2^(SEL+3) clock cycles
+   * - TEMP[11:0]
+     - out
+     - 0.2 ns to 1.2 ns after CLK
+     - temperature code
+   * - VOLT[9:0]
+     - out
+     - 0.2 ns to 1.2 ns after CLK
+     - supply voltage code
+   * - VALID
+     - out
+     - 0.2 ns to 1.2 ns after CLK
+     - high for one cycle when TEMP and VOLT hold a new sample
+
+Settings reach the sensor domain by a four-phase request and acknowledge
+handshake from the core domain, with two-flop synchronizers on request and
+acknowledge. A transfer is started after a write to SENSOR_CONTROL or
+SENSOR_THRESHOLD, once after each core domain reset, and whenever the
+synchronized loaded flag is 0 while no transfer is in progress. The sensor
+side sets its loaded flag when it takes a transfer, and its reset clears it.
+A transfer cut by a reset of either side completes or is repeated, and the
+core side starts a new transfer only once the acknowledge is low.
+
+The sensor side drives EN, TRIM and SEL from registers. At each VALID it
+takes TEMP and VOLT, and sends the latest sample to the core domain by a
+second handshake of the same kind. With EN set it asserts the alarm when TEMP
+is at least SET and deasserts it when TEMP is below CLEAR. With EN clear the
+alarm is deasserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``sensor_alarm``
+     - out
+     - over-temperature alarm, from a register in the ``clk_sensor`` domain
+
+ALARM and LOADED in SENSOR_STATUS come through two-flop synchronizers, so
+they follow the sensor domain a few core cycles late. A new sample reaches
+SENSOR_CODES within 8 ``clk_sensor`` cycles of its VALID.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Description
+   * - ``scan_mode``
+     - 1
+     - static 1 in test
+   * - ``scan_en``
+     - 1
+     - shift enable
+   * - ``scan_in``
+     - 16
+     - chain inputs
+   * - ``scan_out``
+     - 16
+     - chain outputs
+
+Chains 0 to 7 run through the slices (chains 2s and 2s+1 through slice s),
+chains 8 to 13 through the core domain of the top, chain 14 through the AXI
+domain and chain 15 through the sensor domain. Every chain stays in one clock
+domain. In shift mode every clock port runs at 100 MHz, the reset
+synchronizers are bypassed so that each domain reset follows its pin, and
+clock gates are enabled by ``scan_en``. The two asynchronous-reset stages of
+each reset synchronizer are not on a chain. ``scan_mode`` must be 0 in
+functional operation, and ``scan_out`` is then undefined.
+
+Classifier slice
+----------------
+
+``acl_slice`` has its request ports on the south edge and its response ports
+on the north edge. Every input goes straight into a register and every
+output comes straight from a register. ``rst_core_n`` arrives already
+synchronized and is used as a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk_core``
+     - 1
+     - in
+     - core clock
+   * - ``rst_core_n``
+     - 1
+     - in
+     - synchronous reset, active low
+   * - ``req_valid``
+     - 1
+     - in
+     - a lookup (``req_write`` 0) or a row half for this slice
+       (``req_write`` 1)
+   * - ``req_write``
+     - 1
+     - in
+     - the request is a row half
+   * - ``req_half``
+     - 1
+     - in
+     - 0 for row bits 127:0, 1 for bits 255:128
+   * - ``req_macro``
+     - 4
+     - in
+     - macro written, 0 to E+2
+   * - ``req_group``
+     - 6
+     - in
+     - group looked up, or row written
+   * - ``req_data``
+     - 128
+     - in
+     - key, or row half
+   * - ``rsp_valid``
+     - 1
+     - out
+     - result of a lookup
+   * - ``rsp_hit``
+     - 1
+     - out
+     - some rule of the group matched
+   * - ``rsp_index``
+     - 11
+     - out
+     - {group, rule} of the lowest matching rule, 0 on a miss
+   * - ``scan_en``
+     - 1
+     - in
+     - shift enable
+   * - ``scan_in``
+     - 2
+     - in
+     - chain inputs
+   * - ``scan_out``
+     - 2
+     - out
+     - chain outputs
+
+A request registered at edge m (S1) reads all E+3 macros at edge m+1 (S2),
+registers the match bits and rule words at m+2 (S3) and drives the response
+from edge m+3 (S4). A first half is held in the write register. A second
+half writes the named macro at edge m+1 with the row {``req_data``, write
+register}, and no macro is read in that slot. While ``rsp_valid`` is 0,
+``rsp_hit`` and ``rsp_index`` are 0.
+
+The slice budgets are 0.35 ns for inputs and 0.50 ns for outputs against
+``clk_core``, counted from the mean clock arrival at the port registers.
