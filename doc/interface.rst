@@ -225,7 +225,8 @@ Action memory and SEC-DED
 
 The action of rule index i is word ``i[10:0]`` of action memory ``i[12:11]``.
 A stored word has 39 bits: data in bits 31:0 and check bits c0 to c6 in bits
-38:32. The code is a (39,32) Hsiao code. Data bit d is given the d-th 7-bit
+38:32. The code is a (39,32) SEC-DED code with odd-weight columns (Hsiao's
+construction, without row balancing). Data bit d is given the d-th 7-bit
 value with exactly three bits set, counting the values upward from 7 (so bit
 0 has 0x07, bit 1 has 0x0B, bit 2 has 0x0D, bit 3 has 0x0E, bit 4 has 0x13,
 and bit 31 has 0x62). Check bit j is the exclusive OR of the data bits whose
@@ -252,7 +253,8 @@ bits XOR the stored ones.
      - ECC_UNCORRECTABLE
 
 ``res_hit`` and ``res_rule`` are those of the matching rule in every case.
-Each counted error also loads ECC_LAST_INDEX.
+Each counted error also loads ECC_LAST_INDEX, whether or not its counter has
+saturated.
 
 Loads
 -----
@@ -372,7 +374,8 @@ refused with SLVERR while STATUS.SENSOR_DOWN is 1.
      - WO, reads 0
      - none
      - 1:0 OP, 3:2 SLICE, 7:4 MACRO, 13:8 ROW, 26:16 INDEX. SLVERR while
-       PENDING is 1, for OP 0, and for a row load with MACRO above E+2
+       PENDING is 1, for OP 0, and for a row load with MACRO above E+2.
+       Action operations ignore MACRO and ROW, and row loads ignore INDEX
    * - 0x00C
      - INFO
      - RO
@@ -427,7 +430,8 @@ refused with SLVERR while STATUS.SENSOR_DOWN is 1.
      - RW
      - 0x00000000
      - 12:0 rule index of the last counted error, 16 that error was
-       uncorrectable, 31 valid. A write of any value clears it
+       uncorrectable, 31 valid. A write of any value clears it, and wins
+       over a load in the same cycle
    * - 0x07C
      - ECC_INJECT
      - RW
