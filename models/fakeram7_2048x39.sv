@@ -1,0 +1,22 @@
+module fakeram7_2048x39 (
+  output reg [38:0] rd_out,
+  input [10:0] addr_in,
+  input we_in,
+  input [38:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [38:0] memory [0:2047];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
