@@ -1,0 +1,38 @@
+# core clock at the shift rate
+create_clock -name clk_core -period 10000 -waveform {0 5000} [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the memories have a typical view only, so their own delays get twice the margin
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# budgets against the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# request interface
+set requests [get_ports {rst_core_n req_valid req_write req_half req_macro* req_group* req_data*}]
+set_input_delay {*}$outside -max 3000 $requests
+set_input_delay {*}$outside -min 0 $requests
+
+# response interface
+set responses [get_ports {rsp_valid rsp_hit rsp_index*}]
+set_output_delay {*}$outside -max 3000 $responses
+set_output_delay {*}$outside -min 0 $responses
+
+# scan chains, with scan_en free so that both shift and capture paths are timed
+set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
