@@ -1,0 +1,492 @@
+#!/usr/bin/env python3
+"""Outlines of acl_slice and usedom_acl, derived from the data flow."""
+
+import argparse
+import math
+import os
+import re
+import sys
+from dataclasses import dataclass, field
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# kit grid
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.27
+X_GRID = 0.432
+Y_GRID = 2.16
+MACRO_Y_GRID = 0.048
+
+# routing share of a channel or band: vertical M3 and M5, horizontal M4 and M6
+VERTICAL_TRACKS_PER_UM = 1 / 0.036 + 1 / 0.048
+HORIZONTAL_TRACKS_PER_UM = 1 / 0.048 + 1 / 0.064
+ROUTING_SHARE = 0.5
+
+# placement
+CELL_DENSITY = 0.6
+MACRO_HALO = 2.0
+TAP_ROW_MIN = 14.0
+
+# macros
+ENTRY_MACRO = "fakeram7_64x256"
+ACTION_MACRO = "fakeram7_2048x39"
+SENSOR = "tvsensor"
+MACRO_WIDTH = {ENTRY_MACRO: 33.25, ACTION_MACRO: 20.33, SENSOR: 24.0}
+MACRO_HEIGHT = {ENTRY_MACRO: 46.8, ACTION_MACRO: 166.6, SENSOR: 24.0}
+ENTRY_COLUMN_MAX = 4
+RULE_MACROS = 3
+RULE_READ_BITS = 12 * 21 * 2 + 8 * 21
+ENTRY_READ_BITS = 256
+SENSOR_HALO = 6.0
+ACTION_PINS = 39 + 39 + 11 + 3
+
+# wire counts
+KEY_BITS = 128
+ROW_BITS = 256
+GROUP_BITS = 6
+REQUEST_PORTS = 1 + 1 + 1 + 4 + GROUP_BITS + KEY_BITS
+RESPONSE_PORTS = 1 + 1 + 11
+SLICES = 4
+AXI_BUS_WIRES = 16 + 32 + 32 + 8
+STAGING_HALF = 128
+AXI_PORTS = (16 + 2) + (32 + 4 + 2) + (2 + 2) + (16 + 2) + (32 + 2 + 2)
+WEST_EDGE_PINS = AXI_PORTS + 4 + 2 + 2 * 16
+
+# a scan flop with its share of the rows
+PORT_REGISTER_AREA = 0.5
+
+# utilization targets
+SLICE_UTILIZATION = 0.53
+PLAIN_CHANNEL_MAX = 12.0
+
+# planned sizes, used until a netlist exists
+PLANNED_SLICE_CELLS = 21000
+PLANNED_TOP_CELLS = 14000
+PLANNED_CELL_AREA = 0.12
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def read_bits(entries):
+    return entries * ENTRY_READ_BITS + RULE_READ_BITS
+
+
+def entry_columns(entries):
+    count = max(2, math.ceil(entries / ENTRY_COLUMN_MAX))
+    sizes = [entries // count] * count
+    for index in range(entries % count):
+        sizes[index] += 1
+    return sizes
+
+
+def lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                    name = None
+    return sizes
+
+
+def netlist_cells(path, module):
+    """Count the instances of each master in one module of a netlist."""
+    counts = {}
+    inside = False
+    pattern = re.compile(r"^\s*(\\?\S+)\s+(\\\S+|\S+)\s*\(")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == module
+                continue
+            if not inside:
+                continue
+            if line.startswith("endmodule"):
+                break
+            found = pattern.match(line)
+            if found and found.group(1) not in ("module", "input", "output", "wire", "assign", "inout", "reg"):
+                counts[found.group(1)] = counts.get(found.group(1), 0) + 1
+    return counts
+
+
+def scan_master(master):
+    """The scan flop of the same drive that replaces a plain flop."""
+    found = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+    if found:
+        return f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
+    return master
+
+
+@dataclass
+class Content:
+    cells: int
+    cell_area: float
+    macros: dict = field(default_factory=dict)
+    source: str = "plan"
+
+    def macro_area(self):
+        return sum(MACRO_WIDTH[name] * MACRO_HEIGHT[name] * count for name, count in self.macros.items())
+
+
+def measure(path, module, sizes, blocks):
+    counts = netlist_cells(path, module)
+    cells = 0
+    area = 0.0
+    macros = {}
+    for master, count in counts.items():
+        if master in MACRO_WIDTH:
+            macros[master] = macros.get(master, 0) + count
+        elif master in blocks:
+            continue
+        else:
+            width, height = sizes[scan_master(master)]
+            cells += count
+            area += width * height * count
+    return Content(cells, area, macros, path)
+
+
+@dataclass
+class Slice:
+    entries: int
+    columns: list
+    column_height: float
+    rule_channel: float
+    compare_channels: list
+    south_band: float
+    north_band: float
+    width: float
+    height: float
+    content: Content
+
+    def utilization(self):
+        return (self.content.cell_area + self.content.macro_area()) / (self.width * self.height)
+
+
+def size_slice(entries, content):
+    columns = entry_columns(entries)
+    rows = max(max(columns), RULE_MACROS)
+    column_height = rows * MACRO_HEIGHT[ENTRY_MACRO]
+    macro_width = MACRO_WIDTH[ENTRY_MACRO]
+
+    # each channel carries its wires lengthwise and holds the cells of the read bits it receives
+    bits = read_bits(entries)
+    vertical = VERTICAL_TRACKS_PER_UM * ROUTING_SHARE
+    pairs = [columns[0] + columns[1]] + columns[2:]
+    channel_bits = [count * ENTRY_READ_BITS for count in pairs] + [RULE_READ_BITS]
+    lengthwise = [KEY_BITS + ROW_BITS + GROUP_BITS + 2] * len(pairs) + [ROW_BITS + GROUP_BITS + 5 * entries + 2]
+    channels = []
+    for wires, count in zip(lengthwise, channel_bits):
+        cells = content.cell_area * count / bits / (column_height * CELL_DENSITY)
+        channels.append(max(wires / vertical + cells, TAP_ROW_MIN + 2 * MACRO_HALO))
+    columns_width = (len(columns) + 1) * macro_width
+
+    # request and response registers sit in one band of rows each, below and above the columns
+    span = columns_width + sum(channels)
+    south_band = snap_up(PORT_REGISTER_AREA * (REQUEST_PORTS + KEY_BITS) / (span * CELL_DENSITY) + MACRO_HALO, Y_GRID)
+    north_band = snap_up(PORT_REGISTER_AREA * RESPONSE_PORTS / (span * CELL_DENSITY) + MACRO_HALO, Y_GRID)
+    height = snap_up(south_band + column_height + north_band, Y_GRID)
+
+    # widen the channels alike, by their read bits, until the slice meets its utilization
+    content_area = content.cell_area + content.macro_area()
+    needed = content_area / SLICE_UTILIZATION / height - columns_width
+    extra = max(0.0, needed - sum(channels))
+    channels = [width + extra * share / bits for width, share in zip(channels, channel_bits)]
+    channels = [snap_up(width, SITE_WIDTH) for width in channels]
+    width = snap_up(columns_width + sum(channels), X_GRID)
+    channels[-1] += width - columns_width - sum(channels)
+    return Slice(entries, columns, column_height, channels[-1], channels[:-1],
+                 south_band, north_band, width, height, content)
+
+
+@dataclass
+class Top:
+    west_column: float
+    east_column: float
+    plain_channel: float
+    pair_channel: float
+    sensor_gap: float
+    centre: float
+    south_band: float
+    north_band: float
+    width: float
+    height: float
+    slice: Slice
+    content: Content
+
+    def flat_content(self):
+        return (self.content.cell_area + self.content.macro_area()
+                + SLICES * (self.slice.content.cell_area + self.slice.content.macro_area()))
+
+    def utilization(self):
+        return self.flat_content() / (self.width * self.height)
+
+
+def size_top(slice_, content):
+    horizontal = HORIZONTAL_TRACKS_PER_UM * ROUTING_SHARE
+    vertical = VERTICAL_TRACKS_PER_UM * ROUTING_SHARE
+
+    # bands carry their wires lengthwise on M4 and M6 above one set of register rows
+    register_rows = 4 * ROW_HEIGHT
+    south_wires = KEY_BITS + 1 + 1 + 1 + 4 + GROUP_BITS
+    south_band = snap_up(south_wires / horizontal + register_rows, Y_GRID)
+    north_wires = 2 * RESPONSE_PORTS + AXI_BUS_WIRES + STAGING_HALF
+    north_band = snap_up(north_wires / horizontal + register_rows, Y_GRID)
+    height = snap_up(south_band + slice_.height + north_band, Y_GRID)
+
+    # columns and channels under the tap width hold no rows and carry only their wires
+    west_column = snap_up(WEST_EDGE_PINS / vertical, X_GRID)
+    east_column = snap_up(2 * MACRO_HALO, X_GRID)
+    plain_channel = snap_up(2 * MACRO_HALO + 8 / vertical, X_GRID)
+    pair_channel = snap_up(2 * ACTION_PINS / vertical + 2 * MACRO_HALO, X_GRID)
+
+    sensor_gap = snap_up(MACRO_WIDTH[SENSOR] + 2 * SENSOR_HALO + 2 * MACRO_HALO, X_GRID)
+    centre = snap_up(4 * MACRO_WIDTH[ACTION_MACRO] + 2 * pair_channel + sensor_gap, X_GRID)
+    width = snap_up(west_column + 4 * slice_.width + 2 * plain_channel + centre + east_column, X_GRID)
+    return Top(west_column, east_column, plain_channel, pair_channel, sensor_gap, centre,
+               south_band, north_band, width, height, slice_, content)
+
+
+def slice_numbers(slice_):
+    numbers = {
+        "entries": slice_.entries,
+        "die_width": slice_.width,
+        "die_height": slice_.height,
+        "south_band": slice_.south_band,
+        "north_band": slice_.north_band,
+        "column_height": slice_.column_height,
+        "macro_width": MACRO_WIDTH[ENTRY_MACRO],
+        "macro_height": MACRO_HEIGHT[ENTRY_MACRO],
+        "entry_columns": " ".join(str(count) for count in slice_.columns),
+        "rule_macros": RULE_MACROS,
+        "halo": MACRO_HALO,
+    }
+
+    # west to east: entry A, compare 0, entry B, rule channel, rule column, then entry C and compare 1
+    macro_width = MACRO_WIDTH[ENTRY_MACRO]
+    columns = [("entry", 0.0, "MY")]
+    x = macro_width
+    numbers["compare_x_0"] = x
+    numbers["compare_width_0"] = slice_.compare_channels[0]
+    x = snap_down(x + slice_.compare_channels[0], SITE_WIDTH)
+    columns.append(("entry", x, "R0"))
+    x += macro_width
+    numbers["rule_channel_x"] = x
+    if len(slice_.columns) > 2:
+        rule_x = slice_.width - 2 * macro_width - slice_.compare_channels[1]
+        rule_x = snap_down(rule_x, SITE_WIDTH)
+        columns.append(("entry", rule_x + macro_width, "MY"))
+        numbers["compare_x_1"] = rule_x + 2 * macro_width
+        numbers["compare_width_1"] = slice_.width - numbers["compare_x_1"]
+    else:
+        rule_x = slice_.width - macro_width
+    numbers["rule_channel_width"] = rule_x - x
+    numbers["rule_x"] = rule_x
+    numbers["rule_orientation"] = "R0"
+    for index, (_, value, orientation) in enumerate(columns):
+        numbers[f"entry_x_{index}"] = value
+        numbers[f"entry_orientation_{index}"] = orientation
+    numbers["entry_y"] = slice_.south_band
+    numbers["rule_y"] = slice_.south_band + slice_.column_height - RULE_MACROS * MACRO_HEIGHT[ENTRY_MACRO]
+    numbers["utilization"] = round(slice_.utilization(), 4)
+    return numbers
+
+
+def top_numbers(top):
+    slice_ = top.slice
+    numbers = {
+        "die_width": top.width,
+        "die_height": top.height,
+        "south_band": top.south_band,
+        "north_band": top.north_band,
+        "west_column": top.west_column,
+        "east_column": top.east_column,
+        "plain_channel": top.plain_channel,
+        "pair_channel": top.pair_channel,
+        "sensor_gap": top.sensor_gap,
+        "centre_width": top.centre,
+        "slice_width": slice_.width,
+        "action_width": MACRO_WIDTH[ACTION_MACRO],
+        "slice_height": slice_.height,
+        "sensor_halo": SENSOR_HALO,
+        "halo": MACRO_HALO,
+        "plain_channel_max": PLAIN_CHANNEL_MAX,
+    }
+    x = top.west_column
+    slice_x = []
+    for index in range(SLICES):
+        slice_x.append(x)
+        x += slice_.width
+        if index in (0, 2):
+            numbers[f"plain_x_{index // 2}"] = x
+            x += top.plain_channel
+        elif index == 1:
+            numbers["centre_x"] = x
+            x += top.centre
+    for index, value in enumerate(slice_x):
+        numbers[f"slice_x_{index}"] = value
+        numbers[f"slice_orientation_{index}"] = "R0" if index < 2 else "MY"
+    numbers["slice_y"] = top.south_band
+
+    # action pairs face their own channels, and the sensor sits between the pairs at mid-length
+    centre_x = numbers["centre_x"]
+    action_width = MACRO_WIDTH[ACTION_MACRO]
+    action_y = top.south_band + (slice_.height - MACRO_HEIGHT[ACTION_MACRO]) / 2
+    action_x = [
+        centre_x,
+        centre_x + action_width + top.pair_channel,
+        centre_x + top.centre - 2 * action_width - top.pair_channel,
+        centre_x + top.centre - action_width,
+    ]
+    for index, value in enumerate(action_x):
+        numbers[f"action_x_{index}"] = value
+        numbers[f"action_orientation_{index}"] = "MY" if index % 2 == 0 else "R0"
+    numbers["action_y"] = snap_down(action_y, MACRO_Y_GRID)
+    middle = (action_x[1] + action_width + action_x[2]) / 2
+    numbers["middle_x"] = middle
+    numbers["sensor_x"] = snap_down(middle - MACRO_WIDTH[SENSOR] / 2, X_GRID)
+    numbers["sensor_y"] = snap_down(top.south_band + slice_.height / 2 - MACRO_HEIGHT[SENSOR] / 2, MACRO_Y_GRID)
+    numbers["utilization"] = round(top.utilization(), 4)
+    return numbers
+
+
+def write_numbers(directory, numbers):
+    os.makedirs(directory, exist_ok=True)
+    width = numbers["die_width"]
+    height = numbers["die_height"]
+    with open(os.path.join(directory, "floorplan.mk"), "w") as handle:
+        handle.write(f"export DIE_AREA = 0 0 {width:.3f} {height:.3f}\n")
+        handle.write(f"export CORE_AREA = 0 0 {width:.3f} {height:.3f}\n")
+    with open(os.path.join(directory, "floorplan.tcl"), "w") as handle:
+        for key in sorted(numbers):
+            value = numbers[key]
+            if isinstance(value, float):
+                value = f"{value:.3f}"
+            handle.write(f"set ::floorplan({key}) {{{value}}}\n")
+
+
+def table(rows, header):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(text).ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def write_table(path, slices, tops, measured_entries):
+    lines = [
+        ".. This file is generated by floorplan/floorplan.py. Edit the generator, not this file.",
+        "",
+    ]
+    rows = []
+    for entries in sorted(slices):
+        slice_ = slices[entries]
+        top = tops[entries]
+        rows.append([
+            entries,
+            "+".join(str(count) for count in slice_.columns),
+            " / ".join(f"{width:.1f}" for width in slice_.compare_channels),
+            f"{slice_.rule_channel:.1f}",
+            f"{slice_.width:.1f} x {slice_.height:.1f}",
+            f"{100 * slice_.utilization():.1f}",
+            f"{top.width:.1f} x {top.height:.1f}",
+            f"{100 * top.utilization():.1f}",
+        ])
+    lines += table(rows, ["E", "Columns", "Compare (um)", "Rule (um)", "Slice (um)", "Slice %",
+                          "Top (um)", "Top flat %"])
+    slice_ = slices[measured_entries]
+    top = tops[measured_entries]
+    lines += [
+        "",
+        f"Cell area is measured at E = {measured_entries} ({slice_.content.cells} cells and "
+        f"{slice_.content.cell_area:.0f} um2 in the slice, {top.content.cells} cells and "
+        f"{top.content.cell_area:.0f} um2 at the top, with scan flops counted) and scaled "
+        "with the read bits for the other values of E.",
+        "",
+    ]
+    rows = [
+        ["south band", f"{top.south_band:.2f}"],
+        ["north band", f"{top.north_band:.2f}"],
+        ["west column", f"{top.west_column:.2f}"],
+        ["east column", f"{top.east_column:.2f}"],
+        ["plain channel", f"{top.plain_channel:.2f}"],
+        ["action pair channel", f"{top.pair_channel:.2f}"],
+        ["sensor gap", f"{top.sensor_gap:.2f}"],
+        ["centre", f"{top.centre:.2f}"],
+        ["slice south band", f"{slice_.south_band:.2f}"],
+        ["slice north band", f"{slice_.north_band:.2f}"],
+    ]
+    lines += table(rows, [f"Top and slice at E = {measured_entries}", "Width or height (um)"])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def package_entries():
+    with open(os.path.join(ROOT, "rtl", "acl_pkg.sv")) as handle:
+        found = re.search(r"ENTRIES\s*=\s*(\d+)", handle.read())
+    return int(found.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=["acl_slice", "usedom_acl"])
+    parser.add_argument("--out", help="folder for floorplan.mk and floorplan.tcl")
+    parser.add_argument("--slice-netlist")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--table", help="write the size table for E = 6 to 10 here")
+    parser.add_argument("--entries", type=int, default=None)
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    sizes = lef_sizes([os.path.join(platform, "asap7sc7p5t_28_R_1x_220121a.lef"),
+                       os.path.join(platform, "asap7sc7p5t_28_L_1x_220121a.lef"),
+                       os.path.join(platform, "asap7sc7p5t_28_SL_1x_220121a.lef")])
+    entries = arguments.entries or package_entries()
+
+    if arguments.slice_netlist and os.path.exists(arguments.slice_netlist):
+        slice_content = measure(arguments.slice_netlist, "acl_slice", sizes, set())
+    else:
+        slice_content = Content(PLANNED_SLICE_CELLS, PLANNED_SLICE_CELLS * PLANNED_CELL_AREA,
+                                {ENTRY_MACRO: entries + RULE_MACROS})
+    if arguments.top_netlist and os.path.exists(arguments.top_netlist):
+        top_content = measure(arguments.top_netlist, "usedom_acl", sizes, {"acl_slice"})
+    else:
+        top_content = Content(PLANNED_TOP_CELLS, PLANNED_TOP_CELLS * PLANNED_CELL_AREA,
+                              {ACTION_MACRO: 4, SENSOR: 1})
+
+    slices = {}
+    tops = {}
+    for count in range(6, 11):
+        scale = read_bits(count) / read_bits(entries)
+        content = Content(round(slice_content.cells * scale), slice_content.cell_area * scale,
+                          {ENTRY_MACRO: count + RULE_MACROS}, slice_content.source)
+        slices[count] = size_slice(count, content)
+        tops[count] = size_top(slices[count], top_content)
+
+    if arguments.table:
+        write_table(arguments.table, slices, tops, entries)
+    if arguments.level:
+        if arguments.level == "acl_slice":
+            numbers = slice_numbers(slices[entries])
+        else:
+            numbers = top_numbers(tops[entries])
+        write_numbers(arguments.out, numbers)
+        for key in ("die_width", "die_height", "utilization"):
+            print(f"{arguments.level} {key} {numbers[key]:.4g}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

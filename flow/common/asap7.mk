@@ -1,0 +1,29 @@
+# the platform defaults to the fast corner
+export PLATFORM = asap7
+export CORNER = WC
+
+# threshold flavours of the netlist, RVT first for flops, taps and fill
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# timing corners
+FAKERAM_DIR = $(FLOW_HOME)/platforms/asap7
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design's
+# settings, so it is given with override to survive.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# floorplan
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1

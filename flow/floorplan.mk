@@ -1,0 +1,16 @@
+# the size table of the plan, regenerated from the synthesized netlists
+.PHONY: floorplan-table check-floorplan
+
+floorplan-table:
+	python3 floorplan/floorplan.py --table doc/floorplan_sizes.rst \
+		--slice-netlist $(BUILD)/acl_slice/synth/synth.v --top-netlist $(BUILD)/usedom_acl/synth/synth.v
+
+# the placed level and its settings against the floorplan and scan targets
+FLOORPLAN_BUILD = $(abspath $(BUILD))
+CHECK_INPUTS_usedom_acl = --lef $(FLOORPLAN_BUILD)/acl_slice/abstract/acl_slice.lef --lef views/tvsensor.lef \
+	--slice-def $(FLOORPLAN_BUILD)/acl_slice/place/placed.def
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_BUILD)/$(LEVEL)/place/placed.def \
+		--numbers $(FLOORPLAN_BUILD)/$(LEVEL)/floorplan/floorplan.tcl --config flow/$(LEVEL)/config.mk \
+		$(CHECK_INPUTS_$(LEVEL))

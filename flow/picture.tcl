@@ -1,0 +1,19 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# the supply grid would cover the channels at this scale
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      odb::dbBTerm_destroy $bterm
+    }
+  }
+}
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)

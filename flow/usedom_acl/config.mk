@@ -1,0 +1,38 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+BUILD_DIR ?= $(PROJECT_ROOT)/build
+
+export DESIGN_NAME = usedom_acl
+export DESIGN_NICKNAME = usedom_acl
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/usedom_acl/synth/synth.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/usedom_acl_flow.sdc
+
+# action memories, the placed slice and the sensor
+SLICE_VIEWS = $(BUILD_DIR)/acl_slice/abstract
+SENSOR_VIEWS ?= $(PROJECT_ROOT)/views
+export ADDITIONAL_LEFS = $(FAKERAM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/acl_slice.lef \
+	$(SENSOR_VIEWS)/tvsensor.lef
+MACRO_SLOW_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/acl_slice_slow.lib \
+	$(SENSOR_VIEWS)/tvsensor_slow.lib
+MACRO_FAST_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/acl_slice_fast.lib \
+	$(SENSOR_VIEWS)/tvsensor_fast.lib
+
+# floorplan, from the generator
+-include $(BUILD_DIR)/usedom_acl/floorplan/floorplan.mk
+export FLOORPLAN_NUMBERS = $(BUILD_DIR)/usedom_acl/floorplan/floorplan.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export SCAN_CHAINS = clk_core=8,9,10,11,12,13 clk_axi=14 clk_sensor=15
+
+# routing layers; M8 and M9 carry the grid alone
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement: the bands and the centre hold all the top's cells
+export PLACE_DENSITY = 0.50
+
+# final report: the platform gives M8 and M9 no resistance
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top_layer_rc.tcl
