@@ -8,7 +8,7 @@ is configured and read through the same port and drives an over-temperature
 alarm. This document gives everything seen at the ports and registers of the
 top level ``usedom_acl`` and of the classifier slice ``acl_slice``.
 
-The sizing parameter E (entries per field per group) is 8.
+The sizing parameter E (entries per field per group) is 10.
 
 Clocks and resets
 -----------------
@@ -41,10 +41,13 @@ Clocks and resets
 
 Each reset is asserted asynchronously into its domain's reset synchronizer
 and released synchronously. The synchronizer has two stages with
-asynchronous reset followed by two plain stages, so the domain reset is
-asserted at the second rising edge of its clock after the pin falls and is
-released after the fourth rising edge after the pin rises. All registers of
-the domain then see a synchronous reset. The minimum pin pulse is given below
+asynchronous reset followed by two plain stages, so the domain reset
+follows the pin after the second rising edge of its clock (registers take it
+from the third edge on) and is released after the fourth rising edge after
+the pin rises. All registers of the domain see a synchronous reset. At
+power-up the three resets are asserted together, and ``rst_core_n`` must not
+be released before ``rst_sensor_n`` has been low for its minimum length,
+since until then the sensor side's handshake holds no defined state. The minimum pin pulse is given below
 in cycles of every clock that the reset must clear.
 
 .. list-table::
@@ -75,6 +78,8 @@ A reset of one domain alone has the following effect.
   operation is abandoned: a rule row is either written whole or not at all,
   and an action write either takes place or not. Memory contents are kept.
   The AXI4-Lite port accepts no transfer while the core domain is in reset.
+  A transfer that it accepted before the reset is held, and is performed
+  and answered after the reset ends.
   After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (now
   at their reset values) are sent to the sensor domain once.
 * ``rst_axi_n``: the AXI4-Lite engine returns to idle. A transfer in progress
@@ -341,7 +346,7 @@ nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
 unmapped address, a write with WSTRB other than 4'b1111, a write to a
 read-only register, and the refusals in the register table. While the AXI or
 the core domain is in reset, AWREADY, WREADY and ARREADY are 0, and BVALID and
-RVALID are 0.
+RVALID are 0. BRESP, RRESP and RDATA are 0 while their valid is low.
 
 Registers
 ---------
@@ -379,7 +384,7 @@ refused with SLVERR while STATUS.SENSOR_DOWN is 1.
    * - 0x00C
      - INFO
      - RO
-     - 0x00000408
+     - 0x0000040A
      - 3:0 E, 7:4 reserved (0), 11:8 number of slices (4)
    * - 0x010 to 0x02C
      - STAGING0 to STAGING7
@@ -520,8 +525,11 @@ core side starts a new transfer only once the acknowledge is low.
 The sensor side drives EN, TRIM and SEL from registers. At each VALID it
 takes TEMP and VOLT, and sends the latest sample to the core domain by a
 second handshake of the same kind. With EN set it asserts the alarm when TEMP
-is at least SET and deasserts it when TEMP is below CLEAR. With EN clear the
-alarm is deasserted.
+is at least SET and deasserts it when TEMP is below CLEAR. Where both hold
+(CLEAR above SET), asserting wins. With EN clear the alarm is deasserted.
+``sensor_alarm`` changes within three ``clk_sensor`` edges of the VALID
+sample that causes it, and new settings reach EN, TRIM and SEL within 16
+``clk_sensor`` cycles of the BVALID of the register write.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +542,8 @@ alarm is deasserted.
      - over-temperature alarm, from a register in the ``clk_sensor`` domain
 
 ALARM and LOADED in SENSOR_STATUS come through two-flop synchronizers, so
-they follow the sensor domain a few core cycles late. A new sample reaches
+they follow the sensor domain a few core cycles late. LOADED is cleared only
+by a sensor domain reset, and stays set while new settings are in transfer. A new sample reaches
 SENSOR_CODES within 8 ``clk_sensor`` cycles of its VALID.
 
 Test

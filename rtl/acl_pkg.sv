@@ -1,7 +1,7 @@
 package acl_pkg;
 
   // sizing
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 10;
   localparam int SLICES = 4;
   localparam int GROUPS = 64;
   localparam int RULES = 32;
