@@ -41,11 +41,13 @@ module acl_axi_engine
 
   localparam int STAGING_WORDS = ROW_BITS / 32;
 
-  // a core reset also returns the engine to idle and abandons a transfer in
-  // progress, because the port shows no ready or valid during that reset
+  // A core reset leaves the engine as it is: a transfer already taken is
+  // held, with no ready or valid shown, and served once the core is back.
   logic active;
+  logic shown;
 
-  assign active = axi_rst_n & core_rst_n;
+  assign active = axi_rst_n;
+  assign shown = axi_rst_n & core_rst_n;
 
   // engine state
   logic        open;
@@ -57,6 +59,7 @@ module acl_axi_engine
   logic        response_slverr;
   logic [13:0] write_address;
   logic [13:0] read_address;
+  logic [31:0] read_data;
 
   // handshakes, closed while a transfer is served
   logic busy;
@@ -68,9 +71,9 @@ module acl_axi_engine
   logic done;
 
   assign busy = request | write_valid | read_valid;
-  assign s_axi_awready = axi_rst_n & open & ~busy & ~address_held;
-  assign s_axi_wready = axi_rst_n & open & ~busy & ~data_held;
-  assign s_axi_arready = axi_rst_n & open & ~busy & ~read_held;
+  assign s_axi_awready = shown & open & ~busy & ~address_held;
+  assign s_axi_wready = shown & open & ~busy & ~data_held;
+  assign s_axi_arready = shown & open & ~busy & ~read_held;
   assign address_take = s_axi_awvalid & s_axi_awready;
   assign data_take = s_axi_wvalid & s_axi_wready;
   assign read_take = s_axi_arvalid & s_axi_arready;
@@ -120,13 +123,13 @@ module acl_axi_engine
 
       if (done && request_write) begin
         write_valid <= 1'b1;
-      end else if (s_axi_bready) begin
+      end else if (s_axi_bready && core_rst_n) begin
         write_valid <= 1'b0;
       end
 
       if (done && !request_write) begin
         read_valid <= 1'b1;
-      end else if (s_axi_rready) begin
+      end else if (s_axi_rready && core_rst_n) begin
         read_valid <= 1'b0;
       end
 
@@ -136,8 +139,8 @@ module acl_axi_engine
     end
   end
 
-  assign s_axi_bvalid = axi_rst_n & write_valid;
-  assign s_axi_rvalid = axi_rst_n & read_valid;
+  assign s_axi_bvalid = shown & write_valid;
+  assign s_axi_rvalid = shown & read_valid;
 
   // held address, data and response
   always_ff @(posedge clk) begin
@@ -155,13 +158,15 @@ module acl_axi_engine
       request_write <= start_write;
     end
     if (done) begin
-      s_axi_rdata <= response_data;
+      read_data <= response_data;
     end
   end
 
   assign request_address = request_write ? write_address : read_address;
-  assign s_axi_bresp = {response_slverr, 1'b0};
-  assign s_axi_rresp = {response_slverr, 1'b0};
+  // responses read as zero while their valid is low
+  assign s_axi_bresp = {response_slverr & s_axi_bvalid, 1'b0};
+  assign s_axi_rresp = {response_slverr & s_axi_rvalid, 1'b0};
+  assign s_axi_rdata = read_data & {32{s_axi_rvalid}};
 
   // STAGING, written once the core side has allowed it
   for (genvar k = 0; k < STAGING_WORDS; k++) begin : g_staging
