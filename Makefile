@@ -1,10 +1,35 @@
 # tool-specific rules live in tools/, flow steps in flow/
 BUILD ?= build
-E ?= 8
 LEVEL ?= acl_slice
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all
-all: bench
+.PHONY: all ci test model-test signoff-quick early
+
+all: ci
 
 -include tools/*.mk
 -include flow/*.mk
+
+# the landing checks, in order of cost
+ci: model-test signoff-quick
+	$(MAKE) --no-print-directory place LEVEL=acl_slice
+	$(MAKE) --no-print-directory check-floorplan LEVEL=acl_slice
+	$(MAKE) --no-print-directory eqcheck-placed LEVEL=acl_slice
+	$(MAKE) --no-print-directory synth LEVEL=usedom_acl
+	$(MAKE) --no-print-directory early
+
+test: ci
+
+model-test:
+	python3 -m pytest -q tests
+
+# bench and mutants on both levels; the slice is tested where it stands
+signoff-quick:
+	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick_acl_slice
+	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick_usedom_acl
+
+# constraints and taps before routing: the slice as placed, the top as synthesized
+early:
+	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/acl_slice/place/placed.def --out $(BUILD)/signoff/early_acl_slice
+	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/usedom_acl/synth/synth.v --out $(BUILD)/signoff/early_usedom_acl

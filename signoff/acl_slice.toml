@@ -1,0 +1,49 @@
+include = "signoff/acl_slice.limits.toml"
+design = "designs/acl_slice.json"
+
+[files]
+synth = "build/acl_slice/synth/synth.v"
+def = "build/acl_slice/final/final.def"
+gds = "build/acl_slice/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acl_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acl_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["models/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "tvsensor"
+model = ["tb/tvsensor_env_pkg.sv", "tb/tvsensor_model.sv"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
