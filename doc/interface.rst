@@ -81,7 +81,9 @@ A reset of one domain alone has the following effect.
   A transfer that it accepted before the reset is held, and is performed
   and answered after the reset ends.
   After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (now
-  at their reset values) are sent to the sensor domain once.
+  at their reset values) are sent to the sensor domain once, 31 ``clk_core``
+  cycles after the reset ends, so that a request cut by the reset has left
+  the sensor side's synchronizer first.
 * ``rst_axi_n``: the AXI4-Lite engine returns to idle. A transfer in progress
   is abandoned without a response, and its register write may or may not
   have taken effect. STAGING keeps its contents and an operation that is
@@ -346,7 +348,10 @@ nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
 unmapped address, a write with WSTRB other than 4'b1111, a write to a
 read-only register, and the refusals in the register table. While the AXI or
 the core domain is in reset, AWREADY, WREADY and ARREADY are 0, and BVALID and
-RVALID are 0. BRESP, RRESP and RDATA are 0 while their valid is low.
+RVALID are 0. The port sees the core domain reset at the ``clk_axi`` edge
+after it is asserted or released, one ``clk_core`` cycle late at most, so a
+transfer can still be taken in that cycle. It is then held as described in
+Clocks and resets. BRESP, RRESP and RDATA are 0 while their valid is low.
 
 Registers
 ---------

@@ -43,11 +43,19 @@ module acl_axi_engine
 
   // A core reset leaves the engine as it is: a transfer already taken is
   // held, with no ready or valid shown, and served once the core is back.
+  // The core's reset is registered on clk_axi first, because it can change
+  // on a core edge between two AXI edges, which leaves no time to reach the
+  // AXI outputs.
   logic active;
+  logic core_up;
   logic shown;
 
   assign active = axi_rst_n;
-  assign shown = axi_rst_n & core_rst_n;
+  assign shown = axi_rst_n & core_up;
+
+  always_ff @(posedge clk) begin
+    core_up <= core_rst_n;
+  end
 
   // engine state
   logic        open;
@@ -123,13 +131,13 @@ module acl_axi_engine
 
       if (done && request_write) begin
         write_valid <= 1'b1;
-      end else if (s_axi_bready && core_rst_n) begin
+      end else if (s_axi_bready && core_up) begin
         write_valid <= 1'b0;
       end
 
       if (done && !request_write) begin
         read_valid <= 1'b1;
-      end else if (s_axi_rready && core_rst_n) begin
+      end else if (s_axi_rready && core_up) begin
         read_valid <= 1'b0;
       end
 

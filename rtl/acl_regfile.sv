@@ -93,7 +93,7 @@ module acl_regfile
   logic [3:0]                   commit_macro;
   logic [ROW_BITS/32-1:0][31:0] staging_words;
 
-  assign access = request & axi_rst_n & ~ack;
+  assign access = rst_n & request & axi_rst_n & ~ack;
   assign word = request_address[5:0];
   assign commit_operation = request_data[1:0];
   assign commit_macro = request_data[7:4];
