@@ -24,7 +24,6 @@
     "rtl/acl_sync.sv",
     "rtl/acl_tag_line.sv",
     "rtl/acl_write_sequencer.sv",
-    "rtl/tvsensor.sv",
     "rtl/usedom_acl.sv"
   ],
   "inc": [],

@@ -41,7 +41,6 @@
       "rtl/acl_sync.sv",
       "rtl/acl_tag_line.sv",
       "rtl/acl_write_sequencer.sv",
-      "rtl/tvsensor.sv",
       "rtl/usedom_acl.sv",
       "tb/acl_model_pkg.sv",
       "tb/usedom_acl_tb.sv"
