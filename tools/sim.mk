@@ -5,7 +5,7 @@ BENCH_TOP := usedom_acl_tb
 BENCH_PERIOD_NS := 1.0
 BENCH_JOBS := 4
 
-BENCH_RTL := rtl/acl_pkg.sv $(filter-out rtl/acl_pkg.sv rtl/tvsensor.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL := rtl/acl_pkg.sv $(filter-out rtl/acl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS := models/fakeram7_64x256.sv models/fakeram7_2048x39.sv models/asap7_cells.sv
 BENCH_SENSOR := tb/tvsensor_env_pkg.sv tb/tvsensor_model.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SENSOR) tb/acl_model_pkg.sv tb/usedom_acl_tb.sv
