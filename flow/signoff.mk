@@ -1,0 +1,122 @@
+# sign-off of both levels, with the project's own checks after each run
+OWN_BUILD = $(BUILD)/own
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_LEVELS = acl_slice usedom_acl
+
+# final reads the sign-off runs' outputs, routed the layout flow's own, and placed
+# the placed databases with estimated parasitics
+OWN_STAGE ?= final
+
+.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views
+
+# Every level is judged even when an earlier step failed, so that one run
+# shows all the work left. The slice goes first because the top's run reads its verdict.
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff:$$level"; \
+		$(MAKE) --no-print-directory own-checks LEVEL=$$level OWN_STAGE=final || failed="$$failed own:$$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \
+	echo "make signoff: PASS"
+
+# the layout of a level, from its own rules
+$(BUILD)/%/final/final.def:
+	$(MAKE) --no-print-directory final LEVEL=$*
+
+OWN_CHECKS_acl_slice = scan-shift vt-share
+OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing $(if $(filter final,$(OWN_STAGE)),sensor-ir)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS_$(LEVEL)); do \
+		$(MAKE) --no-print-directory $$check LEVEL=$(LEVEL) OWN_STAGE=$(OWN_STAGE) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks $(LEVEL): FAIL ($$failed )"; exit 1; fi; \
+	echo "own checks $(LEVEL): PASS"
+
+# netlists and parasitics
+netlist_final = $(SIGNOFF_OUT)/$(1)/layout/final.v
+spef_final = $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+netlist_routed = $(BUILD)/$(1)/final/final.v
+spef_routed = $(BUILD)/$(1)/final/final.spef
+netlist_placed = $(OWN_BUILD)/placed/$(1)/placed.v
+spef_placed = $(OWN_BUILD)/placed/$(1)/estimated.spef
+own_netlist = $(call netlist_$(OWN_STAGE),$(1))
+own_spef = $(call spef_$(OWN_STAGE),$(1),$(2))
+
+# cell libraries by corner
+KIT_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+kit_liberty = $(foreach vt,RVT LVT SLVT,\
+	$(KIT_LIBERTY)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(KIT_LIBERTY)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MEMORY_LIBERTY = $(KIT_LIBERTY)/fakeram7_64x256.lib $(KIT_LIBERTY)/fakeram7_2048x39.lib
+LIBERTY_SS = $(call kit_liberty,SS) $(MEMORY_LIBERTY) views/tvsensor_slow.lib
+LIBERTY_FF = $(call kit_liberty,FF) $(MEMORY_LIBERTY) views/tvsensor_fast.lib
+
+# placed netlists with parasitics estimated from placement, for dry runs before routing
+define placed_views
+$(call netlist_placed,$(1)) $(call spef_placed,$(1)) &: $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/3_place.odb scripts/placed_views.tcl
+	@mkdir -p $(OWN_BUILD)/placed/$(1)
+	@echo "placed views of $(1): netlist and estimated parasitics"
+	@PLACED_ODB=$$< PLACED_LIBERTY="$(LIBERTY_SS)" PLACED_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	PLACED_NETLIST=$(call netlist_placed,$(1)) PLACED_SPEF=$(call spef_placed,$(1)) \
+	$(TIMING_EXE) scripts/placed_views.tcl > $(OWN_BUILD)/placed/$(1)/placed_views.log 2>&1 \
+		|| { tail -20 $(OWN_BUILD)/placed/$(1)/placed_views.log; exit 1; }
+endef
+$(foreach level,$(SIGNOFF_LEVELS),$(eval $(call placed_views,$(level))))
+
+placed-views: $(foreach level,$(SIGNOFF_LEVELS),$(call netlist_placed,$(level)))
+
+# scan shift through every chain, with scan_mode and scan_en held at 1
+SCAN_MODELS_acl_slice = models/fakeram7_64x256.sv
+SCAN_ARGS_acl_slice = --clock clk_core --set scan_en=1 --set rst_core_n=1
+SCAN_MODELS_usedom_acl = models/fakeram7_64x256.sv models/fakeram7_2048x39.sv tb/tvsensor_env_pkg.sv tb/tvsensor_model.sv
+SCAN_ARGS_usedom_acl = --block $(call own_netlist,acl_slice) \
+	--clock clk_core --clock clk_axi --clock clk_sensor \
+	--set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_axi_n=1 --set rst_sensor_n=1 \
+	--exempt 'u_reset_*.u_stage[12]'
+
+scan-shift: $(if $(filter placed,$(OWN_STAGE)),placed-views)
+	python3 scripts/scan_shift.py --netlist $(call own_netlist,$(LEVEL)) --top $(LEVEL) \
+		$(addprefix --model ,$(SCAN_MODELS_$(LEVEL))) $(SCAN_ARGS_$(LEVEL)) \
+		--simulator '$(SCAN_SIMULATOR)' --out $(OWN_BUILD)/scan/$(OWN_STAGE)/$(LEVEL)
+
+# SLVT share of each level and of the whole
+VT_ARGS_usedom_acl = --block $(call own_netlist,acl_slice)
+
+vt-share: $(if $(filter placed,$(OWN_STAGE)),placed-views)
+	python3 scripts/vt_share.py --netlist $(call own_netlist,$(LEVEL)) $(VT_ARGS_$(LEVEL))
+
+# flat timing of the top with its four slices, one session for each corner and mode
+FLAT_CORNERS = SS FF
+FLAT_DIR = $(OWN_BUILD)/flat/$(OWN_STAGE)
+
+flat-timing: export FLAT_TOP = usedom_acl
+flat-timing: export FLAT_BLOCK = acl_slice
+flat-timing: export FLAT_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3
+flat-timing: export FLAT_TOP_NETLIST = $(call own_netlist,usedom_acl)
+flat-timing: export FLAT_BLOCK_NETLIST = $(call own_netlist,acl_slice)
+flat-timing: export FLAT_TYPICAL_ONLY = fakeram7_64x256
+flat-timing: export FLAT_ESTIMATED = $(if $(filter placed,$(OWN_STAGE)),1,0)
+
+flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(LIBERTY_$(1))" \
+	FLAT_SDC=constraints/usedom_acl_$(2).sdc FLAT_BLOCK_SDC=constraints/acl_slice_$(2).sdc \
+	FLAT_TOP_SPEF=$(call own_spef,usedom_acl,$(1)) FLAT_BLOCK_SPEF=$(call own_spef,acl_slice,$(1)) \
+	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt \
+	$(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 || failed=1; \
+	grep -h -e '^flat timing' -e '^Error' $(FLAT_DIR)/$(2)_$(1).log;
+
+flat-timing: $(if $(filter placed,$(OWN_STAGE)),placed-views)
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) \
+	exit $$failed
+
+# static drop at the sensor's supply pins, from the top's sign-off run at the SS supply
+sensor-ir:
+	python3 scripts/sensor_ir.py --vdd $(SIGNOFF_OUT)/usedom_acl/ir/VDD.voltage.csv \
+		--vss $(SIGNOFF_OUT)/usedom_acl/ir/VSS.voltage.csv --instance u_sensor

@@ -1,0 +1,127 @@
+import glob
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+SCRIPTS = os.path.join(ROOT, "scripts")
+LIBERTY = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lib", "NLDM")
+
+# the tool commands come from the make includes, so these run under make
+SIMULATOR = os.environ.get("SCAN_SIMULATOR")
+TIMING = os.environ.get("TIMING_EXE")
+
+
+def run(command, env=None):
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, env=env)
+    return result.returncode, result.stdout + result.stderr
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+def test_vt_share_over_limit():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "vt_share.py"), "--netlist", case("vt_heavy.v")])
+    assert status == 1
+    assert "SLVT 40.0% of 5 standard cells" in output
+    assert "vt share: FAIL" in output
+
+
+def test_sensor_ir_over_limit():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "sensor_ir.py"),
+                          "--vdd", case("sensor_ir_VDD.voltage.csv"), "--vss", case("sensor_ir_VSS.voltage.csv")])
+    assert status == 1
+    assert "u_sensor/VDD drop 8.50 mV (1.35% of 0.63 V), at most 6.30 mV FAIL" in output
+    assert "u_sensor/VSS drop 2.10 mV (0.33% of 0.63 V), at most 6.30 mV pass" in output
+
+
+def test_sensor_ir_other_supply():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "sensor_ir.py"),
+                          "--vdd", case("sensor_ir_typical_VDD.voltage.csv"), "--vss", case("sensor_ir_VSS.voltage.csv")])
+    assert status == 1
+    assert "highest VDD node 0.7000 V" in output
+    assert "so the run used another supply" in output
+
+
+def test_sensor_ir_short_line():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "sensor_ir.py"),
+                          "--vdd", case("sensor_ir_broken.voltage.csv"), "--vss", case("sensor_ir_VSS.voltage.csv")])
+    assert status == 1
+    assert "line 3 has 5 fields" in output
+
+
+def scan_command(netlist, out, simulate):
+    command = [sys.executable, os.path.join(SCRIPTS, "scan_shift.py"), "--netlist", case(netlist), "--top", "scan_case",
+               "--clock", "clk", "--set", "scan_en=1", "--set", "rst_n=1", "--exempt", "u_reset.u_stage[12]",
+               "--out", out]
+    if simulate:
+        command += ["--simulator", SIMULATOR]
+    return command
+
+
+def test_scan_shift_broken_chain(tmp_path):
+    status, output = run(scan_command("scan_broken.v", str(tmp_path), False))
+    assert status == 1
+    assert "the chain from scan_in[0] breaks after f0" in output
+
+
+@pytest.mark.skipif(not SIMULATOR, reason="SCAN_SIMULATOR comes from the make include")
+def test_scan_shift_stuck_enable(tmp_path):
+    status, output = run(scan_command("scan_good.v", str(tmp_path / "good"), True))
+    assert status == 0, output
+    assert "shift scan_in[0]: pass, 64 bits out as shifted in after 2 cycles" in output
+
+    status, output = run(scan_command("scan_stuck.v", str(tmp_path / "stuck"), True))
+    assert status == 1
+    assert "off chain: u_data (DFFHQNx1_ASAP7_75t_R) FAIL" in output
+    assert "off chain: u_reset.u_stage1 (DFFASRHQNx1_ASAP7_75t_R) listed exception" in output
+    assert "shift scan_in[0]: FAIL" in output
+    assert "shift scan_in[1]: pass" in output
+
+
+def flat_environment(netlist, sdc, report):
+    env = dict(os.environ)
+    env.update({
+        "FLAT_TOP": "flat_top",
+        "FLAT_BLOCK": "flat_block",
+        "FLAT_INSTANCES": "u_block0 u_block1",
+        "FLAT_TOP_NETLIST": case(netlist),
+        "FLAT_BLOCK_NETLIST": case("flat_block.v"),
+        "FLAT_TOP_SPEF": case("flat_top.spef"),
+        "FLAT_BLOCK_SPEF": case("flat_block.spef"),
+        "FLAT_SDC": case(sdc),
+        "FLAT_CORNER": "SS",
+        "FLAT_MODE": "case",
+        "FLAT_REPORT": report,
+        "FLAT_LIBERTY": " ".join(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"))
+                                 + glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib*"))),
+    })
+    return env
+
+
+def flat_run(netlist, sdc, tmp_path):
+    command = TIMING.split() + [os.path.join(SCRIPTS, "flat_timing.tcl")]
+    return run(command, flat_environment(netlist, sdc, str(tmp_path / "flat.rpt")))
+
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_flat_timing_missing_instance(tmp_path):
+    status, output = flat_run("flat_top.v", "flat_case.sdc", tmp_path)
+    assert status == 0, output
+    assert re.search(r"flat timing case SS setup: WNS [0-9.]+ ns TNS 0.000 ns pass", output)
+
+    status, output = flat_run("flat_top_missing.v", "flat_case.sdc", tmp_path)
+    assert status == 1
+    assert "flat timing: FAIL: flat_top has no instance u_block1" in output
+
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_flat_timing_cut_period(tmp_path):
+    status, output = flat_run("flat_top.v", "flat_case_cut.sdc", tmp_path)
+    assert status == 1
+    assert re.search(r"flat timing case SS setup: WNS -[0-9.]+ ns TNS -[0-9.]+ ns FAIL", output)
