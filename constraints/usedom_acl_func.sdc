@@ -93,5 +93,11 @@ set_output_delay {*}$sensor_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[15]}]
 
 # scan_out is undefined while scan_mode is 0 and is timed in shift mode, so
-# the chain ends far from the west edge are not held to a core cycle here
-set_false_path -to [get_ports scan_out*]
+# the chain ends far from the west edge are not held to a core cycle here.
+# Their hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
+
+# scan_in reaches only scan inputs, which the scan_en case analysis above
+# deselects, and the chains are timed in shift mode. The heads of chains 6 and
+# 7 lie in slice 3, 700 um from the west pins, so setup is not checked here.
+set_false_path -setup -from [get_ports scan_in*]

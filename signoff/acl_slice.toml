@@ -30,6 +30,8 @@ model = ["models/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "tvsensor"
+lef = "views/tvsensor.lef"
+lib = { slow = "views/tvsensor_slow.lib", typical = "views/tvsensor_typ.lib", fast = "views/tvsensor_fast.lib" }
 model = ["tb/tvsensor_env_pkg.sv", "tb/tvsensor_model.sv"]
 
 [[timing.port]]
