@@ -78,8 +78,10 @@ A reset of one domain alone has the following effect.
   operation is abandoned: a rule row is either written whole or not at all,
   and an action write either takes place or not. Memory contents are kept.
   The AXI4-Lite port accepts no transfer while the core domain is in reset.
-  A transfer that it accepted before the reset is held, and is performed
-  and answered after the reset ends.
+  A transfer that it accepted before the reset and had not answered is
+  answered after the reset ends. Its access is then either performed before
+  the reset, which clears its effect, or held and performed after the reset,
+  and software must not rely on which.
   After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (now
   at their reset values) are sent to the sensor domain once, 31 ``clk_core``
   cycles after the reset ends, so that a request cut by the reset has left
