@@ -96,6 +96,13 @@ set_input_delay {*}$sensor_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$sensor_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$sensor_outside -min 0 [get_ports {scan_out[15]}]
 
+# Shift runs at 100 MHz, so paths from scan_en and the scan inputs are held
+# to one shift period, whichever clock they are timed against. This bound
+# takes the place of the one-core-period bound between the sensor and core
+# clocks for these ports. Hold is left as it is, so the shift paths keep
+# their hold repair.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en scan_in*}]
+
 # scan_out is undefined while scan_mode is 0 and is timed in shift mode, so
 # the chain ends far from the west edge are not held to a core cycle here
 set_false_path -to [get_ports scan_out*]

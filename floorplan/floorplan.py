@@ -34,6 +34,11 @@ SENSOR = "tvsensor"
 MACRO_WIDTH = {ENTRY_MACRO: 33.25, ACTION_MACRO: 20.33, SENSOR: 24.0}
 MACRO_HEIGHT = {ENTRY_MACRO: 46.8, ACTION_MACRO: 166.6, SENSOR: 24.0}
 ENTRY_COLUMN_MAX = 4
+
+# Memories stacked edge to edge left the router no way to the write enable,
+# 0.26 um under the top edge, without touching the next memory's M4. The
+# three gaps of a column of four fit within the rounding of the slice height.
+STACK_GAP = 0.24
 RULE_MACROS = 3
 RULE_READ_BITS = 12 * 21 * 2 + 8 * 21
 ENTRY_READ_BITS = 256
@@ -176,7 +181,7 @@ class Slice:
 def size_slice(entries, content):
     columns = entry_columns(entries)
     rows = max(max(columns), RULE_MACROS)
-    column_height = rows * MACRO_HEIGHT[ENTRY_MACRO]
+    column_height = rows * MACRO_HEIGHT[ENTRY_MACRO] + (rows - 1) * STACK_GAP
     macro_width = MACRO_WIDTH[ENTRY_MACRO]
 
     # each channel carries its wires lengthwise and holds the cells of the read bits it receives
@@ -267,6 +272,7 @@ def slice_numbers(slice_):
         "column_height": slice_.column_height,
         "macro_width": MACRO_WIDTH[ENTRY_MACRO],
         "macro_height": MACRO_HEIGHT[ENTRY_MACRO],
+        "macro_pitch": MACRO_HEIGHT[ENTRY_MACRO] + STACK_GAP,
         "entry_columns": " ".join(str(count) for count in slice_.columns),
         "rule_macros": RULE_MACROS,
         "halo": MACRO_HALO,
@@ -297,7 +303,8 @@ def slice_numbers(slice_):
         numbers[f"entry_x_{index}"] = value
         numbers[f"entry_orientation_{index}"] = orientation
     numbers["entry_y"] = slice_.south_band
-    numbers["rule_y"] = slice_.south_band + slice_.column_height - RULE_MACROS * MACRO_HEIGHT[ENTRY_MACRO]
+    rule_column = RULE_MACROS * MACRO_HEIGHT[ENTRY_MACRO] + (RULE_MACROS - 1) * STACK_GAP
+    numbers["rule_y"] = slice_.south_band + slice_.column_height - rule_column
     numbers["utilization"] = round(slice_.utilization(), 4)
     return numbers
 

@@ -1,28 +1,43 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set source $::env(VIEW_SOURCE)
+read_db $::env(RESULTS_DIR)/$source.odb
 
 # write_timing_model counts the driving cell of the clock port into every
 # arc, so the view is written from the constraints without set_driving_cell
 set corner $::env(CORNERS)
 set out $::env(ABSTRACT_DIR)
-set source [open $::env(CHECK_SDC_FILE)]
-set constraints [open $out/$::env(DESIGN_NAME)_$corner.sdc w]
-foreach line [split [read $source] \n] {
+set routed [expr {$source eq "6_final"}]
+set constraints_file $out/$::env(DESIGN_NAME)_$corner.sdc
+set input [open $::env(CHECK_SDC_FILE)]
+set output [open $constraints_file w]
+if {$routed} {
+  puts $output "set ::clock_tree_built 1"
+}
+foreach line [split [read $input] \n] {
   if {![string match set_driving_cell* [string trim $line]]} {
-    puts $constraints $line
+    puts $output $line
   }
 }
-close $source
-close $constraints
-read_sdc $out/$::env(DESIGN_NAME)_$corner.sdc
+close $input
+close $output
+read_sdc $constraints_file
 
+# routed views take the extracted wires and the built tree
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
   $out/$::env(DESIGN_NAME)_$corner.lib
 
-# the slice blocks every layer it uses, so the top crosses it on M7 alone
+# The interior is closed on every layer the slice uses, so the top crosses it
+# on M7 alone. A view closed to the edge left the top's router no access to
+# any pin (DRT-0073), and shapes grown to merge still shut in five, so the
+# shapes within 3 um of the edge are kept as drawn.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 3 $out/$::env(DESIGN_NAME).lef
 }

@@ -7,7 +7,7 @@ floorplan-table:
 
 # the placed level and its settings against the floorplan and scan targets
 FLOORPLAN_BUILD = $(abspath $(BUILD))
-CHECK_INPUTS_usedom_acl = --lef $(FLOORPLAN_BUILD)/acl_slice/abstract/acl_slice.lef --lef views/tvsensor.lef \
+CHECK_INPUTS_usedom_acl = --lef $(SLICE_VIEWS)/acl_slice.lef --lef views/tvsensor.lef \
 	--slice-def $(FLOORPLAN_BUILD)/acl_slice/place/placed.def
 
 check-floorplan:

@@ -135,6 +135,9 @@ lappend lines "place note routable: $routable (see the log for the tightest plac
 
 write_def $out/placed.def
 
+# netlist for the equivalence check, without taps and other physical-only cells
+write_verilog -remove_cells [find_physical_only_masters] $out/placed.v
+
 set handle [open $out/checks.txt w]
 puts $handle [join $lines \n]
 close $handle

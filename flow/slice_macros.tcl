@@ -1,6 +1,6 @@
 source $::env(FLOORPLAN_NUMBERS)
 
-set height $::floorplan(macro_height)
+set pitch $::floorplan(macro_pitch)
 
 # entry e stands in the first column with room, counted from the south
 proc entry_place {entry} {
@@ -10,7 +10,7 @@ proc entry_place {entry} {
     if {$entry < $first + $count} {
       set row [expr {$entry - $first}]
       set x $::floorplan(entry_x_$column)
-      set y [expr {$::floorplan(entry_y) + $row * $::floorplan(macro_height)}]
+      set y [expr {$::floorplan(entry_y) + $row * $::floorplan(macro_pitch)}]
       return [list $x $y $::floorplan(entry_orientation_$column)]
     }
     incr first $count
@@ -30,7 +30,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     lassign [entry_place $entry] x y orientation
   } elseif {[regexp {g_rule\\?\[([0-9]+)\\?\]} $name -> rule]} {
     set x $::floorplan(rule_x)
-    set y [expr {$::floorplan(rule_y) + $rule * $height}]
+    set y [expr {$::floorplan(rule_y) + $rule * $pitch}]
     set orientation $::floorplan(rule_orientation)
   } else {
     utl::error FLW 112 "memory $name is neither an entry nor a rule memory"

@@ -13,6 +13,7 @@ export SDC_FILE ?= $(PROJECT_ROOT)/constraints/acl_slice_flow.sdc
 export ADDITIONAL_LEFS = $(FAKERAM_DIR)/lef/fakeram7_64x256.lef
 MACRO_SLOW_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_64x256.lib
 MACRO_FAST_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_64x256.lib
+MACRO_TYP_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # floorplan, from the generator
 -include $(BUILD_DIR)/acl_slice/floorplan/floorplan.mk
@@ -25,10 +26,8 @@ export SCAN_CHAINS = clk_core=0,1
 # routing layers, with the supply pins on the top one
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 
 # placement: cells gather at the macro pins, so the local density is held
 # well under the platform's default to spread the compare logic over the channels
 export PLACE_DENSITY = 0.40
-
-# ports come straight from and go straight into registers
-export DONT_BUFFER_PORTS = 1

@@ -10,6 +10,7 @@ FAKERAM_DIR = $(FLOW_HOME)/platforms/asap7
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_TYP_LIBS)
 
 # DFFHQx4 has no scan twin. The platform sets this list after the design's
 # settings, so it is given with override to survive.
@@ -27,3 +28,12 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree, with repair after the constraints are read against it; the
+# stock flow unsets SDC_FILE before its hooks run
+export LEVEL_SDC_FILE = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sinks.tcl
+export CTS_ARGS = -latency_as_skew
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -9,8 +9,8 @@ include $(PROJECT_ROOT)/flow/common/asap7.mk
 export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/usedom_acl/synth/synth.v
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/usedom_acl_flow.sdc
 
-# action memories, the placed slice and the sensor
-SLICE_VIEWS = $(BUILD_DIR)/acl_slice/abstract
+# action memories, the slice and the sensor
+SLICE_VIEWS ?= $(BUILD_DIR)/acl_slice/views
 SENSOR_VIEWS ?= $(PROJECT_ROOT)/views
 export ADDITIONAL_LEFS = $(FAKERAM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/acl_slice.lef \
 	$(SENSOR_VIEWS)/tvsensor.lef
@@ -18,6 +18,8 @@ MACRO_SLOW_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/ac
 	$(SENSOR_VIEWS)/tvsensor_slow.lib
 MACRO_FAST_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/acl_slice_fast.lib \
 	$(SENSOR_VIEWS)/tvsensor_fast.lib
+MACRO_TYP_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/acl_slice_typ.lib \
+	$(SENSOR_VIEWS)/tvsensor_typ.lib
 
 # floorplan, from the generator
 -include $(BUILD_DIR)/usedom_acl/floorplan/floorplan.mk
@@ -33,6 +35,15 @@ export MAX_ROUTING_LAYER = M7
 
 # placement: the bands and the centre hold all the top's cells
 export PLACE_DENSITY = 0.50
+
+# clock tree: the core tree spans the strip, so its skew is bounded, and
+# clk_axi is delayed to meet it
+export CTS_ARGS = -latency_as_skew -max_skew 40
+export CTS_BALANCE_TCL = $(PROJECT_ROOT)/flow/cts_balance.tcl
+
+# stream: the slice from its own run; the sensor is a black box without a layout
+export ADDITIONAL_GDS = $(BUILD_DIR)/acl_slice/final/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|tvsensor
 
 # final report: the platform gives M8 and M9 no resistance
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top_layer_rc.tcl
