@@ -4,6 +4,7 @@ PNR_BUILD = $(abspath $(BUILD))
 PNR_DIR = $(PNR_BUILD)/$(LEVEL)
 PNR_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/base
 PNR_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/base
+PNR_STAMPS = $(PNR_DIR)/stamps
 
 # The stock flow reruns synthesis on every call unless its outputs are
 # declared old with -o, so the netlist and SDC are copied in by hand.
@@ -16,49 +17,162 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR_NETLIST = $(PNR_BUILD)/$(LEVEL)/synth/synth.v
 PNR_SDC = $(CURDIR)/constraints/$(LEVEL)_flow.sdc
 
-# the top reads the placed slice as a block
-PNR_NEEDS_usedom_acl = $(PNR_BUILD)/acl_slice/abstract/acl_slice.lef
-PNR_NEEDS_acl_slice =
+# the top reads the slice as a block, from its routed views unless told otherwise
+SLICE_VIEWS ?= $(PNR_BUILD)/acl_slice/views
+export SLICE_VIEWS
+PNR_BLOCKS_usedom_acl = $(SLICE_VIEWS)/acl_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/acl_slice_$(corner).lib)
+PNR_BLOCKS_acl_slice =
 
-.PHONY: floorplan place abstract layout-picture
+# files each stage reads besides the stage before it
+PNR_INPUTS_synth = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
+	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL))
+PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/scan_swap.tcl \
+	$(PNR_HOOKS_$(LEVEL))
+PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl flow/route_layers.tcl
+PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
+PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
+PNR_INPUTS_checks = flow/place_checks.tcl $(PNR_SDC)
+PNR_INPUTS_cts = flow/cts_sinks.tcl flow/cts_repair.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_balance.tcl)
+PNR_INPUTS_route =
+PNR_INPUTS_eco = flow/eco.tcl
+PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
 
-# the netlist is made only when missing, so that a layout run never resynthesizes
-floorplan: $(PNR_NEEDS_$(LEVEL))
-	test -f $(PNR_NETLIST) || $(MAKE) --no-print-directory synth LEVEL=$(LEVEL)
+# results that each stage writes, by name prefix
+PNR_OUTPUTS_synth = 1_synth
+PNR_OUTPUTS_floorplan = 2_
+PNR_OUTPUTS_place = 3_
+PNR_OUTPUTS_cts = 4_
+PNR_OUTPUTS_route = 5_ route.guide
+PNR_OUTPUTS_eco = 5_4_eco
+PNR_OUTPUTS_finish = 6_
+
+# the final report writes several results behind one log, and the stream comes last
+PNR_ORDER_finish = $(addprefix $(PNR_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc) $(PNR_LOGS)/6_report.log \
+	$(addprefix $(PNR_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.spef 6_1_merged.gds 6_final.gds)
+
+# A stage is redone when the content of its inputs or the stamp of the stage
+# before it changes. A fresh checkout gives every file a new date, so where
+# nothing changed the stage's results are touched in order to keep the stock
+# flow from redoing them by date.
+# $(call pnr_stamp,STAGE,PREVIOUS STAGE,LATER STAGES)
+define pnr_stamp
+	mkdir -p $(PNR_STAMPS) $(PNR_RESULTS)
+	cat $(PNR_INPUTS_$(1)) $(if $(2),$(PNR_STAMPS)/$(2)) | sha256sum > $(PNR_STAMPS)/$(1).new
+	if cmp -s $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1); then \
+		for file in $(if $(PNR_ORDER_$(1)),$(PNR_ORDER_$(1)),$$(ls -d $(addprefix $(PNR_RESULTS)/,$(addsuffix *,$(PNR_OUTPUTS_$(1)))) 2>/dev/null | sort)); do \
+			touch -c $$file; \
+		done; \
+	else \
+		for prefix in $(foreach stage,$(1) $(3),$(PNR_OUTPUTS_$(stage))); do \
+			rm -rf $(PNR_RESULTS)/$$prefix* $(PNR_LOGS)/$$prefix*; \
+		done; \
+	fi
+	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
+endef
+
+.PHONY: netlist floorplan place eqcheck-placed cts route final views abstract layout-picture
+
+# synthesis reruns only when its sources change in content
+PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(SYNTH_MACROS_$(LEVEL))
+
+netlist:
+	mkdir -p $(PNR_STAMPS)
+	cat $(PNR_SYNTH_INPUTS) | sha256sum > $(PNR_STAMPS)/netlist.new
+	if ! cmp -s $(PNR_STAMPS)/netlist.new $(PNR_STAMPS)/netlist || ! test -f $(PNR_NETLIST); then \
+		rm -f $(PNR_NETLIST) && $(MAKE) --no-print-directory synth LEVEL=$(LEVEL); \
+	fi
+	mv $(PNR_STAMPS)/netlist.new $(PNR_STAMPS)/netlist
+
+floorplan: $(PNR_BLOCKS_$(LEVEL))
+	$(MAKE) --no-print-directory netlist LEVEL=$(LEVEL)
+	$(if $(filter usedom_acl,$(LEVEL)),$(MAKE) --no-print-directory netlist LEVEL=acl_slice)
 	python3 floorplan/floorplan.py --level $(LEVEL) --out $(PNR_DIR)/floorplan \
 		--slice-netlist $(PNR_BUILD)/acl_slice/synth/synth.v --top-netlist $(PNR_BUILD)/usedom_acl/synth/synth.v
 	mkdir -p $(PNR_RESULTS)
 	cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc || cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(call pnr_stamp,synth,,floorplan place cts route finish)
+	$(call pnr_stamp,floorplan,synth,place cts route finish)
 	$(PNR_FLOW) floorplan
 
 # global placement, then legalisation, then the checks that gate the run
 place: floorplan
+	$(call pnr_stamp,place,floorplan,cts route finish)
 	$(PNR_FLOW) place
 	mkdir -p $(PNR_DIR)/place
-	rm -f $(PNR_DIR)/place/checks.txt
-	$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks \
-		PLACE_CHECK_DIR=$(PNR_DIR)/place CHECK_SDC_FILE=$(PNR_SDC)
+	cat $(PNR_INPUTS_checks) $(PNR_STAMPS)/place | sha256sum > $(PNR_STAMPS)/checks.new
+	if ! cmp -s $(PNR_STAMPS)/checks.new $(PNR_STAMPS)/checks || ! test -f $(PNR_DIR)/place/placed.v; then \
+		rm -f $(PNR_DIR)/place/checks.txt $(PNR_DIR)/place/placed.v && \
+		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks \
+			PLACE_CHECK_DIR=$(PNR_DIR)/place CHECK_SDC_FILE=$(PNR_SDC); \
+	fi
+	mv $(PNR_STAMPS)/checks.new $(PNR_STAMPS)/checks
 	@grep -h "^place " $(PNR_DIR)/place/checks.txt
 	@! grep -q FAIL $(PNR_DIR)/place/checks.txt
+	@grep -h "worst slack max" $(PNR_DIR)/place/timing.txt
 
-# one session a corner, since a view written with both loaded takes the slow clock-to-output
-abstract:
-	mkdir -p $(PNR_DIR)/abstract
-	for corner in slow fast; do \
-		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-			CORNERS=$$corner ABSTRACT_DIR=$(PNR_DIR)/abstract CHECK_SDC_FILE=$(PNR_SDC) || exit 1; \
+# the placed netlist, chains stitched, against the RTL
+PLACED_NETLIST ?= $(PNR_DIR)/place/placed.v
+
+eqcheck-placed:
+	test -f $(PLACED_NETLIST) || $(MAKE) --no-print-directory place LEVEL=$(LEVEL)
+	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PLACED_NETLIST)
+
+# clock tree, with timing repaired against the tree's own arrivals
+cts: place
+	$(call pnr_stamp,cts,place,route finish)
+	$(PNR_FLOW) cts
+
+# The last violations are repaired on the routed database, which then takes
+# the place of the router's own result.
+route: cts
+	$(call pnr_stamp,route,cts,eco finish)
+	$(PNR_FLOW) route
+	$(call pnr_stamp,eco,route,finish)
+	if ! test -f $(PNR_RESULTS)/5_4_eco.odb; then \
+		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
+	fi
+
+# fill, extraction and the final report, then the stream with the platform's layer map
+final: route
+	$(call pnr_stamp,finish,eco,)
+	$(PNR_FLOW) finish
+	mkdir -p $(PNR_DIR)/final
+	cp $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.spef $(PNR_DIR)/final/
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
+	cd $(PNR_DIR)/final && mv 6_final.def final.def && mv 6_final.v final.v && mv 6_final.spef final.spef
+
+# One session a corner, since a view written with several loaded takes the
+# slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
+# placed views in abstract/).
+VIEW_SOURCE ?= 6_final
+VIEW_DIR ?= $(PNR_DIR)/views
+
+views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typ fast; do \
+		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) CHECK_SDC_FILE=$(PNR_SDC) || exit 1; \
 	done
 
-$(PNR_BUILD)/acl_slice/abstract/acl_slice.lef:
-	$(MAKE) --no-print-directory place abstract LEVEL=acl_slice
+abstract:
+	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) VIEW_SOURCE=3_place VIEW_DIR=$(PNR_DIR)/abstract
+
+# one call writes all four files
+$(foreach corner,slow typ fast,$(PNR_BUILD)/acl_slice/views/acl_slice_$(corner)%lib) $(PNR_BUILD)/acl_slice/views/acl_slice%lef:
+	$(MAKE) --no-print-directory views LEVEL=acl_slice
+
+$(foreach corner,slow typ fast,$(PNR_BUILD)/acl_slice/abstract/acl_slice_$(corner)%lib) $(PNR_BUILD)/acl_slice/abstract/acl_slice%lef:
+	$(MAKE) --no-print-directory abstract LEVEL=acl_slice
 
 # the router cannot draw, so the picture comes from openroad
-PICTURE_WIDTH_acl_slice = 760
+PICTURE_WIDTH_acl_slice = 1000
 PICTURE_WIDTH_usedom_acl = 1800
+PICTURE_STAGE ?= place/placed.def
 
 layout-picture:
 	QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
 		RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DEF=$(PNR_DIR)/place/placed.def PICTURE_PNG=$(CURDIR)/doc/images/$(LEVEL).png \
+		PICTURE_DEF=$(PNR_DIR)/$(PICTURE_STAGE) PICTURE_PNG=$(CURDIR)/doc/images/$(LEVEL).png \
 		PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL))
