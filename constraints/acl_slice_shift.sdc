@@ -37,8 +37,3 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# memory write data
-# Shifting writes the memories with chain contents, and no test reads them
-# afterwards, so a hold miss at the write-data pins can only change a value
-# that is reloaded before functional use.
-set_false_path -hold -to [get_pins */wd_in*]
