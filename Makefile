@@ -24,10 +24,10 @@ test: ci
 model-test:
 	python3 -m pytest -q tests
 
-# bench and mutants on both levels; the slice is tested where it stands
+# bench, coverage and mutants on both levels; the slice is tested where it stands
 signoff-quick:
-	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick_acl_slice
-	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/quick_usedom_acl
+	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick_acl_slice
+	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick_usedom_acl
 
 # constraints and taps before routing: the slice as placed, the top as synthesized
 early:
