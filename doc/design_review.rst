@@ -2,9 +2,15 @@ Usedom-ACL design review
 ========================
 
 The plan was reviewed against the requirements before design work began, by
-working concrete cases through it and recomputing its budgets. Each row
-below gives a failing case, its severity, the fix now in the design or the
-reason for none, and the test or run that covers it.
+working concrete cases through it and recomputing its budgets. Cases that
+came up later, while the design was built and verified, were settled in the
+same way and are listed after them. Each row gives a failing case, its
+severity, the fix now in the design or the reason for none, and the
+testbench run or flow run that covers it. Bench runs are named as in
+Usedom-ACL design specification, Verification, and flow runs by the title of
+their run record. The slice sign-off run is the one in
+``build/signoff/pnr_slice``, which gave SIGNOFF PASS on the slice's layout of
+commit b94804d.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +28,9 @@ reason for none, and the test or run that covers it.
      - serious
      - While an operation is pending, STAGING writes and a second COMMIT are
        refused with SLVERR and change nothing.
-     - bench run loads (keys in nearly every cycle, a STAGING write between
-       the two half-row slots, the row checked by lookups)
+     - bench run loads, seeds 1 and 2 (a STAGING write and a COMMIT between
+       the two slots of a row load under a full key load, the row checked by
+       lookups)
    * - 2
      - PENDING cleared about ten cycles before ACTION_READ held the word. A
        read at the first poll that showed the operation done returned the
@@ -31,15 +38,16 @@ reason for none, and the test or run that covers it.
      - serious
      - PENDING clears only when the operation has taken effect (row or action
        written, or the word held in ACTION_READ).
-     - bench run action read (ACTION_READ read at the earliest poll)
+     - bench run ecc (ACTION_READ read at the first poll that shows PENDING
+       clear), and the action reads of loads, seeds 1 and 2
    * - 3
      - Action writes and reads had no path through the pipeline, because the
        slice outputs carry only valid, hit and index.
      - minor
      - An operation line beside the tag line carries action operations from
        T1 to A1 in order with the lookups.
-     - bench run action write (the write placed between two keys that hit the
-       rule, old action before and new action after)
+     - bench run loads (an action write between two keys that hit its rule,
+       old action before and new action after)
    * - 4
      - ECC_INJECT could invert all seven check bits. The syndrome then
        matches no column and the outcome was not defined.
@@ -47,8 +55,8 @@ reason for none, and the test or run that covers it.
      - ECC_INJECT inverts at most two chosen stored bits. Any nonzero
        syndrome that is not a single-bit error returns ERROR_ACTION and
        counts as uncorrectable.
-     - bench run ECC (one data bit, one check bit and two bits injected,
-       with action, counters and ECC_LAST_INDEX checked)
+     - bench run ecc (every stored bit, pairs, cancelled and out-of-range
+       positions, with action, counters and ECC_LAST_INDEX checked)
    * - 5
      - A reset of the AXI domain alone reset EXTRACT, DEFAULT_ACTION and
        ERROR_ACTION while keys kept flowing, which changed live
@@ -56,8 +64,9 @@ reason for none, and the test or run that covers it.
      - serious
      - Configuration is held in the core domain and only rst_core_n resets
        it. The AXI domain holds the bus engine and STAGING.
-     - bench run AXI reset (rst_axi_n pulsed alone in mid-traffic, results
-       unchanged, an access in the first cycle after the reset ends)
+     - bench run resets (rst_axi_n pulsed alone in mid-traffic and in each
+       cycle of an access, an access right after it), random_reset, seeds 1
+       and 2
    * - 6
      - A reset of the sensor domain alone lost EN, the thresholds and the
        alarm, because settings were sent only after a register write.
@@ -65,8 +74,9 @@ reason for none, and the test or run that covers it.
      - A loaded flag on the sensor side, cleared by its reset, makes the core
        side send the settings again. Accesses to the sensor registers during a
        sensor reset get SLVERR.
-     - bench run sensor reset (rst_sensor_n pulsed alone in each cycle of a
-       settings transfer, then alarm and codes checked)
+     - bench run sensor_reset, seeds 1 and 2 (rst_sensor_n pulsed in each
+       cycle of a settings transfer and of a sample transfer), and sensor
+       (SLVERR during a sensor reset)
    * - 7
      - The first keys after power-up were classified from unwritten
        memories, giving random hits in silicon and unknown values in
@@ -74,34 +84,36 @@ reason for none, and the test or run that covers it.
      - serious
      - CONTROL.ENABLE resets to 0. While it is 0 every result is a miss with
        DEFAULT_ACTION and the ECC counters hold.
-     - bench run enable (a key in the first cycle after the core reset ends)
-       and the four-state simulation with keys after reset
+     - bench run enable (keys during the core reset and in every cycle after
+       it), and the four-state simulation
    * - 8
      - The reset synchronizers need the kit's only flop with asynchronous
        reset, which has no scan version, and cannot be on a chain.
      - minor
      - Their asynchronous stages are a listed exception to full scan
        (Usedom-ACL design specification, Scan).
-     - scan shift simulation, which lists them
+     - floorplan check of the chains (Top placement at E = 10), and the scan
+       shift simulation, which lists them
    * - 9
-     - The SRAMs ask 50 ps of hold on each input at each corner. Addresses
-       and enables change in each cycle and write data changes on the write
-       edge, so the planned multicycle could not be proved.
+     - The SRAMs ask 50 ps of hold on each input at each corner, and their
+       addresses and enables change in each cycle.
      - minor
-     - Hold buffers are counted at the first clock tree and an earlier clock
-       arrival at the macros is chosen from them. Write data comes from a
-       write register that changes only in slots without a write, and a hold
-       multicycle on it stands only with a testbench assertion of that rule.
-     - first clock tree run record (hold at FF, hold buffers per slice)
+     - The memories are clocked 40 ps before the slice's registers, chosen
+       from the first clock tree, where their inputs had 13 ps of hold at the
+       fast corner and 188 ps of setup to spare. Write data is row 21.
+     - Slice first pass (25 ps at the memory inputs before repair, no hold
+       buffer at a memory input), slice sign-off run (hold +0.012 ns at FF,
+       an estimate)
    * - 10
      - With 15 um and 8 um bands, 12 um channels and end columns the top
        reaches 46% flat at 900 x 225 um against 52%.
      - serious
      - Bands and channels are sized from their wire counts, no spare columns
-       are kept, and the outline is derived from the first synthesis. If 52%
-       flat stays out of reach, the best figure and its cause stand as a
-       listed miss.
-     - floorplan generator and check script at the first placement
+       are kept, and the outline is derived from the synthesized netlists.
+       52% flat stays out of reach, because the centre must be as tall as
+       the 166.6 um action memories, and it stands as a listed miss.
+     - Top placement at E = 10 (46.9% flat, the one failing item of the
+       floorplan check)
    * - 11
      - The slice held E only up to 8. At E = 10 two columns of five memories
        need 234 um of height in a 205 um slice.
@@ -109,20 +121,22 @@ reason for none, and the test or run that covers it.
      - Entry columns hold at most four memories. E of 9 or 10 adds a third
        column with its own compare channel, and the generator gives sizes for
        E from 6 to 10.
-     - floorplan generator (size table) and check script
+     - floorplan generator (size table), Slice placement at E = 10 (columns
+       of 4, 3 and 3 in 206.93 x 194.40 um)
    * - 12
      - The height stack of 15 + 205 + 8 um exceeded the 225 um strip.
      - minor
-     - The strip is about 910 x 228 um at E = 8, derived by the generator.
-     - floorplan generator and check script
+     - The generator derives the bands from their wires and the strip from
+       the netlists, 10.80 + 194.40 + 15.12 = 220.32 um at E = 10.
+     - Top placement at E = 10 (993.17 x 220.32 um)
    * - 13
      - The result outputs were said to miss the 450 ps budget because the
        clock latency at the centre is balanced to the slices.
      - none
      - No fault, because port budgets count from the mean clock arrival at
-       the port registers. T1 and O1 must still arrive together, and they
-       are fed from one leaf cluster at the centre.
-     - sign-off clocks check (port skew)
+       the port registers. The port registers must still arrive together,
+       which sign-off's port skew check holds.
+     - slice sign-off run (port skew 0.021 ns), the top's sign-off
    * - 14
      - Reset assertion reached the synchronous-reset registers at any time
        in the cycle through the asynchronous stages of the reset
@@ -132,7 +146,9 @@ reason for none, and the test or run that covers it.
      - Two plain flops follow the two asynchronous stages of each
        synchronizer, so assertion is synchronous too. The minimum reset
        lengths count these cycles.
-     - bench run resets and the structure of the reset synchronizer
+     - bench runs resets, enable and random_reset, seeds 1 and 2 (every
+       reset at its minimum length, alone and together, from a random
+       state)
    * - 15
      - With SENSOR_CONTROL and SENSOR_THRESHOLD in the AXI domain, an AXI
        reset followed by a sensor reset left the sensor with reset-value
@@ -141,11 +157,71 @@ reason for none, and the test or run that covers it.
      - Both registers are held in the core domain with the other
        configuration, and a core reset forces one new settings transfer
        whatever the loaded flag says.
-     - bench run with an AXI reset followed by a sensor reset
+     - bench run sensor (an AXI reset followed by a sensor reset, the
+       settings sent again), and resets (a core reset in each cycle of a
+       settings transfer)
    * - 16
      - With the lookup enable applied at O1, keys looked up with an old
        EXTRACT before configuration was complete could hit, and the model and
        the RTL could disagree for 11 cycles.
      - serious
      - CONTROL.ENABLE is sampled with the key at T1 and carried to O1.
-     - bench run with keys in flight when ENABLE is set
+     - bench run enable (ENABLE set and cleared with keys in flight)
+   * - 17
+     - The sensor's port stub stood among the RTL files, so the sign-off
+       bench elaborated it in place of the behavioural model and the sensor
+       never sampled there.
+     - serious
+     - The stub is dropped. Every simulation takes the behavioural model,
+       which the sign-off configurations name for the sensor.
+     - bench runs sensor and sensor_reset, seeds 1 and 2, passing in the
+       slice sign-off run
+   * - 18
+     - The AXI readies and valids were gated straight by the core domain
+       reset. That reset can change on a clk_core edge between two clk_axi
+       edges, which leaves one core cycle to reach the AXI outputs against
+       their 1.0 ns output delay.
+     - serious
+     - The AXI engine registers the core reset on clk_axi, so the port sees
+       it at the next clk_axi edge, and a transfer can still be taken in that
+       cycle (row 19). Usedom-ACL interface, AXI4-Lite port states the lag.
+     - bench runs resets (an access presented as a core reset falls, at six
+       offsets) and random_reset, seeds 1 and 2
+   * - 19
+     - A transfer taken just before a core reset, or in the cycle of lag,
+       was lost with the register file's reset and never answered, which
+       hangs the bus.
+     - serious
+     - The engine holds the transfer with no ready or valid shown, and the
+       register file ignores requests during the reset. The transfer is
+       answered after the reset, and its access is either performed before
+       the reset, which clears its effect, or performed after it.
+     - bench runs resets (a core reset in each cycle of a write and of a
+       read) and random_reset, seeds 1 and 2
+   * - 20
+     - After a core reset the core side raised a settings request at once.
+       A request cut by the reset could still be high in the sensor side's
+       synchronizer, so the two could merge and the sensor side keep
+       settings other than those sent.
+     - serious
+     - The first settings transfer after a core reset waits 31 clk_core
+       cycles, about four sensor cycles, which the specification states.
+     - bench runs resets (a core reset in each cycle of a settings transfer
+       and of a sample transfer) and random_reset, seeds 1 and 2
+   * - 21
+     - The row was written from the low half in the write register and the
+       high half in the request register, which loads at every edge. Write
+       data then changed on the write edge, and each of the 256 write-data
+       pins of a memory needed hold buffers.
+     - minor
+     - Each half has a write register loaded straight from the request
+       ports, and the memory writes from both in the second half's slot. No
+       write register loads at a write edge, so a hold multicycle stands on
+       the write data, with the assertion write_data_stable as its reason.
+     - the assertion in every bench run, most of all loads, seeds 1 and 2,
+       and Slice first pass (no hold buffer on write data)
+
+The bench runs above passed in the slice sign-off run. The four-state
+simulation, the scan shift simulation and the top's sign-off have no run
+record yet, and timing at the top, which bears on rows 13 and 18, has not
+been run after routing.

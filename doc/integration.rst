@@ -2,11 +2,12 @@ Usedom-ACL integration notes
 ============================
 
 Usedom-ACL is delivered as one hard block, ``usedom_acl``, for each of the
-sixteen ingress pipelines. It is a strip of about 910 x 228 um that contains
-four placements of the hard block ``acl_slice`` and the sensor black box
-``tvsensor``. The parser lies along its south long edge and the next
-match-action stage along its north long edge. Ports and registers are specified in Usedom-ACL
-interface, and the implementation in Usedom-ACL design specification.
+sixteen ingress pipelines. At E = 10 it is a strip of 993.17 x 220.32 um
+(Top placement at E = 10) that contains four placements of the hard block
+``acl_slice`` and the sensor black box ``tvsensor``. The parser lies along
+its south long edge and the next match-action stage along its north long
+edge. Ports and registers are specified in Usedom-ACL interface, and the
+implementation in Usedom-ACL design specification.
 
 Clocks
 ------
@@ -25,79 +26,109 @@ Clocks
    * - ``clk_axi``
      - west
      - 500 MHz
-     - derived from the source of clk_core and rising with every other
-       rising edge of clk_core, delivered with those edges aligned at the
-       two ports
+     - from the same source as clk_core, rising with every other rising
+       edge of clk_core, with those edges aligned at the two ports
    * - ``clk_sensor``
      - east
      - 125 MHz
      - any source, asynchronous to the other two
 
-Paths between clk_axi and clk_core are timed inside the block as synchronous
-paths with 1.0 ns at worst. The block's constraints declare clk_axi as a
-clock generated from clk_core divided by two, and chip-level timing must
-declare it the same way. Any skew between the two ports beyond the clock
-uncertainty comes out of those paths, so the chip must balance the two
-clocks at the block's ports. clk_sensor has no phase relation to the others,
-and the paths between it and the other two clocks pass through synchronizers
-inside the block. In shift mode each of the three ports runs at 100 MHz.
+clk_axi is an input port of its own and not divided inside the block. The
+block's constraints define clk_core and clk_axi at their ports with their
+first rising edge at time zero, and they time the paths between the two
+domains as synchronous paths of 1.0 ns at worst. clk_axi is not declared as
+a clock generated from clk_core, and chip-level timing must define the two
+clocks in the same way. Skew between the two ports beyond the clock
+uncertainty (30 ps for setup, 8 ps for hold) comes out of those paths, so
+the chip must deliver the two clocks with their edges aligned at the block's
+ports. Inside the block the clk_axi tree is delayed to meet the clk_core
+tree.
+
+clk_sensor has no phase relation to the others, and the paths between it and
+clk_core pass through synchronizers inside the block. In shift mode each of
+the three ports runs at 100 MHz.
 
 Resets
 ------
 
 rst_core_n, rst_axi_n and rst_sensor_n are active low. Each is asserted
 asynchronously and released synchronously by a reset synchronizer inside the
-block, so the chip may drive them from any clock or from a power-on circuit,
-in any order and one at a time. The clock of the domain must run while its
-reset is low, because the domain's registers take the reset synchronously.
-The minimum low time of each pin is given in cycles of its clocks in
-Usedom-ACL interface, Clocks and resets, together with the effect of each
-reset alone.
+block, which has two asynchronous stages followed by two plain stages. The
+chip may drive a reset from any clock or from a power-on circuit. The clock
+of the domain must run while its reset is low, because the domain's
+registers take the reset synchronously. The minimum low time of each pin is
+given in cycles of its clocks in Usedom-ACL interface, Clocks and resets,
+together with the effect of each reset alone.
+
+At power-up the three resets are asserted together. rst_core_n must not be
+released before rst_sensor_n has been low for its minimum length, because
+until then the sensor side of the handshakes holds no defined state. After
+power-up each reset may be asserted alone and in any order.
 
 Power
 -----
 
-The supply pins VDD and VSS are M9 straps, placed in pairs at a 100 um pitch
-along the strip with one pair centred over the sensor at mid-length. The
-block assumes that the chip feeds these straps from a bump array at a pitch
-of 100 um for each rail, with a bump on every strap. The static drop inside
-the block is held to 2.5% per rail at SS (1.5% in the top's grid and 1.0% in
-each slice), measured from the M9 pins, and the chip's own drop to those
-pins comes on top of it. At full load the memories and the sensor draw
-101.5 mW, and the logic's share comes from the power run on the placed
-design.
+The supply pins VDD and VSS are straps of an M9 mesh over the whole strip.
+The sensor at mid-length has a strap pair of its own on M8, joined to the
+mesh. The block assumes that the chip feeds the M9 mesh from a bump array at
+a pitch of 100 um for each rail.
+
+The static drop inside the block is held to 2.5% per rail at SS, 1.5% in the
+top's grid measured from the M9 pins and 1.0% in each slice measured from
+its M6 pins. The sensor's pins are held to 1% from the M9 pins. The chip's
+own drop to the M9 pins, including the spread from the bumps along the
+straps, comes on top of these figures. At full load the memories and the
+sensor draw 117.5 mW, and the logic's share comes from the power run on the
+routed design.
+
+The routed slice has a drop of 0.42% against its 1.0% (slice sign-off run,
+``build/signoff/pnr_slice``, layout of commit b94804d). The top's drop and
+the drop at the sensor's pins have not been measured yet.
 
 Slice budgets
 -------------
 
 The slice's ports are timed against clk_core from the mean clock arrival at
-its port registers. Flat timing with extracted parasitics checks the two
-levels together.
+its port registers, so the insertion delay of either level is not charged to
+them. Flat timing with extracted parasitics checks the two levels together.
 
 .. list-table::
    :header-rows: 1
 
    * - Slice ports
-     - Budget
+     - Functional mode (min, max)
+     - Shift mode (min, max)
      - Share of the 1.0 ns cycle
-   * - ``req_*`` inputs
-     - 0.35 ns input delay
+   * - ``req_*``, ``rst_core_n``, ``scan_in``
+     - 0 and 0.35 ns input delay
+     - 0 and 3.0 ns input delay
      - the top's path from its B2 registers to the slice pins takes at most
        0.35 ns, and the slice has 0.65 ns to its input registers
-   * - ``rsp_*`` outputs
-     - 0.50 ns output delay
+   * - ``rsp_*``, ``scan_out``
+     - 0 and 0.50 ns output delay
+     - 0 and 3.0 ns output delay
      - the slice's path from its output registers to its pins takes at most
        0.50 ns, and the top has 0.50 ns to its R1 registers
 
-The block's own I/O budgets are listed in Usedom-ACL design specification,
-Targets.
+``scan_en`` is held at 0 in the functional mode and has 0 and 3.0 ns of
+input delay in shift mode. The routed slice holds its port registers within
+0.021 ns of their mean arrival at SS, and its clock latency there is
+0.289 ns (slice sign-off run). The minimum delay of 0 counts from the mean
+arrival while the slice's input registers are clocked about 20 ps later, so
+the slice carries hold buffers on ``req_data`` (Slice first pass). The block's own I/O budgets are listed in
+Usedom-ACL design specification, Targets.
 
 Hand-off views
 --------------
 
-Both levels are handed over with the views below. The sensor's LEF and
-Liberty are committed with the sources, and its Liberty figures are taken
-from its specification and have not been characterized.
+Both levels are handed over with the views below. The slice's views are
+written from its routed database with the extracted parasitics, one Liberty
+view for each corner with propagated clocks, so the arcs carry the slice's
+clock latency. Its LEF is an abstract closed over the interior, with the
+shapes within 3 um of the edge kept as drawn so that the top's router can
+reach every pin. The sensor's LEF and Liberty are committed with the sources,
+and their figures are taken from its specification and have not been
+characterized.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +152,7 @@ from its specification and have not been characterized.
    * - Verilog netlist
      - yes
      - yes
-     - port stub in the RTL
+     - behavioural model for simulation only
    * - SPEF for each corner
      - yes
      - yes
@@ -131,11 +162,24 @@ from its specification and have not been characterized.
      - yes
      - none
 
+Make builds the views of both levels. The slice's views have been built and
+the slice has signed off (Slice first pass, slice sign-off run). The top's
+views follow from its routed run.
+
 Open items
 ----------
 
-The physical views of both levels (GDS, LEF, Liberty, netlists, SPEF and
-SDC) are not yet produced, and no flat timing report exists yet. They are to
-be built by make from a clean checkout. The
-outline, the slice budgets and the strap positions are planned values that
-the first full pass will confirm or change.
+* The top is placed (Top placement at E = 10). Its clock tree, routing and
+  sign-off are in progress, and no run record gives their figures yet.
+* Flat timing across both levels with extracted parasitics has not been run,
+  so the slice budgets above are not yet confirmed at the top.
+* The top reaches 46.9% utilization counted flat at placement against the
+  52% starting target (Top placement at E = 10). It stands as a listed miss,
+  because the centre must be as tall as the 166.6 um action memories and
+  holds little logic, and the bands carry wires with few cells.
+* The memories have a typical timing view only, so every slack and power
+  figure that rests on them is an estimate.
+* The scan shift simulation, the drop at the sensor's pins and the sensor's
+  interface timing have not been run.
+* The bump pitch of 100 um for each rail is an assumption of the block, for
+  the chip to confirm.

@@ -588,9 +588,11 @@ Classifier slice
 ----------------
 
 ``acl_slice`` has its request ports on the south edge and its response ports
-on the north edge. Every input goes straight into a register and every
-output comes straight from a register. ``rst_core_n`` arrives already
-synchronized and is used as a synchronous reset.
+on the north edge. Every request input goes straight into a register (for
+the two write registers, through their clock gates' enables) and every
+output comes straight from a register. The scan ports are the exception.
+``rst_core_n`` arrives already synchronized and is used as a synchronous
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +661,11 @@ synchronized and is used as a synchronous reset.
 
 A request registered at edge m (S1) reads all E+3 macros at edge m+1 (S2),
 registers the match bits and rule words at m+2 (S3) and drives the response
-from edge m+3 (S4). A first half is held in the write register. A second
-half writes the named macro at edge m+1 with the row {``req_data``, write
-register}, and no macro is read in that slot. While ``rsp_valid`` is 0,
+from edge m+3 (S4). Each half is loaded into its own write register at
+edge m, straight from ``req_data``. A second half writes the named macro at
+edge m+1 with the row {high write register, low write register}, and no
+macro is read in that slot. A second half without a new first half reuses
+the last first half, and a ``req_macro`` above E+2 writes nothing. While ``rsp_valid`` is 0,
 ``rsp_hit`` and ``rsp_index`` are 0.
 
 The slice budgets are 0.35 ns for inputs and 0.50 ns for outputs against
