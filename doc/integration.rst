@@ -53,7 +53,7 @@ Resets
 
 rst_core_n, rst_axi_n and rst_sensor_n are active low. Each is asserted
 asynchronously and released synchronously by a reset synchronizer inside the
-block, which has two asynchronous stages followed by two plain stages. The
+block, which has two asynchronous stages followed by three plain stages. The
 chip may drive a reset from any clock or from a power-on circuit. The clock
 of the domain must run while its reset is low, because the domain's
 registers take the reset synchronously. The minimum low time of each pin is

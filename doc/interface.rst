@@ -41,9 +41,9 @@ Clocks and resets
 
 Each reset is asserted asynchronously into its domain's reset synchronizer
 and released synchronously. The synchronizer has two stages with
-asynchronous reset followed by two plain stages, so the domain reset
-follows the pin after the second rising edge of its clock (registers take it
-from the third edge on) and is released after the fourth rising edge after
+asynchronous reset followed by three plain stages, so the domain reset
+follows the pin after the third rising edge of its clock (registers take it
+from the fourth edge on) and is released after the fifth rising edge after
 the pin rises. All registers of the domain see a synchronous reset. At
 power-up the three resets are asserted together, and ``rst_core_n`` must not
 be released before ``rst_sensor_n`` has been low for its minimum length,
@@ -99,8 +99,8 @@ A reset of one domain alone has the following effect.
   register is answered with SLVERR and changes nothing.
 
 With ``rst_core_n`` released before rising edge k of ``clk_core``, the core
-domain reset is asserted up to and including edge k+3. A key sampled at edge
-k+4 is the first that gives a result.
+domain reset is asserted up to and including edge k+4. A key sampled at edge
+k+5 is the first that gives a result.
 
 Key input
 ---------
@@ -350,10 +350,11 @@ nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
 unmapped address, a write with WSTRB other than 4'b1111, a write to a
 read-only register, and the refusals in the register table. While the AXI or
 the core domain is in reset, AWREADY, WREADY and ARREADY are 0, and BVALID and
-RVALID are 0. The port sees the core domain reset at the ``clk_axi`` edge
-after it is asserted or released, one ``clk_core`` cycle late at most, so a
-transfer can still be taken in that cycle. It is then held as described in
-Clocks and resets. BRESP, RRESP and RDATA are 0 while their valid is low.
+RVALID are 0. For a core domain reset the port closes at the ``clk_axi``
+edge after the first ``clk_core`` edge that follows the fall of
+``rst_core_n``, which is before the reset takes effect, and opens again at
+the ``clk_axi`` edge after the fourth ``clk_core`` edge that follows its
+rise, once the reset has ended. BRESP, RRESP and RDATA are 0 while their valid is low.
 
 Registers
 ---------

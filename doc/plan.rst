@@ -583,14 +583,14 @@ Resets
 
 Each of rst_core_n, rst_axi_n and rst_sensor_n enters the reset synchronizer
 (``acl_reset_sync``) of its domain. The synchronizer has two stages of the
-kit's flop with asynchronous reset and set (DFFASRHQNx1) followed by two
+kit's flop with asynchronous reset and set (DFFASRHQNx1) followed by three
 plain flops. The pin resets the first stage and sets the second, which
 drives from its inverted output, so both give 0 at once and no inverter sits
-between them. The two plain stages make the assertion synchronous as well.
-The domain's registers take the fourth stage's output as a synchronous reset,
+between them. The three plain stages make the assertion synchronous as well.
+The domain's registers take the fifth stage's output as a synchronous reset,
 and an assertion in mid-cycle could otherwise corrupt AXI control registers
 or macro write controls. The domain reset therefore follows the pin at the
-second clock edge after it falls and is released at the fourth edge after it
+third clock edge after it falls and is released at the fifth edge after it
 rises. The minimum pin lengths and the power-up order (rst_core_n released
 only after rst_sensor_n has been low for its minimum length) are given in
 Usedom-ACL interface, Clocks and resets.
@@ -605,9 +605,12 @@ passes the pin, and each domain reset follows its pin during test.
 The AXI engine registers the core domain reset on clk_axi before it gates
 the readies and valids of the port. The core reset can change on a clk_core
 edge between two clk_axi edges, which would leave one core cycle to reach the
-AXI outputs against their 1.0 ns output delay. The port therefore sees a core
-reset at the next clk_axi edge, and a transfer can still be taken in that
-cycle. The engine holds any transfer that it has taken, shows no ready or
+AXI outputs against their 1.0 ns output delay. The engine therefore registers
+an early view of the core reset, the AND of the synchronizer's third and
+fourth stages, which falls two core edges before the domain reset takes
+effect and rises one edge before it ends. The port so closes before the
+reset and opens after it, and never takes a transfer while the core domain
+is in reset. The engine holds any transfer that it has taken, shows no ready or
 valid while the core is in reset, and serves the transfer once the core is
 back. The register file ignores requests during the reset. The access of
 such a transfer is either performed before the reset, which clears its

@@ -49,3 +49,24 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK & enable_latched;
 
 endmodule
+
+module INVx1_ASAP7_75t_R (
+  output Y,
+  input A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module AO22x1_ASAP7_75t_R (
+  output Y,
+  input A1,
+  input A2,
+  input B1,
+  input B2
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule

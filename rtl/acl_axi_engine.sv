@@ -43,9 +43,10 @@ module acl_axi_engine
 
   // A core reset leaves the engine as it is: a transfer already taken is
   // held, with no ready or valid shown, and served once the core is back.
-  // The core's reset is registered on clk_axi first, because it can change
-  // on a core edge between two AXI edges, which leaves no time to reach the
-  // AXI outputs.
+  // The core's early reset view is registered on clk_axi, because it can
+  // change on a core edge between two AXI edges, which leaves no time to
+  // reach the AXI outputs. It falls two core edges before the core domain
+  // reset takes effect, so the port has closed by then.
   logic active;
   logic core_up;
   logic shown;

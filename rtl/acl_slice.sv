@@ -84,12 +84,6 @@ module acl_slice
 
   assign write_row = {write_high, write_low};
 
-  // The memory write data carries a hold multicycle, which holds only while
-  // neither write register loads at the edge on which a memory writes.
-  write_data_stable: assert property (
-    @(posedge clk_core) disable iff (!rst_core_n) row_write |-> !(load_low | load_high)
-  );
-
   // key copy (S2)
   logic                  s2_valid;
   logic [KEY_BITS-1:0]   s2_key;

@@ -52,6 +52,7 @@ module usedom_acl
 
   // domain resets
   logic core_rst_n;
+  logic core_rst_early_n;
   logic axi_rst_n;
   logic sensor_rst_n;
 
@@ -59,21 +60,24 @@ module usedom_acl
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (core_rst_n)
+    .rst_n_sync  (core_rst_n),
+    .rst_n_early (core_rst_early_n)
   );
 
   acl_reset_sync u_reset_axi (
     .clk        (clk_axi),
     .rst_n      (rst_axi_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (axi_rst_n)
+    .rst_n_sync  (axi_rst_n),
+    .rst_n_early ()
   );
 
   acl_reset_sync u_reset_sensor (
     .clk        (clk_sensor),
     .rst_n      (rst_sensor_n),
     .scan_mode  (scan_mode),
-    .rst_n_sync (sensor_rst_n)
+    .rst_n_sync  (sensor_rst_n),
+    .rst_n_early ()
   );
 
   // bus engine and staging (AXI domain)
@@ -91,7 +95,7 @@ module usedom_acl
   acl_axi_engine u_axi (
     .clk              (clk_axi),
     .axi_rst_n        (axi_rst_n),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_early_n),
     .scan_en          (scan_en),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
