@@ -37,9 +37,3 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# memory write data
-# Write data comes from the two write registers, which load only in row-half
-# slots, and a memory writes only in the slot after the second half; the
-# assertion write_data_stable in the slice holds that no write register loads
-# on a write edge. Hold is therefore checked one cycle earlier.
-set_multicycle_path -hold 1 -to [get_pins */wd_in*]

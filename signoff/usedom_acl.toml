@@ -1,6 +1,7 @@
 include = "signoff/usedom_acl.limits.toml"
 design = "design.json"
 patience = 3
+related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/usedom_acl/synth/synth.v"
@@ -48,3 +49,56 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are word addressed and address bits 1:0 are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.u_stage1", "u_reset_core.u_stage2"]
+modes = ["func"]
+reason = "asserted asynchronously into the core reset synchronizer, released through its stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axi_n"]
+to = ["u_reset_axi.u_stage1", "u_reset_axi.u_stage2"]
+modes = ["func"]
+reason = "asserted asynchronously into the AXI reset synchronizer, released through its stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_sensor_n"]
+to = ["u_reset_sensor.u_stage1", "u_reset_sensor.u_stage2"]
+modes = ["func"]
+reason = "asserted asynchronously into the sensor reset synchronizer, released through its stages"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_axi_n", "rst_sensor_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers and each domain reset follows its pin, which the tester holds still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_core.sample_ack", "u_sensor_core.settings_request", "u_sensor_side.alarm", "u_sensor_side.loaded", "u_sensor_side.sample_request", "u_sensor_side.settings_ack", "u_sensor_side.up"]
+reason = "request and acknowledge of the two four-phase handshakes, the alarm, the loaded flag and the sensor domain's out-of-reset flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sensor_core.held_enable", "u_sensor_core.held_trim", "u_sensor_core.held_select", "u_sensor_core.held_set", "u_sensor_core.held_clear", "u_sensor_side.sample_temp", "u_sensor_side.sample_volt"]
+reason = "settings and samples are held still while their request is up and are taken on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only scan inputs, which scan_en deselects in functional mode"
