@@ -40,7 +40,7 @@ read_rtl -top $top {*}$boxes {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # wrapper cells stay as instantiated, the clock gates enabled or not
-set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx1_ASAP7_75t_* || ref_name =~ DFFASRHQNx1_ASAP7_75t_* || ref_name =~ DFFHQNx1_ASAP7_75t_*}]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICGx1_ASAP7_75t_* || ref_name =~ DFFASRHQNx1_ASAP7_75t_* || ref_name =~ DFFHQNx1_ASAP7_75t_* || ref_name =~ AO22x1_ASAP7_75t_* || ref_name =~ INVx1_ASAP7_75t_*}]
 
 if {$::env(SYNTH_STAGES) ne ""} {
   synthesize -stages $::env(SYNTH_STAGES)
