@@ -40,4 +40,11 @@ write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
 # shapes within 3 um of the edge are kept as drawn.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_factor 0 -edge_detail 3 $out/$::env(DESIGN_NAME).lef
+
+  # The view lists the wire that leaves each pin as an obstruction, so the
+  # top's wires that end on a pin broke the end-of-line keep-out against it
+  # (976 markers). That wire is the pin's own metal and joins the pin. The
+  # view has none of the slice's cuts either, so the cut layers up to V5 are
+  # closed over the same 3 um band.
+  exec python3 [file join [file dirname [info script]] abstract_pins.py] $out/$::env(DESIGN_NAME).lef 3 5
 }

@@ -2,9 +2,10 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 
-# M5 and M6 carry the slice's supply straps, and the match bits cross the
-# memory columns on them. With a quarter held back as well, the global routes
-# overflowed 41 edges at the memory edges, all of which the detailed router
-# cleared, so these two layers hold back less.
+# M5 and M6 carry supply straps at both levels. The slice's match bits cross
+# the memory columns on them, and the top's centre wires run north through
+# the sensor column. With a quarter held back as well, global routing
+# overflowed there (41 edges in the slice, 5 at the top), all of which the
+# detailed router cleared, so these two layers hold back less.
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.1

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each row is one run through the layout flow. Slack is at the slow corner
-with ideal clocks, hold at the fast corner before the clock tree, and
-overflow is the congestion estimate of the placed design. Every figure rests
-on the typical-only memory views and is an estimate.
+Each row is one run through the layout flow. For a placed run, slack is at
+the slow corner with ideal clocks, hold at the fast corner before the clock
+tree, and overflow is the congestion estimate of the placed design. For a
+routed run, slack and hold are those of the sign-off run, overflow is that
+of global routing, and the DRC count is the router checker's. Every figure
+rests on the typical-only memory views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,48 @@ on the typical-only memory views and is an estimate.
      - none over 100%, tightest 94%
      - not routed
      - 152,068
+   * - slice placement at E = 10, memories abutted
+     - 905bc37 and uncommitted layout files
+     - detailed placement
+     - +0.115
+     - 0
+     - -0.007
+     - none over 115%, tightest 108%
+     - not routed
+     - 21,659
+   * - slice placement at E = 10, memories apart, ports buffered
+     - 905bc37 and uncommitted layout files
+     - detailed placement
+     - +0.103
+     - 0
+     - +0.006
+     - none over 115%, tightest 107%
+     - not routed
+     - 21,667
+   * - top placement at E = 10, placed slice views
+     - 905bc37 and uncommitted layout files
+     - detailed placement
+     - -0.479 (scan_en)
+     - -68.667
+     - -8.878
+     - none over 100%, tightest 95%
+     - not routed
+     - 176,936
+   * - top placement at E = 10, scan ports held to one shift period
+     - 905bc37 and uncommitted layout files
+     - detailed placement
+     - +0.118
+     - 0
+     - -0.236
+     - none over 100%, tightest 95%
+     - not routed
+     - 176,936
+   * - slice first pass, M5 and M6 reserve lowered
+     - 800baed and uncommitted layout files
+     - GDS, SIGNOFF PASS
+     - +0.176
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 21,664

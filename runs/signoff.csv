@@ -1,16 +1,30 @@
 name,figure,value
 acl_slice,bench_latency_cycles,12
 acl_slice,bench_results_per_cycle,1
-acl_slice,cell_area_um2,1434.63
+acl_slice,cell_area_um2,1399.88
 acl_slice,core_area_um2,40226.8
 acl_slice,die_area_um2,40226.8
-acl_slice,excepted_endpoints,6656
-acl_slice,exceptions,3
-acl_slice,hold_slack_ns,0.011921
-acl_slice,multicycles,1
+acl_slice,excepted_endpoints,0
+acl_slice,exceptions,1
+acl_slice,hold_slack_ns,0.013234
 acl_slice,period_ns,1
-acl_slice,power_mw,67.3971
-acl_slice,setup_slack_ns,0.176226
-acl_slice,synth_cells,7779
+acl_slice,power_mw,67.3937
+acl_slice,setup_slack_ns,0.137728
+acl_slice,synth_cells,7781
 acl_slice,timed_endpoints,13270
-acl_slice,wire_length_um,350175
+acl_slice,wire_length_um,376031
+usedom_acl,bench_latency_cycles,12
+usedom_acl,bench_results_per_cycle,1
+usedom_acl,cell_area_um2,2518.65
+usedom_acl,core_area_um2,218815
+usedom_acl,die_area_um2,218815
+usedom_acl,excepted_endpoints,4850
+usedom_acl,exceptions,17
+usedom_acl,hold_slack_ns,0.007289
+usedom_acl,max_delays_ns,11
+usedom_acl,period_ns,1
+usedom_acl,power_mw,305.543
+usedom_acl,setup_slack_ns,-0.008356
+usedom_acl,synth_cells,8591
+usedom_acl,timed_endpoints,14970
+usedom_acl,wire_length_um,361763

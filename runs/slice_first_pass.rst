@@ -38,12 +38,15 @@ and hold at their pins rose to 25 ps before repair.
      - 0
      - 412
 
-On the final layout the slice has 992 hold buffers (760 after the tree and
-232 after global routing), none of them at a memory. 815 lie before register
-data inputs, nearly all on ``req_data``, whose minimum input delay of 0 counts
-from the mean clock arrival while the input registers are clocked about
-20 ps later. 174 lie before scan inputs. The write data pins carry the hold
-multicycle of the SDC and needed none.
+With the write-data hold multicycle in the SDC, the slice had 992 hold
+buffers (760 after the tree and 232 after global routing), none of them at a
+memory. 815 lay before register data inputs, nearly all on ``req_data``,
+whose minimum input delay of 0 counts from the mean clock arrival while the
+input registers are clocked about 20 ps later, and 174 before scan inputs.
+The multicycle has since been taken out of the SDC. On the final layout the
+slice has 801 hold buffers (720 after the tree and 79 after global routing):
+315 before the write-data pins of the memories, 5 before their address pins,
+427 before register data inputs and 19 before scan inputs.
 
 Routing
 -------
@@ -116,34 +119,54 @@ slice pin::
 
 With the shapes kept within 3 um of the edge, grown to merge, 20 pins were
 still shut in. The shapes there are now kept as drawn, and every pin is
-reached.
+reached. Two more changes followed from the top's sign-off runs (see the
+top's record): the wire that leaves each pin inside the slice is part of the
+pin in the view, and the cut layers V1 to V5 are closed over the 3 um band.
 
 Sign-off
 --------
 
-``signoff run signoff/acl_slice.toml`` gave SIGNOFF PASS, 27 checks passed.
+``signoff run signoff/acl_slice.toml`` gave SIGNOFF PASS, with 27 checks
+passed, on the layout of the last row above. The last layout, with the slew
+margin that the top needed (see its record), the write-data multicycle gone
+and the RTL of commit c519b88, passed every layout, timing and power check,
+and failed only gatesim, where the bench stops on the sensor's pins during a
+sensor reset from a random or all-ones start::
+
+    fail synth/test=workload: fails from seed1, ones: BENCH FAIL 1 errors,
+    14504 checks, after: ERROR at 28.718 ns (core edge 29): sensor pins
+    0x30b00 during sensor reset
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - setup slack, func, SS
-     - +0.176 ns
-   * - hold slack, func and shift, FF
-     - +0.012 ns
-   * - clock latency, skew, port skew
-     - 0.289, 0.031, 0.021 ns
-   * - clock slew at registers
-     - 29.0 ps
+     - SIGNOFF PASS run
+     - Last run
+   * - setup slack, func, SS (ns)
+     - +0.176
+     - +0.138
+   * - hold slack, FF (ns)
+     - +0.012
+     - +0.013
+   * - clock latency, skew, port skew (ns)
+     - 0.289, 0.031, 0.021
+     - 0.267, 0.016, 0.011
+   * - clock slew at registers (ps)
+     - 29.0
+     - 26.5
    * - router and DRC violations
      - 0 and 0
-   * - placed cells, cell area
-     - 11,791, 1,435 um2
+     - 0 and 0
+   * - placed cells, cell area (um2)
+     - 11,791, 1,435
+     - 11,853, 1,400
    * - utilization
      - 54.2%
-   * - power, static IR drop
-     - 67.4 mW, 0.42%
+     - 54.1%
+   * - power (mW), static IR drop
+     - 67.4, 0.42%
+     - 67.4, 0.58%
 
 Two earlier runs of the same configuration failed on the slice's own layout
 in no check. The first could not read the sensor's views, which the

@@ -64,6 +64,18 @@ and its reduction into a match register::
      - +6.0
      - 107%
      - 53.9%
+   * - M5 and M6 reserve lowered for routing
+     - +86.7
+     - 0
+     - +5.9
+     - 120%
+     - 53.8%
+
+The last row follows the lower track reserve on M5 and M6 that the first
+full pass took for global routing (see its record). The placer reads the same
+reserve and packs the channels tighter, so the congestion estimate rose to
+120% in the third compare channel, while global and detailed routing of that
+placement ended with no overflow and no violation.
 
 The ports were first left without buffers. Sign-off's electrical check found
 four inputs (``req_half``, ``req_valid``, ``req_write``, ``rst_core_n``) that

@@ -26,7 +26,6 @@ export SCAN_CHAINS = clk_core=0,1
 # routing layers, with the supply pins on the top one
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 
 # placement: cells gather at the macro pins, so the local density is held
 # well under the platform's default to spread the compare logic over the channels

@@ -23,7 +23,13 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
+# global routing layers and their reserve, set with the floorplan
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
+
 # placement
+# Sign-off's extraction read 15% more slew than the flow's on a long net at
+# the top, so design repair keeps a fifth of the slew limit in hand.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
