@@ -26,9 +26,9 @@ PNR_BLOCKS_acl_slice =
 # files each stage reads besides the stage before it
 PNR_INPUTS_synth = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
 	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL))
-PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/scan_swap.tcl \
+PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/route_layers.tcl \
 	$(PNR_HOOKS_$(LEVEL))
-PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl flow/route_layers.tcl
+PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
 PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
 PNR_INPUTS_checks = flow/place_checks.tcl $(PNR_SDC)
