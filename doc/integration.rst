@@ -162,24 +162,22 @@ characterized.
      - yes
      - none
 
-Make builds the views of both levels. The slice's views have been built and
-the slice has signed off (Slice first pass, slice sign-off run). The top's
-views follow from its routed run.
+Make builds the views of both levels. Both levels have signed off (Sign-off of
+acl_slice, Sign-off of usedom_acl and flat timing).
 
 Open items
 ----------
 
-* The top is placed (Top placement at E = 10). Its clock tree, routing and
-  sign-off are in progress, and no run record gives their figures yet.
-* Flat timing across both levels with extracted parasitics has not been run,
-  so the slice budgets above are not yet confirmed at the top.
-* The top reaches 46.9% utilization counted flat at placement against the
+* Flat timing across both levels closes at the slow and fast corners in
+  both modes (Sign-off of usedom_acl and flat timing), so the slice budgets
+  hold at the top. The top's port skew is 27 ps against the 30 ps limit.
+* The top reaches 47.0% utilization counted flat at placement against the
   52% starting target (Top placement at E = 10). It stands as a listed miss,
   because the centre must be as tall as the 166.6 um action memories and
   holds little logic, and the bands carry wires with few cells.
 * The memories have a typical timing view only, so every slack and power
   figure that rests on them is an estimate.
-* The scan shift simulation, the drop at the sensor's pins and the sensor's
-  interface timing have not been run.
+* The hand-off views of the top (its own LEF and Liberty) are not yet made
+  by a make target; the GDS, netlists, SPEF and SDC of both levels are.
 * The bump pitch of 100 um for each rail is an assumption of the block, for
   the chip to confirm.

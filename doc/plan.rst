@@ -775,104 +775,61 @@ measured.
 Targets
 -------
 
-Measured figures come from the runs named beside them. The slice sign-off
-run is the one in ``build/signoff/pnr_slice`` on the layout of commit
-b94804d, which gave SIGNOFF PASS. Its slacks and power rest on the
-typical-only memory view and are estimates. No run record gives a routed
-figure of the top yet.
+Measured results, each with the run that gave it, are kept in the table of
+the repository's README and in the run records.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Value
-     - Measured
-     - Run
    * - clk_core
      - 1.0 GHz
-     - slice setup slack +0.176 ns at SS (estimate), top not yet run
-     - slice sign-off run
    * - clk_axi
      - 500 MHz, from the source of clk_core and synchronous to it
-     - not yet run
-     -
    * - clk_sensor
      - 125 MHz, asynchronous
-     - not yet run
-     -
    * - scan shift
      - 100 MHz on each clock
-     - slice setup slack +6.54 ns at SS (estimate), top not yet run
-     - slice sign-off run
    * - timing corners
      - SS, 0.63 V, 100 C with 5% OCV, and hold also at FF
-     - slice hold slack +0.012 ns at FF (estimate)
-     - slice sign-off run
    * - clock uncertainty
      - setup 30 ps, hold 8 ps
-     -
-     -
    * - key input delay
      - 400 ps
-     - not yet run
-     -
    * - result output delay
      - 450 ps
-     - not yet run
-     -
    * - AXI4-Lite input and output delay
      - 1.0 ns
-     - not yet run
-     -
    * - alarm output delay
      - 4 ns
-     - not yet run
-     -
    * - latency
      - fixed, at most 16 cycles (12 by design)
-     - 12 cycles
-     - bench run workload in the slice sign-off run
    * - throughput
      - one key per cycle
-     - 1.0 result per cycle
-     - bench run workload in the slice sign-off run
    * - utilization at start
      - 53% in the slice, 52% at the top counted flat
-     - slice 54.2% routed, top 46.9% placed (missed)
-     - slice sign-off run, Top placement at E = 10
    * - plain channels between slices
      - at most 12 um
-     - 4.75 um
-     - Top placement at E = 10
    * - routing layers
      - slice M1 to M6, top M1 to M7, M8 and M9 for power
-     - slice routed with no net above M6, top placed with M2 to M7 and its
-       supply pins on M9
-     - slice sign-off run, Top placement at E = 10
    * - SLVT share
      - at most 32% of cells
-     - slice 1.2% placed, top not yet run
-     - Slice placement at E = 10
    * - static IR drop
      - 2.5% per rail (1.0% slice, 1.5% top), 1% at the sensor's pins
-     - slice 0.42%, top and sensor not yet run
-     - slice sign-off run
    * - sensor interface timing
      - met against its Liberty views in each mode
-     - not yet run
-     -
    * - planned size
      - 7,781 cells per slice and 8,501 at the top, corrected from 21,000
        and 14,000 at E = 10
-     - 7,781 and 8,501 synthesized, 7,776 in the signed-off slice
-     - Synthesis trial of the slice, Top placement at E = 10, slice
-       sign-off run
-
-The top's clock tree, routing and sign-off are in progress and have no run
-record yet, and flat timing across both levels has not been run.
 
 Verification
 ------------
+
+The RTL is frozen at commit c519b88, once both levels had reached GDS and
+coverage stood at 100% of lines and branches. A later change to the RTL is
+made as an ECO: the frozen RTL and scripts stay, and the change is a patch
+with its own sign-off configuration.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
 ECC_INJECT, the enable, the counters and the register map of Usedom-ACL

@@ -101,3 +101,48 @@ rests on the typical-only memory views and is an estimate.
      - 0
      - 0
      - 21,664
+   * - slice first pass, last layout (slew margin, no write-data multicycle)
+     - be99c72 and uncommitted layout files
+     - GDS, SIGNOFF PASS
+     - +0.138
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 21,629
+   * - top first pass, first sign-off
+     - 800baed and uncommitted layout files
+     - GDS, SIGNOFF FAIL
+     - +0.033
+     - 0
+     - +0.011
+     - 3
+     - 976
+     - 177,379
+   * - top, pins joined, M7 to M9 denser
+     - e812041 and uncommitted layout files
+     - GDS, checks run in part
+     - +0.039
+     - 0
+     - +0.012
+     - 5
+     - 0
+     - not read
+   * - top, slew margin
+     - e812041 and uncommitted layout files
+     - GDS, SIGNOFF FAIL
+     - -0.008
+     - -0.008
+     - +0.007
+     - 6
+     - 0
+     - not read
+   * - top first pass, M5 and M6 denser, cuts closed, ECO to +25 ps
+     - bf173b5 and uncommitted layout files
+     - GDS, SIGNOFF PASS
+     - +0.030
+     - 0
+     - +0.010
+     - 7
+     - 0
+     - 177,460

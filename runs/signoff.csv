@@ -15,16 +15,16 @@ acl_slice,timed_endpoints,13270
 acl_slice,wire_length_um,376031
 usedom_acl,bench_latency_cycles,12
 usedom_acl,bench_results_per_cycle,1
-usedom_acl,cell_area_um2,2518.65
+usedom_acl,cell_area_um2,2429.39
 usedom_acl,core_area_um2,218815
 usedom_acl,die_area_um2,218815
 usedom_acl,excepted_endpoints,4850
 usedom_acl,exceptions,17
-usedom_acl,hold_slack_ns,0.007289
+usedom_acl,hold_slack_ns,0.010145
 usedom_acl,max_delays_ns,11
 usedom_acl,period_ns,1
-usedom_acl,power_mw,305.543
-usedom_acl,setup_slack_ns,-0.008356
+usedom_acl,power_mw,305.183
+usedom_acl,setup_slack_ns,0.030114
 usedom_acl,synth_cells,8591
 usedom_acl,timed_endpoints,14970
-usedom_acl,wire_length_um,361763
+usedom_acl,wire_length_um,357949

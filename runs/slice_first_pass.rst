@@ -129,20 +129,22 @@ Sign-off
 ``signoff run signoff/acl_slice.toml`` gave SIGNOFF PASS, with 27 checks
 passed, on the layout of the last row above. The last layout, with the slew
 margin that the top needed (see its record), the write-data multicycle gone
-and the RTL of commit c519b88, passed every layout, timing and power check,
-and failed only gatesim, where the bench stops on the sensor's pins during a
-sensor reset from a random or all-ones start::
+and the RTL of commit c519b88, first passed every layout, timing and power
+check and failed only gatesim, where the bench stopped on the sensor's pins
+during a sensor reset from a random or all-ones start::
 
     fail synth/test=workload: fails from seed1, ones: BENCH FAIL 1 errors,
     14504 checks, after: ERROR at 28.718 ns (core edge 29): sensor pins
     0x30b00 during sensor reset
 
+With the bench of commit be99c72 the same layout gave SIGNOFF PASS.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - SIGNOFF PASS run
-     - Last run
+     - Earlier layout
+     - Last layout
    * - setup slack, func, SS (ns)
      - +0.176
      - +0.138

@@ -4,7 +4,7 @@ Top first pass
 The first run of ``usedom_acl`` at E = 10 from the synthesized netlist through
 the clock tree, routing, the ECO round, fill, extraction and the stream,
 with the routed slice's views and GDS, followed by whole sign-off runs. The
-runs were made on commits 905bc37 to 7700f13 with the layout files changed
+runs were made on commits 905bc37 to bf173b5 with the layout files changed
 in the working tree.
 
 Clock trees
@@ -58,7 +58,7 @@ register::
       reference u_resolve.res_hit/CLK  773.6 early,  capture 904.5 late
 
 Hold repair is therefore allowed 40% of the cells in buffers. The last run
-has 6,225 hold buffers (2,538 after the tree and 3,687 after global
+has 5,545 hold buffers (2,826 after the tree and 2,719 after global
 routing), most of them at the key, tag and AXI inputs and on the paths
 between clk_axi and clk_core. This is the largest cost of the top, and a
 shorter core tree is the way to cut it.
@@ -149,7 +149,12 @@ The detailed router cleared them and reported no violation.
      - 1.56
      - 0
      - slack, ir, drc, levels
-   * - LAST_ROW
+   * - M5 and M6 denser, cuts closed, ECO to +25 ps
+     - +30.1
+     - +10.1
+     - 0.73
+     - 0
+     - none
 
 Setup and hold are sign-off's, at the slow and fast corners. The second row
 is a run of the routing, drop, slack, clocks and electrical checks alone.
@@ -157,18 +162,41 @@ is a run of the routing, drop, slack, clocks and electrical checks alone.
 Sign-off
 --------
 
-The failures of the first whole run that lie outside the layout are these:
+``signoff run signoff/usedom_acl.toml`` on the last layout gave SIGNOFF PASS,
+with 29 checks passed, the slice's own run passing as well.
 
-* structure: constant outputs ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` and
-  unread inputs ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` are not
-  listed as allowed.
-* crossings: 6,852 crossings have no entry in the configuration (reset
-  synchronizers, sensor handshakes and their synchronizers).
-* gatesim: every test fails from a start with all registers at 1, on the
-  slice's assertion ``write_data_stable`` (``acl_slice.sv`` line 89).
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +0.030 ns
+   * - hold slack, FF
+     - +0.010 ns
+   * - clock latency, skew, port skew
+     - 0.834, 0.043, 0.027 ns
+   * - clock slew at registers
+     - 32.3 ps
+   * - router and DRC violations
+     - 0 and 0
+   * - placed cells, cell area
+     - 17,835, 2,429 um2
+   * - power
+     - 305 mW, of which 296 mW in the slices and memories
+   * - static IR drop, worst rail
+     - 0.73% (4.6 mV)
+   * - drop at the sensor's pins
+     - 1.3 mV on VDD, 4.0 mV on VSS (0.63%)
+
+The first whole run also failed in checks outside the layout (constant and
+unread AXI bits not allowed, crossings not listed, and gatesim on the
+slice's write-data assertion from an all-ones start). The configuration,
+RTL and bench were changed for them between the runs.
 
 Not checked
 -----------
 
 The memories have a typical view only, so every slack is an estimate. Flat
-timing across both levels was not run here.
+timing across both levels was not run here. The port skew of 27 ps leaves
+3 ps to the clocks check's 30 ps.
