@@ -177,7 +177,8 @@ Open items
   holds little logic, and the bands carry wires with few cells.
 * The memories have a typical timing view only, so every slack and power
   figure that rests on them is an estimate.
-* The hand-off views of the top (its own LEF and Liberty) are not yet made
-  by a make target; the GDS, netlists, SPEF and SDC of both levels are.
+* The top's own LEF and Liberty (``make views LEVEL=usedom_acl``) have not
+  been built or checked yet; the GDS, netlists, SPEF and SDC of both levels
+  and the slice's views have.
 * The bump pitch of 100 um for each rail is an assumption of the block, for
   the chip to confirm.
