@@ -27,7 +27,7 @@ set_input_delay {*}$outside -max 350 $requests
 set_input_delay {*}$outside -min 0 $requests
 
 # response interface
-set responses [get_ports {rsp_valid rsp_hit rsp_index*}]
+set responses [get_ports {rsp_hit rsp_index*}]
 set_output_delay {*}$outside -max 500 $responses
 set_output_delay {*}$outside -min 0 $responses
 

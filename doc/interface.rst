@@ -635,10 +635,6 @@ reset.
      - 128
      - in
      - key, or row half
-   * - ``rsp_valid``
-     - 1
-     - out
-     - result of a lookup
    * - ``rsp_hit``
      - 1
      - out
@@ -666,8 +662,9 @@ from edge m+3 (S4). Each half is loaded into its own write register at
 edge m, straight from ``req_data``. A second half writes the named macro at
 edge m+1 with the row {high write register, low write register}, and no
 macro is read in that slot. A second half without a new first half reuses
-the last first half, and a ``req_macro`` above E+2 writes nothing. While ``rsp_valid`` is 0,
-``rsp_hit`` and ``rsp_index`` are 0.
+the last first half, and a ``req_macro`` above E+2 writes nothing. ``rsp_hit`` and ``rsp_index``
+are 0 in every slot that is not the response to a lookup, so the slice has no
+response valid of its own.
 
 The slice budgets are 0.35 ns for inputs and 0.50 ns for outputs against
 ``clk_core``, counted from the mean clock arrival at the port registers.

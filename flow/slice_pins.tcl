@@ -19,7 +19,7 @@ set right [expr {$::floorplan(compare_x_0) + $::floorplan(compare_width_0) + $::
 set_io_pin_constraint -region bottom:$left-$right -pin_names $requests
 
 # responses leave above the rule channel, by the priority encoder
-set responses [concat rsp_valid rsp_hit [bus rsp_index] [bus scan_out]]
+set responses [concat rsp_hit [bus rsp_index] [bus scan_out]]
 set left [expr {$::floorplan(rule_channel_x) + $::floorplan(halo)}]
 set right [expr {$::floorplan(rule_x) - $::floorplan(halo)}]
 set_io_pin_constraint -region top:$left-$right -pin_names $responses

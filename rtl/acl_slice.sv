@@ -9,7 +9,6 @@ module acl_slice
   input  logic [MACRO_BITS-1:0]       req_macro,
   input  logic [GROUP_BITS-1:0]       req_group,
   input  logic [KEY_BITS-1:0]         req_data,
-  output logic                        rsp_valid,
   output logic                        rsp_hit,
   output logic [SLICE_INDEX_BITS-1:0] rsp_index,
   input  logic                        scan_en,
@@ -205,14 +204,6 @@ module acl_slice
   assign result_hit = s3_valid & hit;
 
   // response (S4)
-  always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      rsp_valid <= 1'b0;
-    end else begin
-      rsp_valid <= s3_valid;
-    end
-  end
-
   always_ff @(posedge clk_core) begin
     rsp_hit <= result_hit;
     rsp_index <= {s3_group, rule} & {SLICE_INDEX_BITS{result_hit}};

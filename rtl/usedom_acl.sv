@@ -285,7 +285,6 @@ module usedom_acl
   );
 
   // classifier slices (S1 to S4)
-  logic [SLICES-1:0]                       rsp_valid;
   logic [SLICES-1:0]                       rsp_hit;
   logic [SLICES-1:0][SLICE_INDEX_BITS-1:0] rsp_index;
 
@@ -298,7 +297,6 @@ module usedom_acl
     .req_macro  (req_macro[0]),
     .req_group  (req_group[0]),
     .req_data   (req_data[0]),
-    .rsp_valid  (rsp_valid[0]),
     .rsp_hit    (rsp_hit[0]),
     .rsp_index  (rsp_index[0]),
     .scan_en    (scan_en),
@@ -315,7 +313,6 @@ module usedom_acl
     .req_macro  (req_macro[1]),
     .req_group  (req_group[1]),
     .req_data   (req_data[1]),
-    .rsp_valid  (rsp_valid[1]),
     .rsp_hit    (rsp_hit[1]),
     .rsp_index  (rsp_index[1]),
     .scan_en    (scan_en),
@@ -332,7 +329,6 @@ module usedom_acl
     .req_macro  (req_macro[2]),
     .req_group  (req_group[2]),
     .req_data   (req_data[2]),
-    .rsp_valid  (rsp_valid[2]),
     .rsp_hit    (rsp_hit[2]),
     .rsp_index  (rsp_index[2]),
     .scan_en    (scan_en),
@@ -349,7 +345,6 @@ module usedom_acl
     .req_macro  (req_macro[3]),
     .req_group  (req_group[3]),
     .req_data   (req_data[3]),
-    .rsp_valid  (rsp_valid[3]),
     .rsp_hit    (rsp_hit[3]),
     .rsp_index  (rsp_index[3]),
     .scan_en    (scan_en),
