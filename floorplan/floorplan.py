@@ -16,6 +16,7 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 2.16
 MACRO_Y_GRID = 0.048
+STRAP_PITCH = 5.4
 
 # routing share of a channel or band: vertical M3 and M5, horizontal M4 and M6
 VERTICAL_TRACKS_PER_UM = 1 / 0.036 + 1 / 0.048
@@ -49,19 +50,23 @@ ACTION_PINS = 39 + 39 + 11 + 3
 KEY_BITS = 128
 ROW_BITS = 256
 GROUP_BITS = 6
+SELECT_BITS = 7
 REQUEST_PORTS = 1 + 1 + 1 + 4 + GROUP_BITS + KEY_BITS
-RESPONSE_PORTS = 1 + 1 + 11
+RESPONSE_PORTS = 1 + 11
 SLICES = 4
-AXI_BUS_WIRES = 16 + 32 + 32 + 8
-STAGING_HALF = 128
 AXI_PORTS = (16 + 2) + (32 + 4 + 2) + (2 + 2) + (16 + 2) + (32 + 2 + 2)
 WEST_EDGE_PINS = AXI_PORTS + 4 + 2 + 2 * 16
 
 # a scan flop with its share of the rows
 PORT_REGISTER_AREA = 0.5
 
-# utilization targets
+# utilization targets and the strip's aspect
 SLICE_UTILIZATION = 0.53
+TOP_UTILIZATION = 0.52
+ASPECT = 4.0
+# least sizes at which the centre's column and the north band routed
+LOGIC_COLUMN_LEAST = 20.0
+NORTH_BAND_LEAST = 12.96
 PLAIN_CHANNEL_MAX = 12.0
 
 # planned sizes, used until a netlist exists
@@ -173,45 +178,71 @@ class Slice:
     width: float
     height: float
     content: Content
+    rule_need: float = 0.0
+    compare_needs: list = field(default_factory=list)
 
     def utilization(self):
         return (self.content.cell_area + self.content.macro_area()) / (self.width * self.height)
 
+    def channels_short(self):
+        return [width < need for width, need in zip(self.compare_channels + [self.rule_channel],
+                                                    self.compare_needs + [self.rule_need])]
 
-def size_slice(entries, content):
+
+def slice_column_height(entries):
+    rows = max(max(entry_columns(entries)), RULE_MACROS)
+    return rows * MACRO_HEIGHT[ENTRY_MACRO] + (rows - 1) * STACK_GAP
+
+
+def slice_bands(span):
+    south = PORT_REGISTER_AREA * (REQUEST_PORTS + KEY_BITS) / (span * CELL_DENSITY) + MACRO_HALO
+    north = PORT_REGISTER_AREA * RESPONSE_PORTS / (span * CELL_DENSITY) + MACRO_HALO
+    return snap_up(south, Y_GRID), snap_up(north, Y_GRID)
+
+
+def channel_needs(entries, content, column_height):
+    """Width that each channel needs for its lengthwise wires and the cells of its read bits."""
     columns = entry_columns(entries)
-    rows = max(max(columns), RULE_MACROS)
-    column_height = rows * MACRO_HEIGHT[ENTRY_MACRO] + (rows - 1) * STACK_GAP
-    macro_width = MACRO_WIDTH[ENTRY_MACRO]
-
-    # each channel carries its wires lengthwise and holds the cells of the read bits it receives
     bits = read_bits(entries)
     vertical = VERTICAL_TRACKS_PER_UM * ROUTING_SHARE
     pairs = [columns[0] + columns[1]] + columns[2:]
     channel_bits = [count * ENTRY_READ_BITS for count in pairs] + [RULE_READ_BITS]
     lengthwise = [KEY_BITS + ROW_BITS + GROUP_BITS + 2] * len(pairs) + [ROW_BITS + GROUP_BITS + 5 * entries + 2]
-    channels = []
+    needs = []
     for wires, count in zip(lengthwise, channel_bits):
         cells = content.cell_area * count / bits / (column_height * CELL_DENSITY)
-        channels.append(max(wires / vertical + cells, TAP_ROW_MIN + 2 * MACRO_HALO))
-    columns_width = (len(columns) + 1) * macro_width
+        needs.append(max(wires / vertical + cells, TAP_ROW_MIN + 2 * MACRO_HALO))
+    return needs, channel_bits
 
-    # request and response registers sit in one band of rows each, below and above the columns
-    span = columns_width + sum(channels)
-    south_band = snap_up(PORT_REGISTER_AREA * (REQUEST_PORTS + KEY_BITS) / (span * CELL_DENSITY) + MACRO_HALO, Y_GRID)
-    north_band = snap_up(PORT_REGISTER_AREA * RESPONSE_PORTS / (span * CELL_DENSITY) + MACRO_HALO, Y_GRID)
-    height = snap_up(south_band + column_height + north_band, Y_GRID)
 
-    # widen the channels alike, by their read bits, until the slice meets its utilization
-    content_area = content.cell_area + content.macro_area()
-    needed = content_area / SLICE_UTILIZATION / height - columns_width
-    extra = max(0.0, needed - sum(channels))
-    channels = [width + extra * share / bits for width, share in zip(channels, channel_bits)]
-    channels = [snap_up(width, SITE_WIDTH) for width in channels]
-    width = snap_up(columns_width + sum(channels), X_GRID)
-    channels[-1] += width - columns_width - sum(channels)
+def slice_minimum(entries, content):
+    """The narrowest and lowest slice that its wires allow."""
+    column_height = slice_column_height(entries)
+    needs, _ = channel_needs(entries, content, column_height)
+    width = (len(entry_columns(entries)) + 1) * MACRO_WIDTH[ENTRY_MACRO] + sum(needs)
+    south, north = slice_bands(width)
+    return width, column_height + south + north
+
+
+def size_slice(entries, content, width, height):
+    columns = entry_columns(entries)
+    column_height = slice_column_height(entries)
+    columns_width = (len(columns) + 1) * MACRO_WIDTH[ENTRY_MACRO]
+
+    # The top's outline sets the slice's. Channels share the width left by the
+    # columns in proportion to what their wires and cells need, and the bands
+    # share the height left by the columns in proportion to their registers.
+    needs, channel_bits = channel_needs(entries, content, column_height)
+    spare = width - columns_width
+    channels = [snap_down(spare * need / sum(needs), SITE_WIDTH) for need in needs]
+    channels[-1] += spare - sum(channels)
+    south, north = slice_bands(width)
+    extra = height - column_height - south - north
+    south_share = snap_down(extra * south / (south + north), Y_GRID)
+    south += south_share
+    north += extra - south_share
     return Slice(entries, columns, column_height, channels[-1], channels[:-1],
-                 south_band, north_band, width, height, content)
+                 south, north, width, height, content, needs[-1], needs[:-1])
 
 
 @dataclass
@@ -220,7 +251,7 @@ class Top:
     east_column: float
     plain_channel: float
     pair_channel: float
-    sensor_gap: float
+    back_gap: float
     centre: float
     south_band: float
     north_band: float
@@ -237,17 +268,18 @@ class Top:
         return self.flat_content() / (self.width * self.height)
 
 
-def size_top(slice_, content):
-    horizontal = HORIZONTAL_TRACKS_PER_UM * ROUTING_SHARE
+def size_top(entries, slice_content, content):
+    horizontal = (1 / 0.039 + HORIZONTAL_TRACKS_PER_UM) * ROUTING_SHARE
     vertical = VERTICAL_TRACKS_PER_UM * ROUTING_SHARE
 
-    # bands carry their wires lengthwise on M4 and M6 above one set of register rows
+    # Bands carry their wires lengthwise on M2, M4 and M6 above one set of
+    # register rows. The bus engine sits at the centre with the register
+    # file, so the bus ports run west in the north band with the responses.
     register_rows = 4 * ROW_HEIGHT
-    south_wires = KEY_BITS + 1 + 1 + 1 + 4 + GROUP_BITS
+    south_wires = KEY_BITS + 1 + 1 + 1 + 4 + GROUP_BITS + SLICES // 2 * GROUP_BITS * SELECT_BITS
     south_band = snap_up(south_wires / horizontal + register_rows, Y_GRID)
-    north_wires = 2 * RESPONSE_PORTS + AXI_BUS_WIRES + STAGING_HALF
+    north_wires = 2 * RESPONSE_PORTS + AXI_PORTS
     north_band = snap_up(north_wires / horizontal + register_rows, Y_GRID)
-    height = snap_up(south_band + slice_.height + north_band, Y_GRID)
 
     # columns and channels under the tap width hold no rows and carry only their wires
     west_column = snap_up(WEST_EDGE_PINS / vertical, X_GRID)
@@ -255,10 +287,52 @@ def size_top(slice_, content):
     plain_channel = snap_up(2 * MACRO_HALO + 8 / vertical, X_GRID)
     pair_channel = snap_up(2 * ACTION_PINS / vertical + 2 * MACRO_HALO, X_GRID)
 
-    sensor_gap = snap_up(MACRO_WIDTH[SENSOR] + 2 * SENSOR_HALO + 2 * MACRO_HALO, X_GRID)
-    centre = snap_up(4 * MACRO_WIDTH[ACTION_MACRO] + 2 * pair_channel + sensor_gap, X_GRID)
-    width = snap_up(west_column + 4 * slice_.width + 2 * plain_channel + centre + east_column, X_GRID)
-    return Top(west_column, east_column, plain_channel, pair_channel, sensor_gap, centre,
+    # The pairs stand back to back, with at least their halos between them.
+    back_gap = snap_up(2 * MACRO_HALO, X_GRID)
+    centre = snap_up(4 * MACRO_WIDTH[ACTION_MACRO] + 2 * pair_channel + back_gap, X_GRID)
+    fixed = west_column + 2 * plain_channel + centre + east_column
+
+    # The slices are sized on the 4:1 strip whose height is the tallest on the
+    # grid at which the flat content still fills the start figure. That strip
+    # and the one at the die-area goal did not route (Top floorplan at 4:1):
+    # the north band overflowed where the bus and the first return hop meet
+    # the centre's logic. The strip is therefore the least 4:1 outline that
+    # gives the centre a column of rows between the back-to-back pairs and the
+    # north band the heights that routed.
+    slice_area = slice_content.cell_area + slice_content.macro_area()
+    flat = content.cell_area + content.macro_area() + SLICES * slice_area
+    start_height = snap_down(math.sqrt(flat / (TOP_UTILIZATION * ASPECT)), Y_GRID)
+    slice_width = snap_down((snap_down(ASPECT * start_height, X_GRID) - fixed) / SLICES, X_GRID)
+    _, slice_height = slice_minimum(entries, slice_content)
+    slice_height = snap_up(slice_height, Y_GRID)
+    north_band = max(north_band, NORTH_BAND_LEAST)
+    least_width = SLICES * slice_width + fixed - back_gap + LOGIC_COLUMN_LEAST
+    height = snap_up(max(least_width / ASPECT, slice_height + south_band + north_band), Y_GRID)
+    width = snap_down(ASPECT * height, X_GRID)
+    back_gap = snap_down(width - SLICES * slice_width - fixed + back_gap, X_GRID)
+    centre = snap_up(4 * MACRO_WIDTH[ACTION_MACRO] + 2 * pair_channel + back_gap, X_GRID)
+    fixed = west_column + 2 * plain_channel + centre + east_column
+
+    # The bands share the height that the slices leave by their wire counts.
+    # The slices' own straps must meet the top's, so the south band is a
+    # whole number of strap pitches: off the pitch, the top's M6 straps ran
+    # inside a slice's edge and their vias struck its closed cuts.
+    least_south = snap_up(south_band, STRAP_PITCH)
+    while True:
+        spare = height - slice_height
+        share = snap_down(spare * south_wires / (south_wires + north_wires), STRAP_PITCH)
+        south_band = max(least_south, share)
+        if spare - south_band >= north_band:
+            break
+        height += Y_GRID
+    width = snap_down(ASPECT * height, X_GRID)
+    back_gap = snap_down(width - SLICES * slice_width - fixed + back_gap, X_GRID)
+    centre = snap_up(4 * MACRO_WIDTH[ACTION_MACRO] + 2 * pair_channel + back_gap, X_GRID)
+    fixed = west_column + 2 * plain_channel + centre + east_column
+    north_band = spare - south_band
+    east_column = width - fixed + east_column - SLICES * slice_width
+    slice_ = size_slice(entries, slice_content, slice_width, slice_height)
+    return Top(west_column, east_column, plain_channel, pair_channel, back_gap, centre,
                south_band, north_band, width, height, slice_, content)
 
 
@@ -320,7 +394,7 @@ def top_numbers(top):
         "east_column": top.east_column,
         "plain_channel": top.plain_channel,
         "pair_channel": top.pair_channel,
-        "sensor_gap": top.sensor_gap,
+        "back_gap": top.back_gap,
         "centre_width": top.centre,
         "slice_width": slice_.width,
         "action_width": MACRO_WIDTH[ACTION_MACRO],
@@ -345,10 +419,10 @@ def top_numbers(top):
         numbers[f"slice_orientation_{index}"] = "R0" if index < 2 else "MY"
     numbers["slice_y"] = top.south_band
 
-    # action pairs face their own channels, and the sensor sits between the pairs at mid-length
+    # action pairs face their own channels and stand on the south band
     centre_x = numbers["centre_x"]
     action_width = MACRO_WIDTH[ACTION_MACRO]
-    action_y = top.south_band + (slice_.height - MACRO_HEIGHT[ACTION_MACRO]) / 2
+    action_y = snap_up(top.south_band, MACRO_Y_GRID)
     action_x = [
         centre_x,
         centre_x + action_width + top.pair_channel,
@@ -358,11 +432,22 @@ def top_numbers(top):
     for index, value in enumerate(action_x):
         numbers[f"action_x_{index}"] = value
         numbers[f"action_orientation_{index}"] = "MY" if index % 2 == 0 else "R0"
-    numbers["action_y"] = snap_down(action_y, MACRO_Y_GRID)
-    middle = (action_x[1] + action_width + action_x[2]) / 2
+    numbers["action_y"] = action_y
+    # The sensor stands above the east pair, with its halo at the centre's
+    # east edge, so that the north half of the centre keeps one block of rows
+    # for the logic between the result pins and the memories.
+    middle = top.width / 2
     numbers["middle_x"] = middle
-    numbers["sensor_x"] = snap_down(middle - MACRO_WIDTH[SENSOR] / 2, X_GRID)
-    numbers["sensor_y"] = snap_down(top.south_band + slice_.height / 2 - MACRO_HEIGHT[SENSOR] / 2, MACRO_Y_GRID)
+    sensor_x = centre_x + top.centre - MACRO_WIDTH[SENSOR] - SENSOR_HALO
+    numbers["sensor_x"] = snap_down(sensor_x, X_GRID)
+    sensor_y = action_y + MACRO_HEIGHT[ACTION_MACRO] + MACRO_HALO + SENSOR_HALO
+    numbers["sensor_y"] = snap_up(sensor_y, MACRO_Y_GRID)
+    if numbers["sensor_y"] + MACRO_HEIGHT[SENSOR] > top.height - MACRO_HALO:
+        raise SystemExit("floorplan: the sensor does not fit above the action memories")
+    numbers["aspect"] = round(top.width / top.height, 4)
+
+    # clock trunks run along the south band, below the key spine's registers
+    numbers["trunk_y"] = 4 * 2 * ROW_HEIGHT
     numbers["utilization"] = round(top.utilization(), 4)
     return numbers
 
@@ -398,7 +483,10 @@ def write_table(path, slices, tops, measured_entries):
         "",
     ]
     rows = []
-    for entries in sorted(slices):
+    for entries in range(6, 11):
+        if entries not in slices:
+            rows.append([entries] + ["bands do not fit"] + [""] * 8)
+            continue
         slice_ = slices[entries]
         top = tops[entries]
         rows.append([
@@ -406,13 +494,15 @@ def write_table(path, slices, tops, measured_entries):
             "+".join(str(count) for count in slice_.columns),
             " / ".join(f"{width:.1f}" for width in slice_.compare_channels),
             f"{slice_.rule_channel:.1f}",
+            f"{sum(slice_.compare_needs) + slice_.rule_need:.1f}",
             f"{slice_.width:.1f} x {slice_.height:.1f}",
             f"{100 * slice_.utilization():.1f}",
             f"{top.width:.1f} x {top.height:.1f}",
+            f"{top.width / top.height:.2f}",
             f"{100 * top.utilization():.1f}",
         ])
-    lines += table(rows, ["E", "Columns", "Compare (um)", "Rule (um)", "Slice (um)", "Slice %",
-                          "Top (um)", "Top flat %"])
+    lines += table(rows, ["E", "Columns", "Compare (um)", "Rule (um)", "Wire estimate (um)", "Slice (um)",
+                          "Slice %", "Top (um)", "Aspect", "Top flat %"])
     slice_ = slices[measured_entries]
     top = tops[measured_entries]
     lines += [
@@ -430,7 +520,7 @@ def write_table(path, slices, tops, measured_entries):
         ["east column", f"{top.east_column:.2f}"],
         ["plain channel", f"{top.plain_channel:.2f}"],
         ["action pair channel", f"{top.pair_channel:.2f}"],
-        ["sensor gap", f"{top.sensor_gap:.2f}"],
+        ["action back-to-back gap", f"{top.back_gap:.2f}"],
         ["centre", f"{top.centre:.2f}"],
         ["slice south band", f"{slice_.south_band:.2f}"],
         ["slice north band", f"{slice_.north_band:.2f}"],
@@ -479,8 +569,14 @@ def main():
         scale = read_bits(count) / read_bits(entries)
         content = Content(round(slice_content.cells * scale), slice_content.cell_area * scale,
                           {ENTRY_MACRO: count + RULE_MACROS}, slice_content.source)
-        slices[count] = size_slice(count, content)
-        tops[count] = size_top(slices[count], top_content)
+        try:
+            tops[count] = size_top(count, content, top_content)
+        except SystemExit as reason:
+            if count == entries:
+                raise
+            print(f"E = {count}: {reason}")
+            continue
+        slices[count] = tops[count].slice
 
     if arguments.table:
         write_table(arguments.table, slices, tops, entries)

@@ -1,6 +1,6 @@
-# clocks timed against each other, where a level has them
-if {[info exists ::env(CTS_BALANCE_TCL)]} {
-  source $::env(CTS_BALANCE_TCL)
+# the bus clock's match, where a level has one
+if {[info exists ::env(CTS_MATCH_TCL)] && $::env(CTS_MATCH_TCL) ne ""} {
+  source $::env(CTS_MATCH_TCL)
 }
 
 # Port budgets count from the mean arrival of the built tree, so the
@@ -9,9 +9,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 estimate_parasitics -placement
 
-# At the top the port budgets count from a tree about 900 ps deep, whose 5%
-# derates alone take some 90 ps off hold at the key and bus inputs, so hold
+# At the top the port budgets count from a tree about 600 ps deep, whose 5%
+# derates alone take some 60 ps off hold at the key and bus inputs, so hold
 # repair is allowed more buffers than its default fifth of the cells.
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
+
+# arrivals and hold buffers for the run records
+source [file join [file dirname [info script]] clock_report.tcl]

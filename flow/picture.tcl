@@ -16,4 +16,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+
+# cells, fences and the clock wiring over the floorplan, without the signal wires
+save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Signal} false} \
+  -display_option {{Nets/Clock} true} $::env(PICTURE_PNG)

@@ -9,3 +9,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # detailed router cleared, so these two layers hold back less.
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.1
+
+# At the top, M7 carries only the crossings of the slices and its straps
+# (under 3% used), and the last vertical overflow sat in the centre's column
+# between the pairs, so M7 holds back less there.
+if {$::env(MAX_ROUTING_LAYER) eq "M7"} {
+  set_global_routing_layer_adjustment M7 0.1
+}

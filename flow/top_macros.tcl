@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# sensor between the pairs; its halo cuts the rows around it, and the
+# sensor above the east pair; its halo cuts the rows around it, and the
 # blockage keeps cells off what rows remain
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "tvsensor"} {
@@ -58,8 +58,144 @@ $region setRegionType EXCLUSIVE
 set middle $::floorplan(middle_x)
 odb::dbBox_create $region [micron [expr {$middle - 10}]] 0 [micron [expr {$middle + 10}]] \
   [micron [expr {$::floorplan(south_band) - $::floorplan(halo)}]]
+set synchronizer {}
 foreach inst [$block getInsts] {
   if {[string match u_reset_core.* [$inst getName]]} {
     $region addInst $inst
+    lappend synchronizer $inst
   }
 }
+
+# The inverters that synthesis puts on the synchronized reset drive the
+# whole reset net, so they join the synchronizer, level by level. Left
+# free, the placer put them by the north band, and the reset to the slices
+# ran there and back.
+set queue $synchronizer
+while {[llength $queue]} {
+  set queue [lassign $queue inst]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [set net [$output getNet]] eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$gate getMaster] getName]]
+          && [$gate getRegion] eq "NULL"} {
+        $region addInst $gate
+        lappend queue $gate
+      }
+    }
+  }
+}
+
+# The first stage (T1) and the extract selects keep to the south band at
+# the centre, by the key pins and the extractors' spine. The bus engine,
+# staging, register file, sequencer, tag line, action store, resolve and
+# sensor logic keep to the north half of the centre, by the result pins.
+# Synthesis names only the registers by unit, so a gate goes with them by
+# its fan-in cone: it joins an area when every register, memory or port
+# that it feeds lies there.
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+proc sequential {inst} {
+  set master [$inst getMaster]
+  expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
+}
+proc area_of {inst} {
+  set name [plain_name $inst]
+  set unit [lindex [split $name .] 0]
+  if {[string match *_t1* $name] || [string match u_registers.g_extract* $name]} {
+    return first
+  }
+  if {$unit in {u_axi u_registers u_sequencer u_tag_line u_actions u_resolve u_sensor_core u_sensor_side}
+      || [[$inst getMaster] getName] in {fakeram7_2048x39 tvsensor}} {
+    return centre
+  }
+  return ""
+}
+
+# mark the fan-in cone of an endpoint with its area, through gates only
+proc mark_cone {endpoint area} {
+  set queue [list $endpoint]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue inst]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set gate [$driver getInst]
+        set name [$gate getName]
+        if {[sequential $gate] || [dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        dict set ::feeds($name) $area 1
+        lappend queue $gate
+      }
+    }
+  }
+}
+
+array set ::feeds {}
+foreach inst [$block getInsts] {
+  if {[sequential $inst]} {
+    set area [area_of $inst]
+    mark_cone $inst [expr {$area eq "" ? "free" : $area}]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [set net [$bterm getNet]] ne "NULL"} {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![sequential [$driver getInst]]} {
+        dict set ::feeds([[$driver getInst] getName]) free 1
+        mark_cone [$driver getInst] free
+      }
+    }
+  }
+}
+
+# areas, clear of each other and of the reset synchronizer's box
+set left [micron $::floorplan(centre_x)]
+set right [micron [expr {$::floorplan(centre_x) + $::floorplan(centre_width)}]]
+set top [micron $::floorplan(die_height)]
+set south [micron $::floorplan(south_band)]
+set reset_left [micron [expr {$middle - 10}]]
+set reset_right [micron [expr {$middle + 10}]]
+set reset_top [micron [expr {$::floorplan(south_band) - $::floorplan(halo)}]]
+set boxes(first) [list [list $left 0 $reset_left $south] [list $reset_right 0 $right $south] \
+  [list $reset_left $reset_top $reset_right $south]]
+set boxes(centre) [list [list $left [expr {$top / 2}] $right $top]]
+foreach area {first centre} {
+  set regions($area) [odb::dbRegion_create $block area_$area]
+  $regions($area) setRegionType INCLUSIVE
+  foreach box $boxes($area) {
+    odb::dbBox_create $regions($area) {*}$box
+  }
+}
+
+set counts {first 0 centre 0}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[sequential $inst]} {
+    set area [area_of $inst]
+  } elseif {[info exists ::feeds($name)] && [dict size $::feeds($name)] == 1} {
+    set area [lindex [dict keys $::feeds($name)] 0]
+  } else {
+    continue
+  }
+  if {$area in {first centre}} {
+    $regions($area) addInst $inst
+    dict incr counts $area
+  }
+}
+utl::report "areas hold [dict get $counts first] cells of the first stage and the extract selects\
+  and [dict get $counts centre] at the centre"

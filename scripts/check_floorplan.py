@@ -39,7 +39,8 @@ SLVT_SHARE = 32.0
 PLAIN_CHANNEL_MAX = 12.0
 SENSOR_HALO = 6.0
 MIDDLE_SPAN = 0.1
-UTILIZATION_START = (-1.0, 3.0)
+ASPECT = (3.96, 4.04)
+SLICE_UTILIZATION_CEILING = 60.0
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 FLOP = re.compile(r"^SDFH")
 
@@ -193,15 +194,25 @@ class Checker:
             width, height = self.lef.size["acl_slice"]
             macros += copies * (slice_cells + slice_macros - width * height)
         measured = 100 * (cells + macros) / core
-        low, high = UTILIZATION_START
         target = self.target["utilization"]
         if self.level == "usedom_acl":
             failed = measured < target
             bound = f"at least {target:.0f}%, flat"
         else:
-            failed = not (target + low <= measured <= target + high)
-            bound = f"{target + low:.0f}% to {target + high:.0f}% at placement"
+            # the 4:1 strip at the top's flat figure leaves the slices above
+            # their own start figure, so the slice is held between the two
+            failed = not (target <= measured <= SLICE_UTILIZATION_CEILING)
+            bound = f"{target:.0f}% to {SLICE_UTILIZATION_CEILING:.0f}% at placement"
         self.verdict("utilization", failed, f"{measured:.1f}% ({bound})")
+
+    def check_aspect(self):
+        if self.level != "usedom_acl":
+            return
+        x0, y0, x1, y1 = self.design.die
+        aspect = (x1 - x0) / (y1 - y0)
+        low, high = ASPECT
+        self.verdict("aspect", not (low <= aspect <= high),
+                     f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1 (planned {low} to {high})")
 
     def check_slvt(self):
         counts = defaultdict(int)
@@ -479,6 +490,7 @@ class Checker:
 
     def run(self, slice_design):
         self.check_utilization(slice_design)
+        self.check_aspect()
         self.check_slvt()
         self.check_pins()
         self.check_orientations()

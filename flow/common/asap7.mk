@@ -40,6 +40,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sinks.tcl
-export CTS_ARGS = -latency_as_skew
+# SLVT clock buffers took the slice's tree from 277-326 ps to 178-236 ps
+# against RVT, and hold buffers from 658 to 336
+CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ARGS = -latency_as_skew -buf_list {$(CTS_BUFFERS)}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

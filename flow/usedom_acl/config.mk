@@ -36,10 +36,9 @@ export MAX_ROUTING_LAYER = M7
 # placement: the bands and the centre hold all the top's cells
 export PLACE_DENSITY = 0.50
 
-# clock tree: the core tree spans the strip, so its skew is bounded, and
-# clk_axi is delayed to meet it
-export CTS_ARGS = -latency_as_skew -max_skew 40
-export CTS_BALANCE_TCL = $(PROJECT_ROOT)/flow/cts_balance.tcl
+# clock tree: the core tree spans the strip, so its skew is bounded
+export CTS_ARGS = -latency_as_skew -max_skew 40 -buf_list {$(CTS_BUFFERS)}
+export CTS_MATCH_TCL = $(PROJECT_ROOT)/flow/cts_match.tcl
 
 # stream: the slice from its own run; the sensor is a black box without a layout
 export ADDITIONAL_GDS = $(BUILD_DIR)/acl_slice/final/final.gds
