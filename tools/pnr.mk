@@ -32,7 +32,7 @@ PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.t
 PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
 PNR_INPUTS_checks = flow/place_checks.tcl $(PNR_SDC)
-PNR_INPUTS_cts = flow/cts_sinks.tcl flow/cts_repair.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_balance.tcl)
+PNR_INPUTS_cts = flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route =
 PNR_INPUTS_eco = flow/eco.tcl
 PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
@@ -169,7 +169,7 @@ $(foreach corner,slow typ fast,$(PNR_BUILD)/acl_slice/abstract/acl_slice_$(corne
 # the router cannot draw, so the picture comes from openroad
 PICTURE_WIDTH_acl_slice = 1000
 PICTURE_WIDTH_usedom_acl = 1800
-PICTURE_STAGE ?= place/placed.def
+PICTURE_STAGE ?= final/final.def
 
 layout-picture:
 	QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
