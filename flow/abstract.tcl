@@ -26,7 +26,11 @@ read_sdc $constraints_file
 # routed views take the extracted wires and the built tree
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set parasitics $::env(RESULTS_DIR)/6_final.spef
+  if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
+    set parasitics $::env(VIEW_SPEF_DIR)/[dict get {slow SS typ TT fast FF} $corner].spef
+  }
+  read_spef $parasitics
   set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
@@ -44,7 +48,8 @@ if {$corner eq "slow"} {
   # The view lists the wire that leaves each pin as an obstruction, so the
   # top's wires that end on a pin broke the end-of-line keep-out against it
   # (976 markers). That wire is the pin's own metal and joins the pin. The
-  # view has none of the slice's cuts either, so the cut layers up to V5 are
-  # closed over the same 3 um band.
-  exec python3 [file join [file dirname [info script]] abstract_pins.py] $out/$::env(DESIGN_NAME).lef 3 5
+  # view has none of the level's cuts either, so the cut layers below its top
+  # routing layer are closed over the same 3 um band.
+  set top_cut [expr {[string range $::env(MAX_ROUTING_LAYER) 1 end] - 1}]
+  exec python3 [file join [file dirname [info script]] abstract_pins.py] $out/$::env(DESIGN_NAME).lef 3 $top_cut
 }

@@ -141,12 +141,143 @@ report_checks -path_delay min -group_path_count 20 -format end -digits 1 >> $rep
 report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
 report_parasitic_annotation >> $report
+set to_ns [expr {[sta::unit_scale time] / 1e-9}]
+set clock_names [lmap clock [all_clocks] {get_name $clock}]
+
+# Boundary figures of every block pin, for the block's budgets. Times at
+# the pin count from the mean of the early and late clock arrival at the
+# block's port registers (those that capture an input or launch an output,
+# clock gates left out), as the budgets do. The block's clock pins carry no
+# budget.
+proc clock_middle {pin} {
+  set register [get_pins -quiet "[file dirname [get_full_name $pin]]/CLK"]
+  if {$register eq ""} {
+    return ""
+  }
+  with_output_to_variable text {report_arrival -digits 6 $register}
+  if {[scan [lindex [regexp -inline {\^\) r ([-0-9.]+):([-0-9.]+)} $text] 0] {^) r %f:%f} early late] != 2} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc boundary_point {path instance direction} {
+  set inside 0
+  foreach point [get_property $path points] {
+    # points of a path through an ideal net carry no pin
+    if {[catch {get_full_name [get_property $point pin]} pin_name]} {
+      continue
+    }
+    set within [string match $instance/* $pin_name]
+    if {($direction eq "input" && $within) || ($direction eq "output" && $inside && !$within)} {
+      return $point
+    }
+    set inside $within
+  }
+  return ""
+}
+
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+  set boundary [open $::env(FLAT_BOUNDARY) w]
+  foreach instance $instances {
+    set rows {}
+    set arrivals {}
+    foreach pin [get_pins $instance/*] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[file tail $name] in $clock_names} {
+        continue
+      }
+      set row [list $name $direction]
+      foreach side {max min} {
+        set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
+        if {$path eq ""} {
+          lappend row none none
+          continue
+        }
+        lappend row [get_property $path slack]
+        set point [boundary_point $path $instance $direction]
+        if {$direction eq "input"} {
+          set register [get_property $path endpoint_clock_pin]
+          set time [expr {$point eq "" ? "" : [get_property $point arrival]}]
+        } else {
+          set register [get_property $path startpoint]
+          set time [expr {$point eq "" ? "" : [get_property $point [expr {$side eq "max" ? "required" : "arrival"}]]}]
+        }
+        lappend row [expr {$time eq "" ? "none" : $time}]
+        set cell [get_cells -quiet [file dirname [get_full_name $register]]]
+        if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
+          set middle [clock_middle $register]
+          if {$middle ne ""} {
+            lappend arrivals $middle
+          }
+        }
+      }
+      lappend rows $row
+    }
+    if {![llength $arrivals]} {
+      puts "flat timing: FAIL: no port register of $instance has a clock arrival"
+      exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach row $rows {
+      set line [lrange $row 0 1]
+      foreach {slack time} [lrange $row 2 end] {
+        lappend line [expr {$slack eq "none" ? "none" : [format %.4f [expr {$slack * $to_ns}]]}]
+        lappend line [expr {$time eq "none" ? "none" : [format %.4f [expr {($time - $mean) * $to_ns}]]}]
+      }
+      puts $boundary [join $line " "]
+    }
+    puts [format "flat timing %s: mean clock arrival at the port registers of %s %.3f ns" $label $instance [expr {$mean * $to_ns}]]
+  }
+  close $boundary
+}
+
+# Worst paths across the block boundary, for the hand-off reports
+if {[info exists ::env(FLAT_BOUNDARY_REPORT)] && $::env(FLAT_BOUNDARY_REPORT) ne ""} {
+  set boundary_report $::env(FLAT_BOUNDARY_REPORT)
+  set inputs {}
+  set outputs {}
+  foreach instance $instances {
+    foreach pin [get_pins $instance/*] {
+      if {[file tail [get_full_name $pin]] in $clock_names} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+      } else {
+        lappend outputs $pin
+      }
+    }
+  }
+  set stream [open $boundary_report w]
+  puts $stream "flat timing $label"
+  foreach {title variable} {"top netlist" FLAT_TOP_NETLIST "block netlist" FLAT_BLOCK_NETLIST
+                            "top parasitics" FLAT_TOP_SPEF "block parasitics" FLAT_BLOCK_SPEF
+                            "top constraints" FLAT_SDC "block exceptions" FLAT_BLOCK_SDC} {
+    if {[info exists ::env($variable)]} {
+      puts $stream "$title: [file normalize $::env($variable)]"
+    }
+  }
+  puts $stream "block instances: $instances"
+  foreach {check wns tns} $figures {
+    puts $stream [format "summary %s: WNS %.3f ns TNS %.3f ns" $check [expr {$wns * $to_ns}] [expr {$tns * $to_ns}]]
+  }
+  close $stream
+  foreach {side direction pins} [list max into $inputs max "out of" $outputs min into $inputs min "out of" $outputs] {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set stream [open $boundary_report a]
+    puts $stream "\nworst $check paths $direction the block copies"
+    close $stream
+    report_checks -through $pins -path_delay $side -group_path_count 5 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 >> $boundary_report
+  }
+}
 
 if {$estimated} {
   puts "flat timing $label: dry run on placed data with estimated parasitics and ideal clocks"
 }
 set failed 0
-set to_ns [expr {[sta::unit_scale time] / 1e-9}]
 foreach {check wns tns} $figures {
   set verdict pass
   if {$wns < 0} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import sys
 
 SUPPLY_V = 0.63
@@ -53,6 +54,35 @@ def read_voltages(path, instance, pin):
     return at_pin, every
 
 
+def liberty_leakage(path, cell):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise DropError(f"cannot read {path}: {error.strerror}")
+    unit = re.search(r'leakage_power_unit\s*:\s*"?1(pW|nW|uW|mW)"?', text)
+    body = re.search(r'cell\s*\(\s*"?' + re.escape(cell) + r'"?\s*\)\s*\{(.*)', text, re.S)
+    if not unit or not body:
+        raise DropError(f"{path} has no leakage unit or no cell {cell}")
+    leakage = re.search(r"cell_leakage_power\s*:\s*([0-9.eE+-]+)", body.group(1))
+    if not leakage:
+        raise DropError(f"{path} gives {cell} no cell_leakage_power")
+    scale = {"pW": 1e-12, "nW": 1e-9, "uW": 1e-6, "mW": 1e-3}[unit.group(1)]
+    return float(leakage.group(1)) * scale
+
+
+def run_power(path, instance):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise DropError(f"cannot read {path}: {error.strerror}")
+    found = re.findall(r'"' + re.escape(instance) + r'" "([0-9.eE+-]+)"', text)
+    if len(found) != 1:
+        raise DropError(f"{path} gives {instance} {len(found)} power figures, and one is needed")
+    return float(found[0])
+
+
 def main():
     parser = argparse.ArgumentParser(description="Static drop at the supply pins of one instance.")
     parser.add_argument("--vdd", required=True, help="voltage CSV of the power net")
@@ -62,7 +92,28 @@ def main():
     parser.add_argument("--vss-pin", default="VSS")
     parser.add_argument("--supply", type=float, default=SUPPLY_V, help="supply of the analysed corner in volts")
     parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="largest drop in percent of the supply")
+    parser.add_argument("--power-script", help="script of the drop run, which lists the power of each instance")
+    parser.add_argument("--liberty", help="Liberty view of the instance, whose leakage is its whole power")
+    parser.add_argument("--cell", default="tvsensor")
     args = parser.parse_args()
+
+    # The sensor's power is its Liberty leakage alone. A run that adds a
+    # figure of its own on top counts it twice and overstates the drop.
+    if args.power_script or args.liberty:
+        try:
+            if not (args.power_script and args.liberty):
+                raise DropError("--power-script and --liberty go together")
+            leakage = liberty_leakage(args.liberty, args.cell)
+            power = run_power(args.power_script, args.instance)
+        except DropError as error:
+            print(f"sensor ir: FAIL: {error}")
+            return 1
+        counted = "once" if leakage <= power < 1.1 * leakage else "not once"
+        print(f"sensor ir: {args.instance} draws {1000 * power:.3f} mW in the run, its Liberty leakage is "
+              f"{1000 * leakage:.3f} mW, counted {counted}")
+        if counted != "once":
+            print("sensor ir: FAIL: the run does not count the sensor's power exactly once")
+            return 1
 
     try:
         power, power_all = read_voltages(args.vdd, args.instance, args.vdd_pin)

@@ -1,0 +1,1 @@
+set ::so::watts [list "u_other" "1.0e-06" "u_sensor" "0.0015002"]
