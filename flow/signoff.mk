@@ -2,6 +2,8 @@
 OWN_BUILD = $(BUILD)/own
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_LEVELS = acl_slice usedom_acl
+# more options for each run, such as --record or --release
+SIGNOFF_ARGS ?=
 
 # final reads the sign-off runs' outputs, routed the layout flow's own, and placed
 # the placed databases with estimated parasitics
@@ -14,7 +16,7 @@ OWN_STAGE ?= final
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff:$$level"; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
 		$(MAKE) --no-print-directory own-checks LEVEL=$$level OWN_STAGE=final || failed="$$failed own:$$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL ($$failed )"; exit 1; fi; \

@@ -146,3 +146,66 @@ rests on the typical-only memory views and is an estimate.
      - 7
      - 0
      - 177,460
+   * - slice at 4:1 (185.76 x 194.40 um), SLVT clock buffers
+     - 10e5a95 and uncommitted layout files
+     - GDS, SIGNOFF PASS
+     - +0.165
+     - 0
+     - +0.014
+     - 2
+     - 0
+     - 36,112
+   * - top at 4:1, attempt 1 (872.64 x 218.16 um)
+     - 10e5a95 and uncommitted layout files
+     - detailed placement
+     - -1.044
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 190,374
+   * - top at 4:1, attempt 2, centre fenced by cones
+     - 10e5a95 and uncommitted layout files
+     - global route
+     - -0.299
+     - not read
+     - not read
+     - 1,995
+     - not routed
+     - 190,374
+   * - top at 4:1, attempt 3, first stage apart
+     - 10e5a95 and uncommitted layout files
+     - global route
+     - -0.036 to -0.090
+     - not read
+     - not read
+     - 3,442 to 4,520
+     - not routed
+     - 190,374
+   * - top at 4:1, attempt 4 (881.28 x 220.32 um)
+     - 10e5a95 and uncommitted layout files
+     - global route
+     - -0.096
+     - not read
+     - not read
+     - 2,977
+     - not routed
+     - 194,166
+   * - top at 4:1, attempt 5 (889.92 x 222.48 um)
+     - 10e5a95 and uncommitted layout files
+     - detailed route
+     - -0.157
+     - not read
+     - not read
+     - 3
+     - 662
+     - 197,990
+   * - top at 4:1, attempt 6 (898.56 x 224.64 um), first sign-off
+     - 4ec3446
+     - GDS, SIGNOFF FAIL (clock slew, die area)
+     - +0.049
+     - 0
+     - +0.012
+     - 5
+     - 0
+     - 201,850

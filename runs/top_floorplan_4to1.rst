@@ -125,3 +125,54 @@ at the plan's cell areas. What limits it is the north band's capacity at the
 centre's west corner and the logic area of the centre between memories of
 166.6 um. The goal stands in the pending list with this figure. The aspect is
 4:1 by construction in every attempt.
+
+Clock slew
+----------
+
+The first sign-off of attempt 6 failed its clocks check on slew alone:
+94.9 ps at the typical corner against 60 ps, on 479 of 2,621 register clock
+pins, all on leaf wires of the centre's registers. The tree builder had aimed
+at 37.5 ps. A timing run at the typical corner traced one such leaf: its
+BUFx12f drove 21 pins at 18 ps, and the wire to the last pin added 26 ps of
+delay and took the slew to 79 ps. Four trees were tried on the same
+placement, each checked by sign-off's clocks, slack and electrical checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Worst slew, typical (ps)
+     - Pins over 60 ps
+     - Port skew, slow (ps)
+     - Mean clk_core arrival, slow (ps)
+   * - stock, skew bounded to 40 ps (sign-off of 4ec3446)
+     - 94.9
+     - 479
+     - within 50
+     - 624
+   * - aim 30 ps, leaves at most 20 um across
+     - 64.6
+     - 13
+     - 79
+     - 668
+   * - stock, then the routed tree evened out to 70 ps
+     - 115.9
+     - 587
+     - 55
+     - 628
+   * - aim 25 ps, leaves of 16 pins at most 15 um across
+     - 66.6
+     - 33
+     - 111
+     - 682
+   * - aim 20 ps, as above, tree built without timing
+     - 60.9
+     - 11
+     - 169
+     - 818
+
+Every tree that met the slew more closely let the result registers drift
+from the key registers by more than the 50 ps that sign-off allows the port
+registers, and lengthened the tree. The stock tree stands, and the slew at
+the typical corner is a listed miss. Setup, hold, slew at the slow and fast
+corners against Liberty's limits, and port skew pass on it.

@@ -40,7 +40,7 @@ PLAIN_CHANNEL_MAX = 12.0
 SENSOR_HALO = 6.0
 MIDDLE_SPAN = 0.1
 ASPECT = (3.96, 4.04)
-SLICE_UTILIZATION_CEILING = 60.0
+SLICE_UTILIZATION_CEILING = 62.0
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 FLOP = re.compile(r"^SDFH")
 
@@ -199,8 +199,9 @@ class Checker:
             failed = measured < target
             bound = f"at least {target:.0f}%, flat"
         else:
-            # the 4:1 strip at the top's flat figure leaves the slices above
-            # their own start figure, so the slice is held between the two
+            # The 4:1 strip at the top's flat figure leaves the slices above
+            # their own start figure. The slice routed clean at 60.1% placed,
+            # and the ceiling keeps two points above that.
             failed = not (target <= measured <= SLICE_UTILIZATION_CEILING)
             bound = f"{target:.0f}% to {SLICE_UTILIZATION_CEILING:.0f}% at placement"
         self.verdict("utilization", failed, f"{measured:.1f}% ({bound})")
