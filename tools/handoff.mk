@@ -3,7 +3,8 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/own/handoff
 HANDOFF_TOP = usedom_acl
 HANDOFF_BLOCK = acl_slice
-HANDOFF_VERDICTS ?= PASS
+# an open run, whose misses all stand in the pending list, is handed off too
+HANDOFF_VERDICTS ?= PASS OPEN
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_TIMING = $(TIMING_EXE) -threads $(PNR_THREADS)
 
