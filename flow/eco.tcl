@@ -10,8 +10,10 @@ set_propagated_clock [all_clocks]
 remove_fillers
 
 # Sign-off's extraction read a clock gate's enable at the top 16 ps later
-# than this one, so setup is repaired to 25 ps.
-repair_routed_timing -setup_margin 25 -hold_margin 5 \
+# than this one, and flat timing of both levels counts the result ports from
+# a mean arrival about 60 ps earlier than the top's own run, so setup is
+# repaired to 70 ps.
+repair_routed_timing -setup_margin 70 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin $::env(SLEW_MARGIN)]
 filler_placement $::env(FILL_CELLS)
