@@ -70,7 +70,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place eqcheck-placed cts route final views abstract layout-picture
+.PHONY: netlist floorplan place equiv-placed cts route final views abstract layout-picture
 
 # synthesis reruns only when its sources change in content
 PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(SYNTH_MACROS_$(LEVEL))
@@ -114,7 +114,7 @@ place: floorplan
 # the placed netlist, chains stitched, against the RTL
 PLACED_NETLIST ?= $(PNR_DIR)/place/placed.v
 
-eqcheck-placed:
+equiv-placed:
 	test -f $(PLACED_NETLIST) || $(MAKE) --no-print-directory place LEVEL=$(LEVEL)
 	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PLACED_NETLIST)
 
