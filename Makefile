@@ -15,7 +15,7 @@ all: ci
 ci: model-test signoff-quick
 	$(MAKE) --no-print-directory place LEVEL=acl_slice
 	$(MAKE) --no-print-directory check-floorplan LEVEL=acl_slice
-	$(MAKE) --no-print-directory eqcheck-placed LEVEL=acl_slice
+	$(MAKE) --no-print-directory equiv-placed LEVEL=acl_slice
 	$(MAKE) --no-print-directory synth LEVEL=usedom_acl
 	$(MAKE) --no-print-directory early
 

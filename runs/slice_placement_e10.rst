@@ -95,10 +95,8 @@ The placed netlist, written without taps, was proved equal to the RTL with
 scan_en held at 0, the scan outputs removed from both sides and the stitched
 chains in place (EQUIVALENT, exit 0, in 4 s). The same target was run once on
 a copy of the netlist in which one AND2 of the compare logic was changed to
-an OR2, and failed as it must::
-
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-    make: *** [tools/pnr.mk:117: eqcheck-placed] Error 2
+an OR2, and failed as it must: the checker found the netlists not
+equivalent and exited with 1, and the make target failed with it.
 
 The early sign-off run on the placed DEF gave SIGNOFF PARTIAL with lock,
 placement (taps), constrained, exceptions and sdc passed.
