@@ -8,9 +8,8 @@ same way and are listed after them. Each row gives a failing case, its
 severity, the fix now in the design or the reason for none, and the
 testbench run or flow run that covers it. Bench runs are named as in
 Usedom-ACL design specification, Verification, and flow runs by the title of
-their run record. The slice sign-off run is the one in
-``build/signoff/pnr_slice``, which gave SIGNOFF PASS on the slice's layout of
-commit b94804d.
+their run record. Sign-off of acl_slice is the slice's whole sign-off run,
+and Sign-off of usedom_acl and flat timing is the top's.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +101,8 @@ commit b94804d.
        from the first clock tree, where their inputs had 13 ps of hold at the
        fast corner and 188 ps of setup to spare. Write data is row 21.
      - Slice first pass (25 ps at the memory inputs before repair, no hold
-       buffer at a memory input), slice sign-off run (hold +0.012 ns at FF,
-       an estimate)
+       buffer at a memory's address or enable), Sign-off of acl_slice (hold
+       +0.014 ns at FF, an estimate)
    * - 10
      - With 15 um and 8 um bands, 12 um channels and end columns the top
        reaches 46% flat at 900 x 225 um against 52%.
@@ -111,9 +110,8 @@ commit b94804d.
      - Bands and channels are sized from their wire counts, no spare columns
        are kept, and the outline is derived from the synthesized netlists.
        52% flat stays out of reach, because the centre must be as tall as
-       the 166.6 um action memories, and it stands as a listed miss.
-     - Top placement at E = 10 (46.9% flat, the one failing item of the
-       floorplan check)
+       the 166.6 um action memories, and it stands as a listed miss (row 24).
+     - Top placement at E = 10 (46.9% flat), Top floorplan at 4:1
    * - 11
      - The slice held E only up to 8. At E = 10 two columns of five memories
        need 234 um of height in a 205 um slice.
@@ -121,14 +119,15 @@ commit b94804d.
      - Entry columns hold at most four memories. E of 9 or 10 adds a third
        column with its own compare channel, and the generator gives sizes for
        E from 6 to 10.
-     - floorplan generator (size table), Slice placement at E = 10 (columns
-       of 4, 3 and 3 in 206.93 x 194.40 um)
+     - floorplan generator (size table), Slice placement at E = 10 and Top
+       floorplan at 4:1 (columns of 4, 3 and 3 in 206.93 and then
+       185.76 x 194.40 um)
    * - 12
      - The height stack of 15 + 205 + 8 um exceeded the 225 um strip.
      - minor
      - The generator derives the bands from their wires and the strip from
-       the netlists, 10.80 + 194.40 + 15.12 = 220.32 um at E = 10.
-     - Top placement at E = 10 (993.17 x 220.32 um)
+       the netlists, 16.20 + 194.40 + 14.04 = 224.64 um at E = 10.
+     - Top placement at E = 10, Top floorplan at 4:1 (898.56 x 224.64 um)
    * - 13
      - The result outputs were said to miss the 450 ps budget because the
        clock latency at the centre is balanced to the slices.
@@ -136,7 +135,8 @@ commit b94804d.
      - No fault, because port budgets count from the mean clock arrival at
        the port registers. The port registers must still arrive together,
        which sign-off's port skew check holds.
-     - slice sign-off run (port skew 0.021 ns), the top's sign-off
+     - Sign-off of acl_slice (port skew 9.9 ps), Sign-off of usedom_acl and
+       flat timing (port skew 27 ps on the first-pass layout)
    * - 14
      - Reset assertion reached the synchronous-reset registers at any time
        in the cycle through the asynchronous stages of the reset
@@ -174,8 +174,8 @@ commit b94804d.
      - serious
      - The stub is dropped. Every simulation takes the behavioural model,
        which the sign-off configurations name for the sensor.
-     - bench runs sensor and sensor_reset, seeds 1 and 2, passing in the
-       slice sign-off run
+     - bench runs sensor and sensor_reset, seeds 1 and 2, passing in Sign-off
+       of acl_slice
    * - 18
      - The AXI readies and valids were gated straight by the core domain
        reset. That reset can change on a clk_core edge between two clk_axi
@@ -215,13 +215,112 @@ commit b94804d.
        pins of a memory needed hold buffers.
      - minor
      - Each half has a write register loaded straight from the request
-       ports, and the memory writes from both in the second half's slot. No
-       write register loads at a write edge, so a hold multicycle stands on
-       the write data, with the assertion write_data_stable as its reason.
-     - the assertion in every bench run, most of all loads, seeds 1 and 2,
-       and Slice first pass (no hold buffer on write data)
+       ports in its own slot, and the memory writes from both in the second
+       half's slot. The write data carries no timing exception, and its hold
+       is repaired as on any other path.
+     - bench runs loads, seeds 1 and 2, and Slice first pass (315 hold
+       buffers before the write-data pins once the exception was dropped)
+   * - 22
+     - The slice's ``rsp_valid`` register and port fed nothing at the top,
+       because ``rsp_hit`` and ``rsp_index`` are already zero outside a
+       lookup's response slot. Two mutants on it survived, since no output
+       showed them.
+     - minor
+     - The register and the port are removed. Usedom-ACL interface,
+       Classifier slice, states that hit and index are zero in every other
+       slot.
+     - bench run lookup (responses checked while idle), Sign-off of
+       acl_slice (30 of 30 mutants caught)
+   * - 23
+     - The first-pass strip was 993.17 x 220.32 um, an aspect of 4.51:1
+       against the 4:1 strip between the parser and the next stage.
+     - serious
+     - The generator derives the strip at 4:1 by construction, with the
+       slices sized on it (185.76 x 194.40 um). The floorplan check holds
+       the aspect between 3.96 and 4.04.
+     - Top floorplan at 4:1, floorplan check (898.56 x 224.64 um, 4.000:1)
+   * - 24
+     - The first-pass top held 47.0% counted flat against the 52% start
+       figure, and the die-area goal of at most 195,000 um\ :sup:`2` was
+       not reached.
+     - serious
+     - The strip is shaped to 4:1 around smaller slices, with the centre's
+       logic fenced. The outlines of 190,374 and 194,166 um\ :sup:`2`
+       overflowed global routing in the north band at the centre's west
+       corner. The least 4:1 outline that routed is 201,850 um\ :sup:`2`,
+       3.5% over the goal, at 49.9% flat (51.0% measured on the placed top).
+       The goal is missed after six attempts and stands in the pending list.
+     - Top floorplan at 4:1, floorplan check
+   * - 25
+     - The first-pass clock tree of the top reached 834 ps of latency at SS,
+       and the top carried 5,545 hold buffers, most of them at the key, tag
+       and AXI inputs.
+     - minor
+     - SLVT clock buffers at both levels and the clk_axi match of row 26
+       give a mean arrival of 624 ps at the top's registers, 2,203 hold
+       buffers at the tree and about 4,035 in the routed netlist. A designed
+       trunk with taps was tried and not finished. The aim of about half the
+       insertion and a tenth of the hold buffers is not met, and T1 and O1
+       are not one leaf cluster.
+     - Top first pass, Sign-off of usedom_acl and flat timing (clocks check,
+       port skew)
+   * - 26
+     - The chain of RVT delay cells ahead of the clk_axi root was matched to
+       clk_core at SS. Those cells scale differently from the SLVT tree, so
+       the match does not hold at FF, where clk_axi and clk_core are also
+       timed against each other.
+     - minor
+     - The root is delayed by cells of the tree's own buffer, one first to
+       measure what a cell adds and then the rest. In the release build
+       clk_axi came out 11 ps after clk_core at SS, so no cell was added.
+       The match at FF is not measured as a figure of its own.
+     - Sign-off of usedom_acl and flat timing (hold at FF met at the top
+       and flat)
+   * - 27
+     - With the south band at 15.12 um the slices stood off the 5.4 um
+       pitch of the supply straps. The top's M6 straps ran inside each
+       slice's edge band, and their vias struck the cuts that the slice's
+       view closes there, 649 cut violations on V5 and V6.
+     - serious
+     - The south band is a whole number of strap pitches (16.20 um), which
+       takes the outline to 898.56 x 224.64 um.
+     - Top floorplan at 4:1 (attempt 6, no violation after detailed
+       routing)
+   * - 28
+     - No bench run ended a long core reset just before a conversion, so a
+       mutant of the sensor side's sample reload term survived.
+     - minor
+     - The bench run resets holds the core reset across a pending sample
+       transfer and releases it just before the next conversion, and checks
+       that the sample reaches SENSOR_CODES within 8 sensor cycles.
+     - bench run resets
+   * - 29
+     - Two control mutants cannot be reached at the top's ports: the slice's
+       ``load_low`` enable (shown only by a first half, a lookup with
+       ``req_half`` 0 and a second half, which the top never issues), and
+       the key broadcast's ``req_valid`` reset (every reset lasts at least
+       two edges, so the slices' own reset clears what it lets through).
+     - minor
+     - None. They stand as listed weaknesses. A testbench of the slice alone
+       would catch the first.
+     - Sign-off of acl_slice (19 of 20 control mutants), the top's mutant
+       check
+   * - 30
+     - The stock tree of the top left 94.9 ps of clock slew at the typical
+       corner on 479 of 2,621 register clock pins, against 60 ps, on leaf
+       wires of the centre's registers, while the tree builder aimed at
+       37.5 ps.
+     - minor
+     - None that holds. Trees aimed at 20 to 30 ps with smaller leaves, and
+       the routed tree evened out, reached 61 to 116 ps and moved the port
+       registers 55 to 170 ps apart against 50 ps. The stock tree stands and
+       the slew at the typical corner is listed as open. Slew at the slow
+       and fast corners against Liberty's limits passes.
+     - Top floorplan at 4:1 (Clock slew), Sign-off of usedom_acl and flat
+       timing (clocks check)
 
-The bench runs above passed in the slice sign-off run. The four-state
-simulation, the scan shift simulation and the top's sign-off have no run
-record yet, and timing at the top, which bears on rows 13 and 18, has not
-been run after routing.
+The bench runs, the gate-level simulations and the scan shift simulation
+passed in the release build (Sign-off of acl_slice, Sign-off of usedom_acl
+and flat timing). The four-state simulation with keys after reset
+(``make xcheck``) passed on the RTL of commit 9f34bab, and its broken
+variant was seen to fail.

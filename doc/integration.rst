@@ -1,13 +1,95 @@
 Usedom-ACL integration notes
 ============================
 
-Usedom-ACL is delivered as one hard block, ``usedom_acl``, for each of the
-sixteen ingress pipelines. At E = 10 it is a strip of 993.17 x 220.32 um
-(Top placement at E = 10) that contains four placements of the hard block
-``acl_slice`` and the sensor black box ``tvsensor``. The parser lies along
-its south long edge and the next match-action stage along its north long
-edge. Ports and registers are specified in Usedom-ACL interface, and the
-implementation in Usedom-ACL design specification.
+Usedom-ACL is delivered as one hard block, ``usedom_acl``, which is placed
+once in each of the sixteen ingress pipelines. The block is a strip of
+898.56 x 224.64 um (201,850 um\ :sup:`2`, 4:1) that contains four placements
+of the hard block ``acl_slice`` and the sensor black box ``tvsensor``. The
+parser lies along its south long edge and the next match-action stage along
+its north long edge. Ports and registers are specified in Usedom-ACL
+interface, and the implementation in Usedom-ACL design specification.
+
+The slice is signed off (Sign-off of acl_slice). The top's sign-off run on
+its present layout has not reported yet, so the block as a whole is not
+signed off, and its die-area goal is missed (see Open items).
+
+Outline and pins
+----------------
+
+The block's origin is its south-west corner. Its signal pins are 0.084 x
+0.024 um on M4 along the west and east edges and 0.024 x 0.084 um on M5 along
+the south and north edges, the platform's layers for horizontal and vertical
+pins. The positions below are read from the routed layout
+(``build/usedom_acl/final/final.def``). The top's own LEF has not been
+written yet, so the obstructions that it will state are not listed here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - south
+     - ``key_valid``, ``key_data[127:0]``, ``key_tag[15:0]``
+     - 145
+     - M5
+     - x from 432.1 to 462.3
+   * - north
+     - ``res_valid``, ``res_hit``, ``res_rule[12:0]``, ``res_action[31:0]``,
+       ``res_tag[15:0]``
+     - 63
+     - M5
+     - x from 444.1 to 458.3
+   * - west, north end
+     - AXI4-Lite port, ``s_axi_*``
+     - 114
+     - M4
+     - y from 200.8 to 223.4
+   * - west, south end
+     - ``clk_core``, ``clk_axi``
+     - 2
+     - M4
+     - y 4.04 and 4.14
+   * - west, south end
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``,
+       ``rst_core_n``, ``rst_axi_n``
+     - 36
+     - M4
+     - y from 5.2 to 12.0
+   * - east
+     - ``clk_sensor``, ``sensor_alarm``, ``rst_sensor_n``
+     - 3
+     - M4
+     - y 170.51, 170.80 and 210.64
+
+The key and result pins stand at the middle of their edges, which lies at
+449.28 um. The block's wiring uses M1 to M7 for signals and M8 and M9 for its
+grid.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, which run north to south over the
+whole height. Each rail has 83 straps of 1.6 um at a pitch of 10.8 um, VSS
+centred at 4.0 um + k x 10.8 um and VDD 3.2 um east of each. The M8 straps
+below run east to west at the same pitch. The routed DEF also lists the ends
+of the lower straps on the east edge as parts of the supply pins. The sensor
+near mid-length has a strap pair of its own on M8, over its 24 um box, which
+joins the M9 mesh above and its M7 pins below. The block assumes that the
+chip feeds the M9 straps from a bump array at a pitch of 100 um for each
+rail, and the chip is asked to confirm it.
+
+The static drop limit of 2.5% per rail at SS is shared as 1.5% in the top's
+grid, measured from the M9 pins, and 1.0% in each slice, measured from its
+M6 pins. The sensor's pins are held to 1% from the M9 pins. The chip's own
+drop to the M9 pins, with the spread from the bumps along the straps, comes
+on top of these figures. For IR analysis the memories and the sensor draw
+117.5 mW at full load (2 mW for each of the 52 64x256 memories, 3 mW for each
+of the four 2048x39 memories and 1.5 mW for the sensor). The slice draws
+67.4 mW on the workload run, an estimate, and its drop is 0.63% (Sign-off of
+acl_slice).
 
 Clocks
 ------
@@ -17,168 +99,281 @@ Clocks
 
    * - Clock
      - Port edge
-     - Frequency
+     - func
+     - shift
      - Delivery
    * - ``clk_core``
      - west
      - 1.0 GHz
+     - 100 MHz
      - from the chip's core clock tree
    * - ``clk_axi``
      - west
      - 500 MHz
-     - from the same source as clk_core, rising with every other rising
-       edge of clk_core, with those edges aligned at the two ports
+     - 100 MHz
+     - derived from the source of clk_core and synchronous to it, rising
+       with every other rising edge of clk_core
    * - ``clk_sensor``
      - east
      - 125 MHz
+     - 100 MHz
      - any source, asynchronous to the other two
 
-clk_axi is an input port of its own and not divided inside the block. The
-block's constraints define clk_core and clk_axi at their ports with their
-first rising edge at time zero, and they time the paths between the two
-domains as synchronous paths of 1.0 ns at worst. clk_axi is not declared as
-a clock generated from clk_core, and chip-level timing must define the two
-clocks in the same way. Skew between the two ports beyond the clock
-uncertainty (30 ps for setup, 8 ps for hold) comes out of those paths, so
-the chip must deliver the two clocks with their edges aligned at the block's
-ports. Inside the block the clk_axi tree is delayed to meet the clk_core
-tree.
+clk_axi is an input port of its own and is not divided inside the block.
+The block's constraints define clk_core and clk_axi at their ports with
+their first rising edge at time zero, and time the paths between the two
+domains as synchronous paths of 1.0 ns at worst. clk_axi is not declared as a
+clock generated from clk_core, and chip timing must define the two clocks in
+the same way and time them together.
+
+Inside the block the clk_axi tree is delayed to meet the clk_core tree at the
+top's registers, so the two trees are matched from the pins inward. The chip
+must therefore deliver the two clocks with their rising edges aligned at the
+block's pins. Any skew between the two pins comes straight out of the paths
+between the domains.
 
 clk_sensor has no phase relation to the others, and the paths between it and
-clk_core pass through synchronizers inside the block. In shift mode each of
-the three ports runs at 100 MHz.
+clk_core pass through synchronizers inside the block. In shift mode the
+three ports run at 100 MHz and clk_core and clk_axi come from one source.
 
 Resets
 ------
 
 rst_core_n, rst_axi_n and rst_sensor_n are active low. Each is asserted
-asynchronously and released synchronously by a reset synchronizer inside the
-block, which has two asynchronous stages followed by three plain stages. The
-chip may drive a reset from any clock or from a power-on circuit. The clock
-of the domain must run while its reset is low, because the domain's
-registers take the reset synchronously. The minimum low time of each pin is
-given in cycles of its clocks in Usedom-ACL interface, Clocks and resets,
-together with the effect of each reset alone.
-
-At power-up the three resets are asserted together. rst_core_n must not be
-released before rst_sensor_n has been low for its minimum length, because
-until then the sensor side of the handshakes holds no defined state. After
-power-up each reset may be asserted alone and in any order.
-
-Power
------
-
-The supply pins VDD and VSS are straps of an M9 mesh over the whole strip.
-The sensor at mid-length has a strap pair of its own on M8, joined to the
-mesh. The block assumes that the chip feeds the M9 mesh from a bump array at
-a pitch of 100 um for each rail.
-
-The static drop inside the block is held to 2.5% per rail at SS, 1.5% in the
-top's grid measured from the M9 pins and 1.0% in each slice measured from
-its M6 pins. The sensor's pins are held to 1% from the M9 pins. The chip's
-own drop to the M9 pins, including the spread from the bumps along the
-straps, comes on top of these figures. At full load the memories and the
-sensor draw 117.5 mW, and the logic's share comes from the power run on the
-routed design.
-
-The routed slice has a drop of 0.42% against its 1.0% (slice sign-off run,
-``build/signoff/pnr_slice``, layout of commit b94804d). The top's drop and
-the drop at the sensor's pins have not been measured yet.
-
-Slice budgets
--------------
-
-The slice's ports are timed against clk_core from the mean clock arrival at
-its port registers, so the insertion delay of either level is not charged to
-them. Flat timing with extracted parasitics checks the two levels together.
+asynchronously into a reset synchronizer inside the block, which has two
+asynchronous stages followed by three plain stages, and is released
+synchronously. The chip may drive a reset from any clock or from a power-on
+circuit. The domain's clock must run while its reset is low, because the
+domain's registers take the reset synchronously.
 
 .. list-table::
    :header-rows: 1
 
-   * - Slice ports
-     - Functional mode (min, max)
-     - Shift mode (min, max)
-     - Share of the 1.0 ns cycle
-   * - ``req_*``, ``rst_core_n``, ``scan_in``
-     - 0 and 0.35 ns input delay
-     - 0 and 3.0 ns input delay
-     - the top's path from its B2 registers to the slice pins takes at most
-       0.35 ns, and the slice has 0.65 ns to its input registers
-   * - ``rsp_*``, ``scan_out``
-     - 0 and 0.50 ns output delay
-     - 0 and 3.0 ns output delay
-     - the slice's path from its output registers to its pins takes at most
-       0.50 ns, and the top has 0.50 ns to its R1 registers
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_core_n``
+     - 8 ``clk_core`` cycles
+     - pipeline, configuration, write sequencer and pending operation, ECC
+       counters, core side of the sensor handshakes
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - AXI4-Lite engine
+   * - ``rst_sensor_n``
+     - 4 ``clk_sensor`` cycles
+     - sensor interface and the sensor side of its handshakes
 
-``scan_en`` is held at 0 in the functional mode and has 0 and 3.0 ns of
-input delay in shift mode. The routed slice holds its port registers within
-0.021 ns of their mean arrival at SS, and its clock latency there is
-0.289 ns (slice sign-off run). The minimum delay of 0 counts from the mean
-arrival while the slice's input registers are clocked about 20 ps later, so
-the slice carries hold buffers on ``req_data`` (Slice first pass). The block's own I/O budgets are listed in
-Usedom-ACL design specification, Targets.
+At power-up the three resets are asserted together, and rst_core_n must not
+be released before rst_sensor_n has been low for its minimum length, because
+until then the sensor side of the handshakes holds no defined state. After
+power-up each reset may be asserted alone and in any order. The effect of
+each reset alone, and the cycle from which the first key gives a result, are
+given in Usedom-ACL interface, Clocks and resets.
 
-Hand-off views
+Test
+----
+
+Every flop is a scan flop except the two asynchronous stages of each of the
+three reset synchronizers. ``scan_mode`` must be held at 1 throughout test
+and at 0 in functional operation. ``scan_en`` selects shift. In test every
+clock port runs at 100 MHz, the reset synchronizers are bypassed so that
+each domain reset follows its pin, and the clock gates are enabled by
+``scan_en``. ``scan_out`` is undefined while ``scan_mode`` is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Runs through
+     - Length (flops)
+   * - 0, 2, 4, 6
+     - ``clk_core``
+     - chain 0 of slices 0 to 3
+     - 637 each
+   * - 1, 3, 5, 7
+     - ``clk_core``
+     - chain 1 of slices 0 to 3
+     - 636 each
+   * - 8 to 13
+     - ``clk_core``
+     - the top's core domain
+     - 360 each
+   * - 14
+     - ``clk_axi``
+     - the AXI domain
+     - 365
+   * - 15
+     - ``clk_sensor``
+     - the sensor domain
+     - 90
+
+The lengths are those of the placed designs, as the floorplan check traces
+them. The top's eight chains hold 2,615 flops and the slices' 5,092, so a
+full load takes 637 shift cycles. The scan shift simulation passed through
+all sixteen chains on the first-pass layout and has not been run on the
+present one.
+
+Port budgets
+------------
+
+Every port budget is counted from the mean clock arrival at the block's own
+port registers, so the block's insertion delay is not charged to the chip's
+paths. Chip timing reads the block's Liberty views, whose arcs carry that
+insertion, and must balance its own tree against them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, func (max)
+     - Output delay, func (max)
+   * - key
+     - ``key_*``
+     - ``clk_core``
+     - 400 ps
+     -
+   * - result
+     - ``res_*``
+     - ``clk_core``
+     -
+     - 450 ps
+   * - AXI4-Lite
+     - ``s_axi_*``
+     - ``clk_axi``
+     - 1.0 ns
+     - 1.0 ns
+   * - alarm
+     - ``sensor_alarm``
+     - ``clk_sensor``
+     -
+     - 4 ns
+
+In shift mode every port has 3.0 ns of input or output delay against its
+clock at 100 MHz. Every minimum delay is 0 in both modes, so hold at the
+block's inputs is closed for data that changes no earlier than the mean
+clock arrival at the port registers, and the chip must keep its own hold
+margin at each input. Inputs are driven through the kit's BUFx4 (RVT), and
+each output is loaded with 10 fF. Faster edges or larger loads at the pins
+must be checked at the chip.
+
+The slice's own ports are timed against clk_core from the mean arrival at
+its port registers, with 350 ps for inputs and 500 ps for outputs in
+functional mode and 3.0 ns each way in shift mode. Flat timing across both
+levels checks these budgets, and the hand-off package holds the budgets
+beside the margins seen at every slice pin.
+
+Views and estimates
+-------------------
+
+The Liberty views of both levels are written from their routed databases
+with extracted parasitics (the top's with those of its sign-off run) and
+propagated clocks, one view for each of the slow, typical and fast corners. Their setup and hold arcs carry the 5%
+derates of the block's own timing, but their clock-to-output arcs are
+nominal delays and none of the arcs holds clock uncertainty. Chip timing
+must therefore derate the output arcs as it derates any cell and add its own
+uncertainty. The LEF of a level is an abstract closed over its interior,
+with the shapes within 3 um of the edge kept as drawn so that a router can
+reach every pin, and the cut layers below its top routing layer (up to V5
+in the slice and V6 at the top) closed over that band.
+
+The memories have a typical timing view only. Paths through them carry a
+10% derate, and every slack, power and drop figure of either level rests on
+that view and is an estimate. The sensor's LEF and Liberty are taken from its
+specification and have not been characterized.
+
+Hand-off package
+----------------
+
+``make handoff`` collects the package in ``build/handoff`` from the
+signed-off databases of both levels, with a manifest of every file with its
+size, SHA-256 and source. By default it refuses to run unless both sign-off
+runs ended in SIGNOFF PASS. The top's views are written from its signed-off layout
+and checked against a timing run of the routed top at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``gds``
+     - GDS of both levels, the top merged with the slices
+   * - ``netlist``
+     - Verilog netlists of both levels, and netlists with every physical
+       cell (taps, fill and decaps)
+   * - ``spef``
+     - parasitics of both levels at SS, TT and FF, as sign-off extracted them
+   * - ``sdc``
+     - functional and shift constraints of both levels, as sign-off read them
+   * - ``lef``, ``lib``
+     - LEF and slow, typical and fast Liberty views of the top, the slice
+       and the sensor
+   * - ``reports``
+     - flat timing at SS and FF in both modes with the figures at the slice
+       pins, the check of the top's views at each corner, the drop at the
+       sensor's pins and its interface timing
+   * - ``doc``
+     - the slice budgets
+
+Timing summary
 --------------
 
-Both levels are handed over with the views below. The slice's views are
-written from its routed database with the extracted parasitics, one Liberty
-view for each corner with propagated clocks, so the arcs carry the slice's
-clock latency. Its LEF is an abstract closed over the interior, with the
-shapes within 3 um of the edge kept as drawn so that the top's router can
-reach every pin. The sensor's LEF and Liberty are committed with the sources,
-and their figures are taken from its specification and have not been
-characterized.
-
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - ``usedom_acl``
-     - ``acl_slice``
-     - ``tvsensor``
-   * - GDS
-     - merged with the slices
-     - yes
-     - none (black box)
-   * - LEF
-     - yes
-     - yes
-     - committed
-   * - Liberty, slow, typical and fast
-     - yes
-     - yes
-     - committed
-   * - Verilog netlist
-     - yes
-     - yes
-     - behavioural model for simulation only
-   * - SPEF for each corner
-     - yes
-     - yes
-     - none
-   * - SDC for the func and shift modes
-     - yes
-     - yes
-     - none
+   * - Figure
+     - Slice
+     - Top
+   * - setup slack, func, SS
+     - +0.165 ns
+     - +0.084 ns
+   * - hold slack, FF
+     - +0.014 ns
+     - +0.012 ns
+   * - clock latency at SS, mean arrival at the port registers
+     - 201 ps
+     - 567 ps
+   * - port skew, SS
+     - 9.9 ps
+     - within 50 ps (the check passes)
+   * - static drop, worst rail
+     - 0.63% of 1.0%
+     - 1.30% of 1.5%
 
-Make builds the views of both levels. Both levels have signed off (Sign-off of
-acl_slice, Sign-off of usedom_acl and flat timing).
+The figures come from Sign-off of acl_slice and Sign-off of usedom_acl and
+flat timing. All rest on the
+typical-only memory views and are estimates.
 
 Open items
 ----------
 
-* Flat timing across both levels closes at the slow and fast corners in
-  both modes (Sign-off of usedom_acl and flat timing), so the slice budgets
-  hold at the top. The top's port skew is 27 ps against the 30 ps limit.
-* The top reaches 47.0% utilization counted flat at placement against the
-  52% starting target (Top placement at E = 10). It stands as a listed miss,
-  because the centre must be as tall as the 166.6 um action memories and
-  holds little logic, and the bands carry wires with few cells.
-* The memories have a typical timing view only, so every slack and power
-  figure that rests on them is an estimate.
-* The top's own LEF and Liberty (``make views LEVEL=usedom_acl``) have not
-  been built or checked yet; the GDS, netlists, SPEF and SDC of both levels
-  and the slice's views have.
+* The die-area goal of at most 195,000 um\ :sup:`2` is missed. The least 4:1
+  outline that routed is 201,850 um\ :sup:`2`, 3.5% over it after six
+  attempts, with 49.9% counted flat at the plan's cell areas and 51.0% on the
+  placed top against the 52% start figure (Top floorplan at 4:1). Both stand
+  in the pending list.
+* The top's clock tree reaches a mean arrival of 624 ps at its registers at
+  SS against 834 ps in the first pass, and carries about 4,035 hold buffers
+  against 5,545. The aim of about half the insertion and a tenth of the hold
+  buffers is not met, and T1 and O1 are not built as one leaf cluster.
+* The match of clk_axi to clk_core is measured at SS only. Hold between the
+  two clocks passes at FF at the top and in flat timing.
+* The clock slew at the register pins of the top reaches 94.9 ps at the
+  typical corner against 60 ps, a listed miss of the top's sign-off.
+* Flat timing shows the slice's inputs arriving up to 0.65 ns after the
+  slice's own clock at its port registers (``req_group``), against the
+  0.35 ns input budget that hardened the slice (Slice port budgets). Flat
+  setup still closes, because every slice input goes straight into a
+  register. The budget would need 0.70 ns at the next hardening of the
+  slice.
+* The die area of 201,852 um\ :sup:`2` exceeds the goal of 195,000 um\ :sup:`2`,
+  and the top holds 51.0% counted flat against 52%.
+* Two control mutants cannot be reached at the top's ports: the slice's
+  ``load_low`` enable and the key broadcast's ``req_valid`` reset. They are
+  listed weaknesses. A testbench of the slice alone would catch the first.
+* The placed slice measures 60.1% utilization in the floorplan check, within
+  the 62% ceiling that the check holds it to and above the 53% start figure.
 * The bump pitch of 100 um for each rail is an assumption of the block, for
   the chip to confirm.

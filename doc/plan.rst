@@ -124,15 +124,11 @@ which the slice registers the request of its half. In the slot of the second
 half the named macro is written from the two registers and no macro is read,
 so a lookup never sees a half-written row.
 
-The macro writes at the edge after the one that loaded the second half. No
-write register loads at that edge, because the next row half can only come
-with a later COMMIT, which is refused until the row is written. The write
-data therefore holds from the edge before the write edge to the edge after
-it, and the slice's functional constraints check hold at the write-data pins
-one cycle earlier (a hold multicycle). The assertion ``write_data_stable`` in
-the slice checks the rule in every simulation, and the multicycle stands
-only with it. The multicycle spares hold buffers on the 256 write-data pins
-of each memory. Shift mode keeps the ordinary hold check at these pins.
+The macro writes at the edge after the one that loaded the second half.
+The write registers change only at the edges of the half slots, and the next
+row half can only come with a later COMMIT, which is refused until the row
+is written. The write-data pins carry no timing exception, and their hold is
+checked and repaired like that of any other path in both modes.
 
 Pipeline
 --------
@@ -260,71 +256,87 @@ is mostly memory and its standard cells take 4 to 6% of its area. E = 10
 comes nearest and is set. The planned size is corrected to the measured
 counts at E = 10, which are 7,781 cells per slice (Synthesis trial of the
 slice) and 8,501 at the top (Top placement at E = 10). Nothing is padded. The
-netlist that the slice signed off with has 7,776 cells and 1,274 registers.
+netlist that the slice signed off with has 7,727 cells and 1,273 registers,
+and the top's netlist has 8,559 cells.
 
 Floorplan
 ---------
 
-The block is a strip between the parser on its south long edge and the next
-stage on its north long edge. The sizes below are derived for E = 10 from the
-macros, the wire counts and the cell area of the synthesized netlists at
-E = 10 (1,045 um\ :sup:`2` in the slice and 1,539 um\ :sup:`2` at the top,
-with scan flops counted). The floorplan generator computes the same
-quantities and gives the outlines for every E from 6 to 10, with the cell area
-scaled by the read bits.
+The block is a strip of 4:1 between the parser on its south long edge and
+the next stage on its north long edge. The sizes below are derived for
+E = 10 from the macros, the wire counts and the cell area of the synthesized
+netlists (1,042 um\ :sup:`2` in the slice and 1,545 um\ :sup:`2` at the top,
+with scan flops counted). The floorplan generator sizes the strip in two
+steps. It first sizes the slices on the 4:1 strip at which the flat content
+just fills the 52% start figure, and then takes the least 4:1 outline that
+routed around those slices (Top floorplan at 4:1). It computes the same
+quantities for every E from 6 to 10, with the cell area scaled by the read
+bits.
 
 .. list-table::
    :header-rows: 1
 
    * - E
+     - Entry columns
      - Compare channels (um)
      - Rule channel (um)
      - Slice (um)
+     - Slice utilization
      - Top (um)
      - Top counted flat
    * - 6
-     - 54.4
-     - 32.4
-     - 186.6 x 149.0
-     - 912.0 x 175.0
-     - 46.7%
+     - 3 + 3
+     - 30.6
+     - 25.2
+     - 155.5 x 149.0
+     - 63.5%
+     - 769.0 x 192.2
+     - 50.4%
    * - 7
-     - 35.6
-     - 23.6
-     - 159.0 x 194.4
-     - 801.4 x 220.3
-     - 45.9%
+     - 4 + 3
+     - 34.8
+     - 29.6
+     - 164.2 x 194.4
+     - 51.3%
+     - 881.3 x 220.3
+     - 41.8%
    * - 8
-     - 48.3
-     - 26.9
-     - 175.0 x 194.4
-     - 865.3 x 220.3
-     - 46.0%
+     - 4 + 4
+     - 40.1
+     - 32.9
+     - 172.8 x 194.4
+     - 53.6%
+     - 881.3 x 220.3
+     - 45.1%
    * - 9
-     - 51.2 and 33.7
-     - 30.9
-     - 248.8 x 149.0
-     - 1160.8 x 175.0
-     - 46.4%
+     - 3 + 3 + 3
+     - 17.2 and 14.9
+     - 14.2
+     - 179.3 x 149.0
+     - 73.5%
+     - 864.0 x 216.0
+     - 50.5%
    * - 10
-     - 30.1 and 22.1
-     - 21.7
-     - 206.9 x 194.4
-     - 993.2 x 220.3
-     - 46.0%
+     - 4 + 3 + 3
+     - 19.4 and 16.7
+     - 16.6
+     - 185.8 x 194.4
+     - 58.9%
+     - 898.6 x 224.6
+     - 49.9%
 
-Rounding up to the grids leaves every slice at 52.9% of its outline before
-placement.
+Channel widths in this table are the generator's shares before the columns
+are put on the site grid. Every top outline has an aspect of 4.00.
 
 Slice
 ~~~~~
 
-The slice is 206.93 x 194.40 um. Its entry memories stand in columns of at
-most four, and E = 10 gives three columns of 4, 3 and 3. Stacked memories
-stand 0.24 um apart, because with abutted memories the router could not reach
-the write enable, 0.26 um under a memory's top edge, without touching the
-memory above. A column of four is therefore 4 x 46.8 + 3 x 0.24 = 187.92 um
-tall.
+The slice is 185.76 x 194.40 um (36,112 um\ :sup:`2`). Its entry memories
+stand in columns of at most four, and E = 10 gives three columns of 4, 3 and
+3. Stacked memories stand 0.24 um apart, because with abutted memories the
+router could not reach the write enable, 0.26 um under a memory's top edge,
+without touching the memory above. A column of four is therefore
+4 x 46.8 + 3 x 0.24 = 187.92 um tall.
 
 From west to east the slice holds the first entry column (four memories, MY),
 the first compare channel, the second entry column (R0), the rule channel,
@@ -342,25 +354,27 @@ north band (2.16 um) holds the response registers by the response pins, each
 with the 2 um macro halo. Together they give 4.32 + 187.92 + 2.16 = 194.40 um,
 a whole number of the 2.16 um groups of eight rows.
 
-The width follows from the starting utilization of 53%, counted over
-standard cells and macros. The 13 memories take 20,229 um\ :sup:`2` and the
-cells 1,045 um\ :sup:`2`, so the core needs 21,274 / 0.53 =
-40,140 um\ :sup:`2`, or 206.5 um at a height of 194.40 um. The four macro
-columns take 4 x 33.25 = 133.0 um and leave about 73.5 um for the three
-channels. Each channel first gets half of the M3 and M5 tracks for the wires
-that run along it (392 in a compare channel for key, row, group and control,
-314 in the rule channel with the 50 match bits), room for the cells of the
-read bits that it receives, and at least 18 um for a tap row and two halos.
-The rest is shared
-by read bits (1,792 into the first compare channel, 768 into the second and
-672 into the rule channel). Rounded to the site grid, with the outline on the
-0.432 um grid, the channels come to 30.1, 22.1 and 21.7 um and the slice to
-206.93 um.
+The width is set by the top, where the 4:1 strip at the 52% start figure
+leaves each slice 185.76 um (see Top). The 13 memories take 20,229 um\ :sup:`2` and the
+cells 1,042 um\ :sup:`2`, so the slice fills 58.9% of its outline, above its
+own start figure of 53%. The four macro columns take 4 x 33.25 = 133.0 um and
+leave 52.76 um for the three channels. Each channel needs half of the M3 and
+M5 tracks for the wires that run along it (392 in a compare channel for key,
+row, group and control, 314 in the rule channel with the 50 match bits),
+room for the cells of the read bits that it receives (1,792 into the first
+compare channel, 768 into the second and 672 into the rule channel), and at
+least 18 um for a tap row and two halos. That comes to 21.3, 18.3 and
+18.0 um, 57.6 um in all. The 52.76 um are shared in proportion, and on the
+site grid the channels are 19.4, 16.8 and 16.6 um. The slice routes at these
+widths without overflow or violation (Top floorplan at 4:1).
 
-The slice was placed at 53.8% (Slice placement at E = 10) and signed off at
-54.2% (slice sign-off run). Global routing ends without overflow once M5 and
-M6, which carry both the supply straps and the match bits across the
-columns, hold back 15% and 10% of their tracks (Slice first pass).
+The floorplan check measures 60.1% on the placed slice, and sign-off counts
+60.2% (Sign-off of acl_slice). The check holds the slice between 53% and
+62% at placement, two points above the figure at which it routed clean.
+Global routing ends with two overflowed edges
+once M5 and M6, which carry both the supply straps and the match bits across
+the columns, hold back 15% and 10% of their tracks (Slice first pass), and
+the detailed router clears them.
 
 Requests enter on the south edge, under the first compare channel and the
 inner halves of its two entry columns, and results leave on the north edge
@@ -374,52 +388,49 @@ Top
    :header-rows: 1
 
    * - Column, west to east
+     - x (um)
      - Width (um)
      - Contents
    * - west column
+     - 0
      - 6.48
      - entry of the AXI4-Lite port, clk_core, clk_axi, resets and test ports
    * - slice 0
-     - 206.93
+     - 6.480
+     - 185.76
      - ``u_slice0``, R0
    * - plain channel
+     - 192.240
      - 4.75
      - no cells
    * - slice 1
-     - 206.93
+     - 196.992
+     - 185.76
      - ``u_slice1``, R0
    * - centre
-     - 145.15
-     - two action pairs, sensor column, centre logic
+     - 382.752
+     - 135.22
+     - two action pairs, a column of rows between them, sensor, centre logic
    * - slice 2
-     - 206.93
+     - 517.968
+     - 185.76
      - ``u_slice2``, MY
    * - plain channel
+     - 703.728
      - 4.75
      - no cells
    * - slice 3
-     - 206.93
+     - 708.480
+     - 185.76
      - ``u_slice3``, MY
    * - east column
+     - 894.240
      - 4.32
      - entry of clk_sensor and rst_sensor_n, sensor_alarm
 
-The columns add up to 993.17 um, and with the bands below the strip is
-993.17 x 220.32 um. The west column carries the 152 west-edge pins at half of
-the M3 and M5 tracks (6.25 um, rounded to the 0.432 um grid). The east column
-is two macro halos, and a plain channel is two halos and its few wires. All
-three hold no rows.
-
-The centre holds the four action memories as two facing pairs. In each pair
-the west memory is mirrored (MY) and the east one is not (R0), and both sets
-of pins face a shared channel of 11.66 um, which carries the 2 x 92 address,
-data and read pins of the pair at half of the M3 and M5 tracks between two
-halos. The sensor column between the pairs is 24 um for the sensor, 6 um of
-halo on each side and a 2 um macro halo on each side, 40.18 um on the grid.
-This gives 4 x 20.33 + 2 x 11.66 + 40.18 = 145.15 um for the centre. The
-memories are centred on the slice height. The resolve, the SEC-DED decoder
-and the output registers sit above the pairs by the result pins, and T1, the
-tag line and the write sequencer sit below them by the key pins.
+The mirrored slices are put on the routing track by the placer, which moves
+them 0.024 um east of the positions above. Every slice stands at
+y = 16.20 um.
 
 .. list-table::
    :header-rows: 1
@@ -428,54 +439,135 @@ tag line and the write sequencer sit below them by the key pins.
      - Height (um)
      - Contents
    * - south band
-     - 10.80
-     - key spine, extractors, B1 and B2 registers
+     - 16.20
+     - key spine, extractors, B1 and B2 registers, T1 and the extract selects
+       at the centre, core reset synchronizer
    * - slices and centre
      - 194.40
      - as above
    * - north band
-     - 15.12
-     - R1 registers, result return, AXI4-Lite register bus, staging half
+     - 14.04
+     - R1 registers, result return, AXI4-Lite bus to the centre
 
-A band carries its wires lengthwise on half of the M4 and M6 tracks above four
-rows of registers (1.08 um), and is rounded up to the 2.16 um grid. The south
-band carries the 141-wire request bus (key or row half, group, macro and three
-controls), which takes 7.7 um. The north band carries two 13-bit response
-buses, the 88 wires of the register bus and the 128 wires of a staging half,
-242 wires in all, which take 13.3 um. M7 runs north to south, and no
-top-level signal runs lengthwise over a slice.
+The west column carries the 152 west-edge pins at half of the M3 and M5
+tracks (6.25 um, rounded to the 0.432 um grid). The east column is two macro
+halos, and a plain channel is two halos and its few wires. None of the three
+holds rows.
 
-Utilization counted flat (the contents of all levels over the top's core)
-comes to 46.0% at this outline. The slices hold 85,097 um\ :sup:`2`, the
-action memories 13,548 um\ :sup:`2`, the sensor 576 um\ :sup:`2` and the top's
-cells 1,539 um\ :sup:`2`, over 218,815 um\ :sup:`2`. The placed top reaches
-46.9% (Top placement at E = 10) against the starting figure of 52%. The
-centre must be as tall as the 166.6 um action memories and holds little
-logic, and the bands (25,700 um\ :sup:`2`) carry wires and few cells. The
-miss stands as a listed miss with this cause.
+The centre holds the four action memories as two facing pairs. In each pair
+the west memory is mirrored (MY) and the east one is not (R0), and both sets
+of pins face a shared channel of 11.66 um, which carries the 2 x 92 address,
+data and read pins of the pair at half of the M3 and M5 tracks between two
+halos. The pairs stand back to back with a 30.24 um column of rows between
+them, and the memories stand on the south band.
+
+A band carries its wires lengthwise on half of the M2, M4 and M6 tracks
+above four rows of registers (1.08 um), and is rounded up to the 2.16 um
+grid. The south band carries the 141-wire request bus (key or row half,
+group, macro and three controls) and the 84 extract selects of two slices,
+225 wires that take 7.25 um. The north band carries two 12-wire response
+buses and the 114 AXI4-Lite ports, 138 wires that take 4.4 um, but it is held
+to at least 12.96 um, the least at which it routed. M7 runs north to south,
+and no top-level signal runs lengthwise over a slice.
+
+The strip is derived in two steps. The flat content (the contents of all
+levels) is 4 x (20,229 + 1,042) + 14,124 + 1,545 = 100,755 um\ :sup:`2`, the
+third term being the action memories and the sensor. At 52% and 4:1 it
+would fill a strip 220.1 um high, which the 2.16 um grid brings to
+872.64 x 218.16 um. With the pairs back to back at their halos (a centre of
+109.30 um), the centre, end columns and channels take 129.60 um, and each
+slice gets (872.64 - 129.60) / 4 = 185.76 um. That strip did not route. The
+least outline that did gives the column between the pairs at least 20 um
+and the north band at least 12.96 um, which asks for
+4 x 185.76 + 129.60 - 4.32 + 20 = 888.32 um of width, or 222.48 um of height
+at 4:1 on the grid. The bands share the height that the slices leave in
+proportion to their wires, and the south band is a whole number of the
+5.4 um supply strap pitch. At 222.48 um that leaves the north band 11.88 um,
+so one more group of rows is added, which gives 16.20 + 194.40 + 14.04 =
+224.64 um. The width of 4 x 224.64 = 898.56 um goes to the column between the
+pairs (30.24 um), and the centre comes to 135.22 um.
+
+The south band is held to the strap pitch because the slices stand on it,
+and their own 5.4 um straps must line up with the top's. With the slices at
+y = 15.12 um, off the pitch, the top's M6 straps ran inside each slice's
+edge band and their vias struck the cuts that the slice's view closes there,
+which gave 649 cut violations on V5 and V6 (Top floorplan at 4:1).
+
+The top's logic is kept in three areas. The centre units (bus engine,
+staging, register file, sequencer, tag line, action store, resolve and
+sensor logic) are fenced to the north half of the centre, by the result
+pins. The first stage (the T1 registers) and the extract selects are fenced
+to the south band at the centre, by the key pins. The core reset
+synchronizer and the inverters on its output sit in a 20 um box at the
+middle of the south band. Synthesis names only the registers by unit, so a
+gate is assigned by what it feeds, and it joins an area when every register,
+memory or port that it feeds lies there. Without the fences the placer
+spread the centre units over the west half of the strip, with paths of 1,000
+to 1,700 um between them (Top floorplan at 4:1).
+
+Counted flat, the design fills 49.9% of the 201,850 um\ :sup:`2` outline at
+the cell areas above, and 51.0% as the floorplan check measures it on the
+placed top, against the 52% start figure. The first pass was
+993.17 x 220.32 um (4.51:1) at 47.0%. The limits also set a die-area goal of
+at most 195,000 um\ :sup:`2`. The least 4:1 outline that routed is 3.5% over
+it after six attempts (Top floorplan at 4:1). The outlines of 190,374 and
+194,166 um\ :sup:`2` overflowed global routing in the north band at the
+centre's west corner, where the bus and the first return hop meet the
+register file and bus engine, and the logic of the centre has little room
+between memories 166.6 um tall. The goal and the flat utilization stand in
+the pending list with these figures. The aspect is 4:1 by construction.
 
 Pins
 ~~~~
 
-The key pins sit at the middle of the south edge and the result pins at the
-middle of the north edge. The AXI4-Lite port, clk_core, clk_axi, rst_core_n,
-rst_axi_n and the test ports are on the west edge. clk_sensor, rst_sensor_n
-and sensor_alarm are on the east edge.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - key_valid, key_data, key_tag
+     - south
+     - middle of the edge
+   * - res_valid, res_hit, res_rule, res_action, res_tag
+     - north
+     - middle of the edge
+   * - AXI4-Lite port
+     - west
+     - north end
+   * - rst_core_n, rst_axi_n, scan_mode, scan_en, scan_in, scan_out
+     - west
+     - south end, above the clocks
+   * - clk_core, clk_axi
+     - west
+     - south end, where the trunks start along the south band
+   * - clk_sensor, rst_sensor_n, sensor_alarm
+     - east
+     - anywhere on the edge
+
+The bus ports run to the bus engine in the north half of the centre, so they
+sit at the north end of the west edge. Spread over the whole edge, their
+wires filled the west column on their way to the north band (Top floorplan
+at 4:1). The pin layers and exact positions are given in Usedom-ACL
+integration notes, Outline and pins.
 
 Sensor
 ~~~~~~
 
-The sensor stands in the column between the action pairs, at mid-length of
-the strip where the compare arrays run hottest, and at mid-height of the
-slices. It was placed 1.0 um from the middle of the strip (Top placement at
-E = 10). A 6 um halo around it holds no cells. Its LEF obstructs M1 to M5
-over the whole box. No signal crosses it below M6, and no grid metal of the
-top lies on M1 to M6 above it. Its inputs (CLK, EN, TRIM, SEL) are on its
-west edge and its outputs (TEMP, VOLT, VALID) on its east edge, all within
-3.5 um of its north edge, because the sensor-domain logic stands in the
-column north of the halo. The signal pins lie on M6 tracks (offset 0.016 um,
-pitch 0.064 um from the die origin) when the sensor's origin is placed on a
-multiple of 0.064 um in y.
+The sensor stands above the east action pair, at (487.728, 190.848) um, with
+its 6 um halo at the centre's east edge. Its centre lies 50.4 um east of the
+middle of the strip, within the tenth of the strip's length that the
+floorplan check allows, between the two inner slices.
+Standing at the east edge of the centre, it leaves the north half of the
+centre one block of rows for the logic between the result pins and the
+memories. The halo holds no cells. Its LEF obstructs M1 to M5 over the whole
+box. No signal crosses it below M6, and no grid metal of the top lies on M1
+to M6 above it. Its inputs (CLK, EN, TRIM, SEL) are on its west edge and its
+outputs (TEMP, VOLT, VALID) on its east edge, all within 3.5 um of its north
+edge, towards the sensor-domain logic in the north half of the centre. The
+signal pins lie on M6 tracks (offset 0.016 um, pitch 0.064 um from the die
+origin) because the sensor's origin is placed on a multiple of 0.064 um in
+y.
 
 Clocks
 ------
@@ -510,12 +602,13 @@ as a clock generated from clk_core, because the chip delivers them from one
 source with aligned edges. Paths between the two domains are ordinary timed
 paths of 1.0 ns at worst. In shift mode both run at 10 ns from one source.
 
-Each clock tree is built after placement. Negative latencies set on the
-memory and sensor clock pins beforehand are built into the tree as skew, and
-the constraints are then read again against the built tree before setup and
-hold are repaired. Port budgets count from the mean clock arrival at the port
-registers and are not charged with the insertion delay. Sign-off checks the
-spread of the port registers around that mean (port skew).
+Each clock tree is built after placement by the tree builder, from SLVT
+buffers (BUFx4f to BUFx16f). Negative latencies set on the memory and
+sensor clock pins beforehand are built into the tree as skew, and the
+constraints are then read again against the built tree before setup and
+hold are repaired. Port budgets count from the mean clock arrival at the
+port registers and are not charged with the insertion delay. Sign-off checks
+the spread of the port registers around that mean (port skew).
 
 Inside the slice the tree runs from the clock pin on the south edge, and the
 memories are clocked 40 ps before the registers. A first tree that clocked
@@ -523,21 +616,79 @@ them with the registers left their address and enable pins 13 ps of hold at
 the fast corner before repair, against the 50 ps that they ask, while the
 paths into those pins had 188 ps of setup to spare. With the early clock the
 hold at those pins rose to 25 ps before repair, and no hold buffer stands at
-a memory input (Slice first pass). The routed slice has a latency of 0.289 ns
-at SS, a skew of 0.031 ns and a port skew of 0.021 ns (slice sign-off run).
-The slice's Liberty views are written from its routed database with
-propagated clocks, so they carry this latency in their arcs.
+a memory's address or enable (Slice first pass). SLVT buffers in place of
+RVT took the slice's tree from 277 to 326 ps to 178 to 236 ps, and its hold
+buffers at the tree from 658 to 336. The routed slice has a latency of
+201 ps at SS, against 289 ps in its first pass, a skew of 19 ps and a port
+skew of 9.9 ps (Sign-off of acl_slice). The slice's Liberty views are
+written from its routed database with propagated clocks, so their arcs
+carry this latency, and the clock pin's max_clock_tree_path arc states it.
 
-At the top, clk_core enters on the west edge and its tree spans the strip to
-the four slices, the bands and the centre, with its skew held to 40 ps. The
-action memories are clocked 40 ps early by the same step as the slice's
-memories. The clk_axi tree serves only the AXI domain and would come out far
-shorter than the core tree, so a chain of at most twelve delay cells is placed
-ahead of its root until its mean arrival is within 40 ps of clk_core's at the
-slow corner. Hold repair may add buffers up to 40% of the cell count, twice
-its default, because at the top the derates of a tree across the strip take
-much of the hold margin at the key and bus inputs. The top's tree has no run
-record yet.
+At the top, clk_core and clk_axi enter at the south end of the west edge,
+and each tree is built from its pin with its skew bounded to 40 ps. The
+slices are balanced by the insertion that their views state, the action
+memories are clocked 40 ps early by the same step as the slice's memories,
+and the sensor's CLK pin up to 500 ps early (see below). Hold repair may add
+buffers up to 40% of the cell count, twice its default, because at the top
+the derates of a tree about 600 ps deep take some 60 ps of hold margin at the
+key and bus inputs.
+
+The clk_axi tree serves only the bus engine and the staging register and
+comes out shorter than the core tree, while the two are timed against each
+other. Its root is therefore delayed by cells of the tree's own buffer
+(BUFx4f, SLVT), as many as the measured gap needs. One cell is inserted
+first to measure what a cell adds, and then the rest. In the
+release build the tree of clk_axi came out 11 ps after clk_core's at SS
+(635 against 624 ps), so no cell was added. The first pass used a chain of
+RVT hold-buffer cells, which was matched at SS only and does not track the
+SLVT tree across corners. The match at FF is not measured as a figure of its
+own, and hold at FF passes at the top and in flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, at the tree, SS
+     - First pass
+     - Last run
+   * - clk_core, mean arrival at the top's registers
+     - 834 ps
+     - 624 ps
+   * - T1 and O1 registers, mean arrival
+     -
+     - 605 ps and 627 ps
+   * - slice clock pins, mean arrival
+     -
+     - 394 ps
+   * - action memories, mean arrival
+     -
+     - 610 ps
+   * - hold buffers at the tree
+     - 2,826
+     - 2,203
+   * - hold buffers in the routed netlist
+     - 5,545
+     - about 4,035
+
+The first-pass latency is the one that its sign-off run measured (Top first
+pass), and the last run's figures come from the clock report of the tree
+stage of the release build, which Top floorplan at 4:1 records.
+
+The stock tree leaves the clock slew at the register pins at 94.9 ps at the
+typical corner, against the 60 ps that sign-off holds them to, on leaf
+wires of the centre's registers. Trees aimed at a lower slew, with smaller
+leaves, met the slew more closely but let the result registers drift from
+the key registers by more than the 50 ps of port skew (Top floorplan at
+4:1, Clock slew). The stock tree stands, and the slew at the typical corner
+is a listed miss.
+
+A designed tree was tried as well, with twin trunks for clk_core and
+clk_axi along the south band and taps balanced by pads. It was not
+finished. Built with the tree builder's ``-clk_nets``, the branches behind
+clock gates got no balance, and the gated trees came out 150 to 300 ps
+late. It has no run record. The aim of about half the first pass's
+insertion and a tenth of its hold buffers is therefore not met, and T1 and
+O1 are not built as one leaf cluster. Their means lie 22 ps apart at the
+tree, and the port skew check of sign-off holds their spread.
 
 clk_sensor enters on the east edge and feeds the sensor domain beside the
 sensor. The sensor's CLK pin is clocked up to 500 ps before those registers,
@@ -554,10 +705,6 @@ Timing exceptions
    * - Exception
      - Level and mode
      - Reason
-   * - hold multicycle of one cycle to the memories' write-data pins
-     - slice, func
-     - no write register loads at a write edge, checked by the assertion
-       ``write_data_stable`` (see Loads)
    * - maximum delay of one period (1 ns in func, 10 ns in shift) from each
        reset pin to the asynchronous pins, no hold check
      - top, both modes
@@ -573,10 +720,12 @@ Timing exceptions
      - ``scan_en`` is held at 0, which deselects every scan input, and
        ``scan_out`` is undefined, so the chains are timed in shift mode only
 
-The layout flow's own constraints also hold the paths from ``scan_en`` and
-the scan inputs to one shift period, whichever clock they are timed against,
-because the strip cannot meet a core period from its west edge. The
-functional and shift constraints that sign-off reads do not carry this bound.
+The memories' write-data pins carry no exception and are timed as
+ordinary paths in both modes (see Loads). The layout flow's own
+constraints also hold the paths from ``scan_en`` and the scan inputs to one
+shift period, whichever clock they are timed against, because the strip
+cannot meet a core period from its west edge. The functional and shift
+constraints that sign-off reads do not carry this bound.
 
 Resets
 ------
@@ -595,8 +744,10 @@ rises. The minimum pin lengths and the power-up order (rst_core_n released
 only after rst_sensor_n has been low for its minimum length) are given in
 Usedom-ACL interface, Clocks and resets.
 
-The core synchronizer sits in a fence at the middle of the south band, so
-that its output reaches all four slices within a cycle. The slice receives
+The core synchronizer sits in a 20 um box at the middle of the south band,
+with the inverters that synthesis puts on its output, so that the reset
+reaches all four slices within a cycle. Left free, those inverters were
+placed by the north band, and the reset to slice 0 ran north and back. The slice receives
 rst_core_n already synchronized. Valid bits, configuration, counters,
 sequencers and handshakes are reset, and datapath registers are not. In
 shift mode a multiplexer in each synchronizer, selected by ``scan_mode``,
@@ -680,8 +831,9 @@ Scan
 
 All flops are scan flops except those listed below. The sixteen chains of
 Usedom-ACL interface, Test each stay in one clock domain. Each slice stitches
-its two chains inside itself (1,274 flops), and the top threads them to its
-scan ports together with its own eight. Flops are replaced by their scan
+its two chains inside itself (637 and 636 flops), and the top threads them to
+its scan ports together with its own eight (six of 360 flops on clk_core, 365
+on clk_axi and 90 on clk_sensor). Flops are replaced by their scan
 versions after the floorplan, and chains are stitched by location after the
 first global placement. Each chain of the top starts and ends by the
 west-edge scan pins. ``scan_en`` is buffered as a tree.
@@ -700,7 +852,8 @@ west-edge scan pins. ``scan_en`` is buffered as a tree.
      - black boxes
 
 The scan shift simulation shifts through all sixteen chains and lists these
-cells. It has not been run yet.
+cells. It passed on the first-pass layout (Sign-off of usedom_acl and flat
+timing) and has not been run on the 4:1 layout yet.
 
 Power
 -----
@@ -766,11 +919,13 @@ The memories and the sensor draw 117.5 mW, or 187 mA at 0.63 V, of which
 array at a pitch of 100 um for each rail, and the IR analysis feeds the grid
 at the M9 pins.
 
-The slice's drop is 0.42% (2.66 mV) on VDD and 0.42% on VSS against 1.0%
-(slice sign-off run). Its power in the workload run is 67.4 mW, of which
+The slice's drop is 0.63% (3.95 mV) on VDD and 0.53% on VSS against 1.0%
+(Sign-off of acl_slice). Its power in the workload run is 67.4 mW, of which
 62.8 mW are in the memories, an estimate because it rests on their typical
-view. The top's drop and the drop at the sensor's pins have not been
-measured.
+view. On the first-pass layout the top's drop was 0.73% against 1.5%, and the
+sensor's pins saw 0.21% on VDD and 0.63% on VSS against 1% (Sign-off of
+usedom_acl and flat timing). Neither has been measured on the 4:1 layout
+yet.
 
 Targets
 -------
@@ -826,10 +981,12 @@ the repository's README and in the run records.
 Verification
 ------------
 
-The RTL is frozen at commit c519b88, once both levels had reached GDS and
-coverage stood at 100% of lines and branches. A later change to the RTL is
-made as an ECO: the frozen RTL and scripts stay, and the change is a patch
-with its own sign-off configuration.
+The RTL was declared frozen at commit c519b88, once both levels had reached
+GDS and coverage stood at 100% of lines and branches, and a later change to
+the RTL was to be made as an ECO with its own sign-off configuration. One
+change has been made since, in the RTL itself and not as an ECO patch. The
+slice lost its unused response valid (commit 10e5a95). The slice's sign-off
+run was repeated on it.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
 ECC_INJECT, the enable, the counters and the register map of Usedom-ACL
@@ -840,8 +997,8 @@ delay. Its tests run on hand-computed cases.
 The self-checking top-level testbench is written from the specification. It
 checks every result against its own model of the design, checks that the
 result outputs and the AXI responses are zero while their valid is low,
-bounds the sensor's settings and sample latencies, and carries the slice's
-assertion ``write_data_stable``. Resets are applied at their minimum lengths.
+and bounds the sensor's settings and sample latencies. Resets are applied at
+their minimum lengths.
 It has twelve runs.
 
 .. list-table::
@@ -882,15 +1039,29 @@ It has twelve runs.
    * - resets
      - an AXI reset alone in mid-traffic and in each cycle of an access, a
        pending operation across an AXI reset, an action write abandoned by a
-       core reset, an access presented as a core reset falls, and a core
-       reset in each cycle of an access, a settings transfer and a sample
-       transfer
+       core reset, an access presented as a core reset falls, a core reset
+       in each cycle of an access, a settings transfer and a sample
+       transfer, and a long core reset that ends just before a conversion,
+       whose sample must still reach SENSOR_CODES in time
    * - random_reset, seeds 1 and 2
      - the three resets at random times close together, from a random state
        under random key and port traffic, then full recovery
 
-All twelve runs passed in the slice sign-off run, which also measured 100% of
-the slice's lines and branches covered and 100% of its mutants caught (85% in
-control logic). A four-state simulation checks that no control output is
-unknown after reset with keys arriving, and the scan shift simulation
-shifts through every chain. Neither has a run record yet.
+All twelve runs passed in the slice's sign-off run, which also measured
+100% of the slice's lines and branches covered, 30 of 30 mutants caught and
+19 of 20 in control logic (Sign-off of acl_slice). A four-state simulation
+checks that no control output is unknown after reset with keys arriving
+(``make xcheck``). It passed on the RTL of commit 9f34bab, and a variant
+without the lookup enable was seen to fail. The scan shift simulation is
+described under Scan.
+
+Two mutants cannot be caught at the top's ports by any sequence that this
+specification allows, and they stand as listed weaknesses.
+
+* The slice's ``load_low`` enable with ``req_valid & req_write`` stuck at 1
+  loads the low write register on a lookup as well. Only a first half, a
+  lookup with ``req_half`` at 0 and then a second half show it, and the top
+  never issues that sequence. A testbench of the slice alone would catch it.
+* The key broadcast's ``req_valid`` register with its reset stuck inactive
+  lets a request through during a core reset. Every reset lasts at least two
+  edges, so the slices' own reset clears what it lets through.
