@@ -209,3 +209,21 @@ rests on the typical-only memory views and is an estimate.
      - 5
      - 0
      - 201,850
+   * - release build, slice (make signoff on a clean clone, --release)
+     - ca6f597
+     - GDS, SIGNOFF PASS
+     - +0.165
+     - 0
+     - +0.014
+     - 2
+     - 0
+     - 36,112
+   * - release build, top, ECO to 70 ps (--release)
+     - ca6f597 and 9f34bab
+     - GDS, SIGNOFF OPEN (release bars: FAIL on the two pending items)
+     - +0.084
+     - 0
+     - +0.012
+     - 5
+     - 0
+     - 201,852
