@@ -171,6 +171,12 @@ placement, each checked by sign-off's clocks, slack and electrical checks:
      - 169
      - 818
 
+A last try after the release build kept the stock tree and gave every clock
+net a rule of double width and spacing on M4 to M7. It left 90.6 ps and 422
+pins over, and broke hold at FF on 16 endpoints (-15.5 ps), so the leaf
+wires' width is not what sets the slew; their short stubs on M2 and M3 and
+the leaves' spread in the centre's column remain to be examined.
+
 Every tree that met the slew more closely let the result registers drift
 from the key registers by more than the 50 ps that sign-off allows the port
 registers, and lengthened the tree. The stock tree stands, and the slew at
