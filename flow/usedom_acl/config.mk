@@ -27,6 +27,7 @@ export FLOORPLAN_NUMBERS = $(BUILD_DIR)/usedom_acl/floorplan/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_release_areas.tcl
 export SCAN_CHAINS = clk_core=8,9,10,11,12,13 clk_axi=14 clk_sensor=15
 
 # routing layers; M8 and M9 carry the grid alone
