@@ -10,9 +10,17 @@ PNR_STAMPS = $(PNR_DIR)/stamps
 # declared old with -o, so the netlist and SDC are copied in by hand.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(LEVEL)/config.mk \
+	CTS_TOOL_ARGS="$(PNR_CTS_OPTIONS_$(LEVEL))" \
 	WORK_HOME=$(PNR_DIR)/orfs BUILD_DIR=$(PNR_BUILD) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(PNR_THREADS) \
 	-o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+# The tree builder's own options, which the levels' configurations pass on
+# in CTS_ARGS with their clock cells: a latency that the constraints set on a
+# register pin is built as skew, and the top's core tree, which spans the
+# strip, has its skew bounded to 40 ps.
+PNR_CTS_OPTIONS_acl_slice = -latency_as_skew
+PNR_CTS_OPTIONS_usedom_acl = -latency_as_skew -max_skew 40
 
 PNR_NETLIST = $(PNR_BUILD)/$(LEVEL)/synth/synth.v
 PNR_SDC = $(CURDIR)/constraints/$(LEVEL)_flow.sdc
@@ -31,10 +39,10 @@ PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/
 PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
 PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
-PNR_INPUTS_checks = flow/place_checks.tcl $(PNR_SDC)
-PNR_INPUTS_cts = flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
+PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC)
+PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route =
-PNR_INPUTS_eco = flow/eco.tcl
+PNR_INPUTS_eco = tools/eco.tcl
 PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
 
 # results that each stage writes, by name prefix
@@ -104,6 +112,7 @@ place: floorplan
 	if ! cmp -s $(PNR_STAMPS)/checks.new $(PNR_STAMPS)/checks || ! test -f $(PNR_DIR)/place/placed.v; then \
 		rm -f $(PNR_DIR)/place/checks.txt $(PNR_DIR)/place/placed.v && \
 		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/place_checks.tcl RUN_LOG_NAME_STEM=3_6_place_checks \
+			PLACE_REPORTS_TCL=$(CURDIR)/tools/place_reports.tcl \
 			PLACE_CHECK_DIR=$(PNR_DIR)/place CHECK_SDC_FILE=$(PNR_SDC); \
 	fi
 	mv $(PNR_STAMPS)/checks.new $(PNR_STAMPS)/checks
@@ -120,6 +129,7 @@ equiv-placed:
 
 # clock tree, with timing repaired against the tree's own arrivals
 cts: place
+	mkdir -p $(PNR_STAMPS) && echo '$(PNR_CTS_OPTIONS_$(LEVEL))' > $(PNR_STAMPS)/cts.options
 	$(call pnr_stamp,cts,place,route finish)
 	$(PNR_FLOW) cts
 
@@ -130,7 +140,7 @@ route: cts
 	$(PNR_FLOW) route
 	$(call pnr_stamp,eco,route,finish)
 	if ! test -f $(PNR_RESULTS)/5_4_eco.odb; then \
-		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
 	fi
 
