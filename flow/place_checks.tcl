@@ -126,12 +126,11 @@ report_tns -min -digits 1 >> $out/timing.txt
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pin} -digits 1 > $out/worst_paths.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/hold_paths.txt
-report_failing_paths -format tsv -slack_max 50 -file $out/failing_paths.tsv
 report_design_area >> $out/timing.txt
 
-# congestion estimate, reported and not held to a limit
-set routable [check_routability -report_file $out/congestion.rpt]
-lappend lines "place note routable: $routable (see the log for the tightest place)"
+# the layout tool's own reports: paths near failing, by register, and its
+# congestion estimate, which is reported and not held to a limit
+source $::env(PLACE_REPORTS_TCL)
 
 write_def $out/placed.def
 

@@ -43,6 +43,7 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_sinks.tcl
 # SLVT clock buffers took the slice's tree from 277-326 ps to 178-236 ps
 # against RVT, and hold buffers from 658 to 336
 CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
-export CTS_ARGS = -latency_as_skew -buf_list {$(CTS_BUFFERS)}
+# the tree builder's own options come from the layout tool's make include
+export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CTS_BUFFERS)}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10

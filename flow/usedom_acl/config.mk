@@ -37,8 +37,8 @@ export MAX_ROUTING_LAYER = M7
 # placement: the bands and the centre hold all the top's cells
 export PLACE_DENSITY = 0.50
 
-# clock tree: the core tree spans the strip, so its skew is bounded
-export CTS_ARGS = -latency_as_skew -max_skew 40 -buf_list {$(CTS_BUFFERS)}
+# clock tree: the core tree spans the strip, so its skew is bounded (the
+# bound is the tree builder's option, set with the layout tool)
 export CTS_MATCH_TCL = $(PROJECT_ROOT)/flow/cts_match.tcl
 
 # stream: the slice from its own run; the sensor is a black box without a layout
