@@ -16,6 +16,9 @@ ROW_HEIGHT = 0.27
 X_GRID = 0.432
 Y_GRID = 2.16
 MACRO_Y_GRID = 0.048
+# The sensor's pins are M6 stubs on its north edge, whose tracks run at
+# 0.064 um; off that pitch the router found no access to 23 of them.
+SENSOR_Y_GRID = 0.064
 STRAP_PITCH = 5.4
 
 # routing share of a channel or band: vertical M3 and M5, horizontal M4 and M6
@@ -441,7 +444,7 @@ def top_numbers(top):
     sensor_x = centre_x + top.centre - MACRO_WIDTH[SENSOR] - SENSOR_HALO
     numbers["sensor_x"] = snap_down(sensor_x, X_GRID)
     sensor_y = action_y + MACRO_HEIGHT[ACTION_MACRO] + MACRO_HALO + SENSOR_HALO
-    numbers["sensor_y"] = snap_up(sensor_y, MACRO_Y_GRID)
+    numbers["sensor_y"] = snap_up(sensor_y, SENSOR_Y_GRID)
     if numbers["sensor_y"] + MACRO_HEIGHT[SENSOR] > top.height - MACRO_HALO:
         raise SystemExit("floorplan: the sensor does not fit above the action memories")
     numbers["aspect"] = round(top.width / top.height, 4)
