@@ -41,6 +41,11 @@ export PLACE_DENSITY = 0.50
 # bound is the tree builder's option, set with the layout tool)
 export CTS_MATCH_TCL = $(PROJECT_ROOT)/flow/cts_match.tcl
 
+# Hold repair before routing mends the ends that miss and pads none that
+# meet: padding ends that met hold by under 10 ps took 1,500 buffers at
+# global routing. The routed ECO keeps 5 ps against extraction.
+export HOLD_SLACK_MARGIN = -1
+
 # stream: the slice from its own run; the sensor is a black box without a layout
 export ADDITIONAL_GDS = $(BUILD_DIR)/acl_slice/final/final.gds
 export GDS_ALLOW_EMPTY = fakeram.*|tvsensor
