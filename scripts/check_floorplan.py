@@ -147,8 +147,8 @@ class Checker:
         self.pending = pending
         self.results = []
 
-    def verdict(self, name, failed, detail):
-        key = f"check_floorplan.{self.level}.{name}"
+    def verdict(self, name, failed, detail, key=None):
+        key = key or f"check_floorplan.{self.level}.{name}"
         state = "FAIL" if failed else "pass"
         if failed and key in self.pending:
             state = "open"
@@ -204,7 +204,10 @@ class Checker:
             # and the ceiling keeps two points above that.
             failed = not (target <= measured <= SLICE_UTILIZATION_CEILING)
             bound = f"{target:.0f}% to {SLICE_UTILIZATION_CEILING:.0f}% at placement"
-        self.verdict("utilization", failed, f"{measured:.1f}% ({bound})")
+        # At the top the outline sets the flat figure, so a miss stands under
+        # the die-area goal's pending row.
+        key = "usedom_acl:goals:die_area_um2" if self.level == "usedom_acl" else None
+        self.verdict("utilization", failed, f"{measured:.1f}% ({bound})", key)
 
     def check_aspect(self):
         if self.level != "usedom_acl":
