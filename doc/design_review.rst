@@ -245,23 +245,27 @@ and Sign-off of usedom_acl and flat timing is the top's.
        not reached.
      - serious
      - The strip is shaped to 4:1 around smaller slices, with the centre's
-       logic fenced. The outlines of 190,374 and 194,166 um\ :sup:`2`
-       overflowed global routing in the north band at the centre's west
-       corner. The least 4:1 outline that routed is 201,850 um\ :sup:`2`,
-       3.5% over the goal, at 49.9% flat (51.0% measured on the placed top).
-       The goal is missed after six attempts and stands in the pending list.
+       logic fenced. The least 4:1 outline that routes clean and signs off
+       is 201,852 um\ :sup:`2`, 3.5% over the goal, at 49.9% flat (51.0%
+       measured on the placed top). On the goal's own outline
+       (194,162 um\ :sup:`2`) the column between the action pairs is
+       12.96 um: global routing kept two to five overflowed edges, and nets
+       between the bands ran 200 um beside the memories with no row for a
+       buffer, over sign-off's slew limit. The goal is missed after fourteen
+       attempts and stands in the pending list.
      - Top floorplan at 4:1, floorplan check
    * - 25
      - The first-pass clock tree of the top reached 834 ps of latency at SS,
        and the top carried 5,545 hold buffers, most of them at the key, tag
        and AXI inputs.
      - minor
-     - SLVT clock buffers at both levels and the clk_axi match of row 26
-       give a mean arrival of 624 ps at the top's registers, 2,203 hold
-       buffers at the tree and about 4,035 in the routed netlist. A designed
-       trunk with taps was tried and not finished. The aim of about half the
-       insertion and a tenth of the hold buffers is not met, and T1 and O1
-       are not one leaf cluster.
+     - SLVT clock buffers at both levels, the floorplan's areas released
+       before the tree (row 30), and hold repair before routing that pads no
+       end that meets hold give a mean arrival of 513 ps at the top's
+       registers at SS and 1,647 hold buffers in the routed netlist. A
+       designed trunk with taps was tried and not finished. The aim of about
+       half the insertion and a tenth of the hold buffers is met in part
+       (38% and 70% less); T1 and O1 each lie within 11 ps at the tree.
      - Top first pass, Sign-off of usedom_acl and flat timing (clocks check,
        port skew)
    * - 26
@@ -271,9 +275,9 @@ and Sign-off of usedom_acl and flat timing is the top's.
        timed against each other.
      - minor
      - The root is delayed by cells of the tree's own buffer, one first to
-       measure what a cell adds and then the rest. In the release build
-       clk_axi came out 11 ps after clk_core at SS, so no cell was added.
-       The match at FF is not measured as a figure of its own.
+       measure what a cell adds and then the rest. In the last build
+       clk_axi came out 18 ps after clk_core at the tree at SS, so no cell
+       was added. The match at FF is not measured as a figure of its own.
      - Sign-off of usedom_acl and flat timing (hold at FF met at the top
        and flat)
    * - 27
@@ -310,17 +314,18 @@ and Sign-off of usedom_acl and flat timing is the top's.
        corner on 479 of 2,621 register clock pins, against 60 ps, on leaf
        wires of the centre's registers, while the tree builder aimed at
        37.5 ps.
-     - minor
-     - None that holds. Trees aimed at 20 to 30 ps with smaller leaves, and
-       the routed tree evened out, reached 61 to 116 ps and moved the port
-       registers 55 to 170 ps apart against 50 ps. The stock tree stands and
-       the slew at the typical corner is listed as open. Slew at the slow
-       and fast corners against Liberty's limits passes.
+     - serious
+     - The leaves stood 60 to 75 um from their registers, on the rows just
+       outside the centre's area: the legalizer and the tree builder kept
+       the clock buffers, which belong to no area, out of it. The areas now
+       steer global placement only and are released before the placement is
+       legalized. The worst slew is 29.0 ps, and the port registers of
+       clk_core lie within 11 ps at SS.
      - Top floorplan at 4:1 (Clock slew), Sign-off of usedom_acl and flat
        timing (clocks check)
 
 The bench runs, the gate-level simulations and the scan shift simulation
-passed in the release build (Sign-off of acl_slice, Sign-off of usedom_acl
-and flat timing). The four-state simulation with keys after reset
+passed in the release build and again in the whole build of commit 1282d37
+(Sign-off of acl_slice, Sign-off of usedom_acl and flat timing). The four-state simulation with keys after reset
 (``make xcheck``) passed on the RTL of commit 9f34bab, and its broken
 variant was seen to fail.

@@ -328,19 +328,22 @@ Timing summary
      - Top
    * - setup slack, func, SS
      - +0.165 ns
-     - +0.084 ns
+     - +0.109 ns
    * - hold slack, FF
      - +0.014 ns
-     - +0.012 ns
+     - +0.010 ns
    * - clock latency at SS, mean arrival at the port registers
      - 201 ps
-     - 567 ps
+     - 513 ps
    * - port skew, SS
      - 9.9 ps
-     - within 50 ps (the check passes)
+     - 11.3 ps (clk_core), 3.8 ps (clk_axi)
+   * - clock slew at the register pins, typical
+     - 32.4 ps
+     - 29.0 ps
    * - static drop, worst rail
      - 0.63% of 1.0%
-     - 1.30% of 1.5%
+     - 0.72% of 1.5%
 
 The figures come from Sign-off of acl_slice and Sign-off of usedom_acl and
 flat timing. All rest on the
@@ -350,26 +353,26 @@ Open items
 ----------
 
 * The die-area goal of at most 195,000 um\ :sup:`2` is missed. The least 4:1
-  outline that routed is 201,850 um\ :sup:`2`, 3.5% over it after six
-  attempts, with 49.9% counted flat at the plan's cell areas and 51.0% on the
-  placed top against the 52% start figure (Top floorplan at 4:1). Both stand
-  in the pending list.
-* The top's clock tree reaches a mean arrival of 624 ps at its registers at
-  SS against 834 ps in the first pass, and carries about 4,035 hold buffers
+  outline that routes clean and signs off is 201,852 um\ :sup:`2`, 3.5% over
+  it after fourteen attempts, with 49.9% counted flat at the plan's cell
+  areas and 51.0% on the placed top against the 52% start figure (Top
+  floorplan at 4:1). The goal's own outline (881.28 x 220.32 um) routed with
+  two to five overflowed edges and failed sign-off's slew limit on nets that
+  cross the strip beside the memories. The goal stands in the pending list,
+  and the floorplan check reports the flat utilization under the same row.
+* The top's clock tree reaches a mean arrival of 513 ps at its registers at
+  SS against 834 ps in the first pass, and carries 1,647 hold buffers
   against 5,545. The aim of about half the insertion and a tenth of the hold
-  buffers is not met, and T1 and O1 are not built as one leaf cluster.
-* The match of clk_axi to clk_core is measured at SS only. Hold between the
-  two clocks passes at FF at the top and in flat timing.
-* The clock slew at the register pins of the top reaches 94.9 ps at the
-  typical corner against 60 ps, a listed miss of the top's sign-off.
-* Flat timing shows the slice's inputs arriving up to 0.65 ns after the
+  buffers is met in part (38% and 70% less), and the trees are the tree
+  builder's, not a designed trunk.
+* The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
+  between the two clocks passes at FF at the top and in flat timing.
+* Flat timing shows the slice's inputs arriving up to 0.59 ns after the
   slice's own clock at its port registers (``req_group``), against the
   0.35 ns input budget that hardened the slice (Slice port budgets). Flat
   setup still closes, because every slice input goes straight into a
-  register. The budget would need 0.70 ns at the next hardening of the
-  slice.
-* The die area of 201,852 um\ :sup:`2` exceeds the goal of 195,000 um\ :sup:`2`,
-  and the top holds 51.0% counted flat against 52%.
+  register. The budget would need about 0.65 ns at the next hardening of
+  the slice.
 * Two control mutants cannot be reached at the top's ports: the slice's
   ``load_low`` enable and the key broadcast's ``req_valid`` reset. They are
   listed weaknesses. A testbench of the slice alone would catch the first.

@@ -503,19 +503,30 @@ middle of the south band. Synthesis names only the registers by unit, so a
 gate is assigned by what it feeds, and it joins an area when every register,
 memory or port that it feeds lies there. Without the fences the placer
 spread the centre units over the west half of the strip, with paths of 1,000
-to 1,700 um between them (Top floorplan at 4:1).
+to 1,700 um between them (Top floorplan at 4:1). The areas steer global
+placement only, and they are released before the placement is legalized.
+Kept, they closed their rows to every clock, repair and hold buffer, since
+these belong to no area: the leaves of the centre's registers stood 60 to
+75 um away from them on the rows just outside, which gave 94.9 ps of clock
+slew at the typical corner, and the displaced buffers filled the north band
+at the centre's west corner (Top floorplan at 4:1, Clock slew).
 
 Counted flat, the design fills 49.9% of the 201,850 um\ :sup:`2` outline at
-the cell areas above, and 51.0% as the floorplan check measures it on the
-placed top, against the 52% start figure. The first pass was
+the cell areas above, against the 52% start figure. The first pass was
 993.17 x 220.32 um (4.51:1) at 47.0%. The limits also set a die-area goal of
-at most 195,000 um\ :sup:`2`. The least 4:1 outline that routed is 3.5% over
-it after six attempts (Top floorplan at 4:1). The outlines of 190,374 and
-194,166 um\ :sup:`2` overflowed global routing in the north band at the
-centre's west corner, where the bus and the first return hop meet the
-register file and bus engine, and the logic of the centre has little room
-between memories 166.6 um tall. The goal and the flat utilization stand in
-the pending list with these figures. The aspect is 4:1 by construction.
+at most 195,000 um\ :sup:`2`. The least 4:1 outline that routes clean and
+signs off is 3.5% over it after fourteen attempts (Top floorplan at 4:1).
+The goal's own outline, 881.28 x 220.32 um, leaves 185.76 um slices a column
+of 12.96 um between the pairs. There the gates that choose between the
+staging register (north) and the key (south) for the B1 registers went north,
+and their nets to the south band ran 200 um beside the memories with no row
+for a buffer, which sign-off read at up to 355 ps of slew against 320 ps;
+the south band of 10.80 um also kept two to five edges of global routing
+over by one track. With the column at 30.24 um the top routed clean, but
+slices narrowed to 181.44 um overflowed their own global routing. The goal
+stands in the pending list with these figures, and the floorplan check
+reports the flat utilization under the same row. The aspect is 4:1 by
+construction.
 
 Pins
 ~~~~
@@ -628,67 +639,85 @@ At the top, clk_core and clk_axi enter at the south end of the west edge,
 and each tree is built from its pin with its skew bounded to 40 ps. The
 slices are balanced by the insertion that their views state, the action
 memories are clocked 40 ps early by the same step as the slice's memories,
-and the sensor's CLK pin up to 500 ps early (see below). Hold repair may add
-buffers up to 40% of the cell count, twice its default, because at the top
-the derates of a tree about 600 ps deep take some 60 ps of hold margin at the
-key and bus inputs.
+and the sensor's CLK pin up to 500 ps early (see below). The floorplan's
+areas are released before the tree is built, so that its buffers stand next
+to what they drive (see Top). Hold repair may add buffers up to 40% of the
+cell count, twice its default, and before routing it mends only the ends
+that miss hold and pads none that meet it; the routed ECO keeps 5 ps of hold
+in hand against extraction. The derates of a tree about 500 ps deep still
+take some 26 ps of hold margin at the key, tag and bus inputs, whose budgets
+count from the mean arrival with a minimum input delay of 0.
 
-The clk_axi tree serves only the bus engine and the staging register and
-comes out shorter than the core tree, while the two are timed against each
-other. Its root is therefore delayed by cells of the tree's own buffer
-(BUFx4f, SLVT), as many as the measured gap needs. One cell is inserted
-first to measure what a cell adds, and then the rest. In the
-release build the tree of clk_axi came out 11 ps after clk_core's at SS
-(635 against 624 ps), so no cell was added. The first pass used a chain of
-RVT hold-buffer cells, which was matched at SS only and does not track the
-SLVT tree across corners. The match at FF is not measured as a figure of its
-own, and hold at FF passes at the top and in flat timing.
+The clk_axi tree serves only the bus engine and the staging register and is
+timed against the core tree. Its root can be delayed by cells of the tree's
+own buffer (BUFx4f, SLVT), as many as the measured gap at the tree needs:
+one cell is inserted first to measure what a cell adds, and then the rest.
+In the last build the tree of clk_axi came out 18 ps after clk_core's at the
+tree (593 against 575 ps, slow corner), so no cell was added, and sign-off
+reads it 17 ps before clk_core's (497 against 513 ps). The first pass used a
+chain of RVT hold-buffer cells, which was matched at SS only and does not
+track the SLVT tree across corners.
 
 .. list-table::
    :header-rows: 1
 
-   * - Top, at the tree, SS
+   * - Top, SS
      - First pass
-     - Last run
-   * - clk_core, mean arrival at the top's registers
+     - Release 1.0
+     - Last build
+   * - clk_core, mean arrival at the top's registers, at the tree
      - 834 ps
      - 624 ps
-   * - T1 and O1 registers, mean arrival
+     - 575 ps
+   * - the same, by sign-off
+     - 834 ps
+     - 567 ps
+     - 513 ps
+   * - T1 and O1 registers, spread at the tree
      -
-     - 605 ps and 627 ps
+     - 595 to 634 ps and 601 to 662 ps
+     - 571 to 579 ps and 571 to 581 ps
    * - slice clock pins, mean arrival
      -
      - 394 ps
+     - 348 ps
    * - action memories, mean arrival
      -
      - 610 ps
-   * - hold buffers at the tree
-     - 2,826
-     - 2,203
+     - 537 ps
+   * - clock slew at the register pins, typical
+     - 32.3 ps
+     - 94.9 ps
+     - 29.0 ps
+   * - hold buffers at the tree, at global routing, at the ECO
+     - 2,826, 2,719, 0
+     - 2,203, 1,836, about 0
+     - 845, 622, 180
    * - hold buffers in the routed netlist
      - 5,545
-     - about 4,035
+     - 4,034
+     - 1,647
 
-The first-pass latency is the one that its sign-off run measured (Top first
-pass), and the last run's figures come from the clock report of the tree
-stage of the release build, which Top floorplan at 4:1 records.
+The first-pass figures are those of its sign-off run (Top first pass), and
+the others come from the clock report of the tree stage and from sign-off
+in the release build and in the last build (Sign-off of usedom_acl and flat
+timing).
 
-The stock tree leaves the clock slew at the register pins at 94.9 ps at the
-typical corner, against the 60 ps that sign-off holds them to, on leaf
-wires of the centre's registers. Trees aimed at a lower slew, with smaller
-leaves, met the slew more closely but let the result registers drift from
-the key registers by more than the 50 ps of port skew (Top floorplan at
-4:1, Clock slew). The stock tree stands, and the slew at the typical corner
-is a listed miss.
+The release tree's slew of 94.9 ps had its cause in the floorplan's areas,
+which kept the leaf buffers of the centre's registers 60 to 75 um away from
+them (Top floorplan at 4:1, Clock slew). With the areas released, the
+stock tree meets the 60 ps at the typical corner, and T1 and O1 each lie
+within 11 ps at the tree, with port skew of 11 ps at sign-off.
 
-A designed tree was tried as well, with twin trunks for clk_core and
-clk_axi along the south band and taps balanced by pads. It was not
-finished. Built with the tree builder's ``-clk_nets``, the branches behind
-clock gates got no balance, and the gated trees came out 150 to 300 ps
-late. It has no run record. The aim of about half the first pass's
-insertion and a tenth of its hold buffers is therefore not met, and T1 and
-O1 are not built as one leaf cluster. Their means lie 22 ps apart at the
-tree, and the port skew check of sign-off holds their spread.
+The trees are the tree builder's, not a designed structure. A designed tree
+was tried, with twin trunks for clk_core and clk_axi along the south band
+and taps balanced by pads. It was not finished: built with the tree
+builder's ``-clk_nets``, the branches behind clock gates got no balance, and
+the gated trees came out 150 to 300 ps late. It has no run record. The aim
+of about half the first pass's insertion and a tenth of its hold buffers is
+met in part: the insertion fell by 38% and the hold buffers by 70%. The
+slices bound the insertion: their pins are reached at 337 to 355 ps through
+ten BUFx12f stages along the strip, and their own tree adds about 200 ps.
 
 clk_sensor enters on the east edge and feeds the sensor domain beside the
 sensor. The sensor's CLK pin is clocked up to 500 ps before those registers,

@@ -227,3 +227,68 @@ rests on the typical-only memory views and is an estimate.
      - 5
      - 0
      - 201,852
+   * - top, areas released after global placement (release floorplan;
+       sign-off's clocks, slack and electrical checks only)
+     - f94f661
+     - GDS; clocks, slack and electrical pass (the slew row left pending)
+     - +0.097
+     - 0
+     - +0.013
+     - 0
+     - 0
+     - 201,852
+   * - top, as above, repairs before routing pad no end that meets hold
+     - 5dff48e
+     - GDS; clocks, slack and electrical pass
+     - +0.109
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 201,852
+   * - top at the goal's outline, attempt 8 of Top floorplan at 4:1
+       (first stage's area 21.6 um past the centre)
+     - 5dff48e and uncommitted floorplan files
+     - GDS; slack and clocks pass, electrical fails (4 pins, 355 ps)
+     - +0.096
+     - 0
+     - +0.013
+     - 2
+     - 0
+     - 194,162
+   * - top at the goal's outline, attempt 11 (slew repairs keep 40%)
+     - 5dff48e and uncommitted floorplan files
+     - GDS; slack and clocks pass, electrical fails (5 pins, 341 ps)
+     - +0.052
+     - 0
+     - +0.014
+     - 5
+     - 0
+     - 194,162
+   * - slice at 181.44 x 194.40 um for attempt 14
+     - 5dff48e and uncommitted floorplan files
+     - GDS, not signed off
+     - +0.087 (placement)
+     - 0
+     - +0.017 (placement)
+     - 772
+     - 0
+     - 35,272
+   * - whole build, slice (make signoff on a clean clone, --record)
+     - 1282d37
+     - GDS, SIGNOFF PASS (same DEF as release 1.0)
+     - +0.165
+     - 0
+     - +0.014
+     - 2
+     - 0
+     - 36,112
+   * - whole build, top (make signoff on a clean clone, --record)
+     - 1282d37
+     - GDS, SIGNOFF OPEN on the die-area goal alone; own checks pass
+     - +0.109
+     - 0
+     - +0.010
+     - 0
+     - 0
+     - 201,852

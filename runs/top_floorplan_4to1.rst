@@ -119,12 +119,99 @@ which takes the outline to 898.56 x 224.64 um.
 Result
 ------
 
-The die-area goal is missed: the least outline that routed is
-201,850 um\ :sup:`2`, 3.5% over 195,000 um\ :sup:`2`, with 49.9% counted flat
-at the plan's cell areas. What limits it is the north band's capacity at the
-centre's west corner and the logic area of the centre between memories of
-166.6 um. The goal stands in the pending list with this figure. The aspect is
-4:1 by construction in every attempt.
+After six attempts the least outline that routed was 201,850 um\ :sup:`2`,
+3.5% over 195,000 um\ :sup:`2`, with 49.9% counted flat at the plan's cell
+areas. The north band at the centre's west corner seemed to bound it; the
+later attempts showed that this corner had filled with buffers that the
+centre's area kept out (next section). The aspect is 4:1 by construction in
+every attempt.
+
+Attempts after the areas were released
+--------------------------------------
+
+The areas of the floorplan had kept every clock, repair and hold buffer out
+of them (see Clock slew below). With the areas released after global
+placement, the north band at the centre's west corner no longer filled with
+displaced buffers, and the goal's own outline was tried again, with the
+rest of the flow as in commit 1282d37 and the changes below in the working
+tree. Slack is the worst setup slack after placement with ideal clocks, and
+overflow is that of global routing after the tree and its repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Outline (um)
+     - Arrangement
+     - Slack after placement (ps)
+     - Overflow
+   * - 7
+     - 881.28 x 220.32 (194,162 um\ :sup:`2`, 51.9% flat at the plan's cell
+       areas)
+     - the goal's outline: 185.76 um slices leave a 12.96 um column between
+       the pairs, bands of 10.80 and 15.12 um; the sensor on its pins' M6
+       track pitch (off it, 23 of its pins had no access)
+     - -202.8
+     - 10
+   * - 8
+     - 881.28 x 220.32
+     - as 7, the first stage's area reaching 10.8 or 21.6 um past the
+       centre's edges, where its cells had piled up; hold repair padding no
+       end that meets hold
+     - +39.8 to +65.9
+     - 2 to 4; sign-off passes slack and clocks, and fails slew on 4 pins
+       (up to 355 ps against 320 ps)
+   * - 9
+     - 881.28 x 220.32
+     - as 8, bands of 16.20 and 9.72 um
+     - +65.8, -142.5
+     - 17, 20
+   * - 10
+     - 881.28 x 220.32
+     - as 8, the B1 registers and the gates that feed only them held to the
+       south band
+     - +33.1
+     - 5, with 33% more wire
+   * - 11
+     - 881.28 x 220.32
+     - as 8, wires over 100 um buffered at placement (1,294 buffers), or
+       every slew repair keeping 40% of the limit in hand
+     - -93.1, +54.8
+     - 4 and 5; slew fails on 8 and 5 pins
+   * - 12
+     - 881.28 x 220.32
+     - as 8, the staging register in the first stage's area
+     - +60.2
+     - 419
+   * - 13
+     - 881.28 x 220.32
+     - as 8, the first stage's area over the whole south band
+     - +52.6
+     - 68
+   * - 14
+     - 881.28 x 220.32
+     - a 30.24 um column as in attempt 6, and slices 4.32 um narrower
+       (181.44 x 194.40 um)
+     - +116.0
+     - top 0; the slice's own global routing 772 tracks over on 705 edges
+
+On the goal's outline the slices of 185.76 um leave the column between the
+pairs 12.96 um, about 9 um of rows. The staging register sits in the north
+half of the centre, and the key in the south band, and the gates that choose
+between them for the B1 registers (a row half or the key) went north by the
+staging, with a third of the B1 registers. Their nets to the south band then
+ran 200 um along the edges of the memories and the slices, on M5 in the
+slices' edge bands, where no row lies for a buffer. The router's extraction
+read such a wire at 202 ps of slew, so nothing repaired it, and sign-off's
+read it at 355 ps against the 320 ps limit. Holding the B1 registers or the
+staging register to the south band moved the crossing rather than removing
+it, and with more wire (attempts 10 and 12). The south band of 10.80 um kept
+two to five edges over by one track at the first stage's corners in every
+arrangement, and bands of 16.20 and 9.72 um made that worse. With the
+column at the width that routed, the top routed clean (attempt 14), but the
+narrower slices' channels asked for 70% more wire than their routing could
+give. The die-area goal stays missed; the least outline that routes clean
+and signs off remains attempt 6's, 201,852 um\ :sup:`2`.
 
 Clock slew
 ----------
@@ -132,10 +219,8 @@ Clock slew
 The first sign-off of attempt 6 failed its clocks check on slew alone:
 94.9 ps at the typical corner against 60 ps, on 479 of 2,621 register clock
 pins, all on leaf wires of the centre's registers. The tree builder had aimed
-at 37.5 ps. A timing run at the typical corner traced one such leaf: its
-BUFx12f drove 21 pins at 18 ps, and the wire to the last pin added 26 ps of
-delay and took the slew to 79 ps. Four trees were tried on the same
-placement, each checked by sign-off's clocks, slack and electrical checks:
+at 37.5 ps. Five trees were tried on the same placement, each checked by
+sign-off's clocks, slack and electrical checks:
 
 .. list-table::
    :header-rows: 1
@@ -170,15 +255,81 @@ placement, each checked by sign-off's clocks, slack and electrical checks:
      - 11
      - 169
      - 818
+   * - stock, rule of double width and spacing on every clock net
+     - 90.6
+     - 422
+     - within 50
+     - about 624
 
-A last try after the release build kept the stock tree and gave every clock
-net a rule of double width and spacing on M4 to M7. It left 90.6 ps and 422
-pins over, and broke hold at FF on 16 endpoints (-15.5 ps), so the leaf
-wires' width is not what sets the slew; their short stubs on M2 and M3 and
-the leaves' spread in the centre's column remain to be examined.
+Cause. A timing run of the release layout with sign-off's parasitics at the
+typical corner traced each slow pin to its leaf buffer. The leaves of the
+centre's registers stood 60 to 75 um from their registers: a BUFx4f at
+y = 111 um drove 19 guard registers of the sensor logic at y = 166 to 176 um
+(94.9 ps), and the leaves of the action store's index registers
+(y = 182 to 189 um) stood at x = 376 and 525 um in the north band. Some
+branches ran there and back: a buffer at the centre drove a buffer 110 um
+away in the north band, which drove leaves back at the centre (197 ps at
+that buffer's input). All these buffers stood on the rows just outside the
+centre's area. The legalizer and the tree builder keep every cell outside an
+area that it does not belong to, and the clock, repair and hold buffers
+belong to none, so the rows inside the centre's area, about 40% full, were
+closed to them.
 
-Every tree that met the slew more closely let the result registers drift
-from the key registers by more than the 50 ps that sign-off allows the port
-registers, and lengthened the tree. The stock tree stands, and the slew at
-the typical corner is a listed miss. Setup, hold, slew at the slow and fast
-corners against Liberty's limits, and port skew pass on it.
+Fix. The areas steer global placement only: they are released once global
+placement has used them (flow/top_release_areas.tcl, commit f94f661), and
+every later buffer goes next to what it drives. On the layout of attempt 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Areas kept (release build)
+     - Areas released (f94f661)
+   * - worst clock slew, typical (ps)
+     - 94.9
+     - 28.8
+   * - port skew, clk_core, slow (ps)
+     - 31.8
+     - 11.8
+   * - port skew, clk_axi, slow (ps)
+     - 94.2
+     - 3.7
+   * - largest slew at a register by the tree builder (ps)
+     - 161.8
+     - 57.5
+   * - clk_core registers by the tree builder, slow (ps)
+     - 367 to 707
+     - 321 to 557
+   * - mean arrival at the top's registers, sign-off, slow (ps)
+     - 567
+     - 516
+   * - hold buffers at the tree, at global routing, at the ECO
+     - 2,203, 1,836, about 0
+     - 916, 2,274, 33
+   * - global routing overflow
+     - 5
+     - 0
+
+The slew row of the pending list went.
+
+Hold buffers
+------------
+
+With the areas released, hold repair at global routing still inserted 2,274
+buffers. Its table showed the worst hold slack at +1.0 ps after 755 buffers,
+and the other 1,500 went to ends that already met hold by up to 10 ps,
+mostly scan inputs, because the flow's hold margin was 10 ps. The top's
+repairs before routing now aim at no margin (``HOLD_SLACK_MARGIN = -1``,
+commit 5dff48e), so that they mend the ends that miss and pad none that
+meet, and the routed ECO keeps its 5 ps against extraction. On the same
+layout this gave 845, 622 and 180 hold buffers at the tree, at global
+routing and at the ECO, 1,647 in all, and sign-off read hold +10.4 ps at FF
+and setup +109 ps at SS.
+
+About 600 of the remaining buffers sit on the key and tag inputs. Their
+budgets count from the mean arrival at the port registers with a minimum
+input delay of 0, and the 5% derates of a 515 ps tree take some 26 ps off
+their hold before the 8 ps of uncertainty, which left them 52 ps short
+before repair. A shorter tree is the only cure, and the tree is bounded by
+the slices: their pins are reached at 337 to 355 ps through ten BUFx12f
+stages along the strip, and their own tree adds about 200 ps.
