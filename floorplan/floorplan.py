@@ -67,8 +67,10 @@ PORT_REGISTER_AREA = 0.5
 SLICE_UTILIZATION = 0.53
 TOP_UTILIZATION = 0.52
 ASPECT = 4.0
-# least sizes at which the centre's column and the north band routed
-LOGIC_COLUMN_LEAST = 20.0
+# Least sizes at which the centre's column and the north band routed. The
+# column leaves 8.96 um of rows between the memories' halos, which the top's
+# tap setting keeps.
+LOGIC_COLUMN_LEAST = 12.96
 NORTH_BAND_LEAST = 12.96
 PLAIN_CHANNEL_MAX = 12.0
 
@@ -296,12 +298,10 @@ def size_top(entries, slice_content, content):
     fixed = west_column + 2 * plain_channel + centre + east_column
 
     # The slices are sized on the 4:1 strip whose height is the tallest on the
-    # grid at which the flat content still fills the start figure. That strip
-    # and the one at the die-area goal did not route (Top floorplan at 4:1):
-    # the north band overflowed where the bus and the first return hop meet
-    # the centre's logic. The strip is therefore the least 4:1 outline that
-    # gives the centre a column of rows between the back-to-back pairs and the
-    # north band the heights that routed.
+    # grid at which the flat content still fills the start figure. The strip
+    # is the least 4:1 outline that gives the centre a column of rows between
+    # the back-to-back pairs and the north band the heights that routed; at
+    # E = 10 that is the strip at the die-area goal (Top floorplan at 4:1).
     slice_area = slice_content.cell_area + slice_content.macro_area()
     flat = content.cell_area + content.macro_area() + SLICES * slice_area
     start_height = snap_down(math.sqrt(flat / (TOP_UTILIZATION * ASPECT)), Y_GRID)

@@ -92,6 +92,7 @@ while {[llength $queue]} {
 # the centre, by the key pins and the extractors' spine. The bus engine,
 # staging, register file, sequencer, tag line, action store, resolve and
 # sensor logic keep to the north half of the centre, by the result pins.
+# The B1 stage keeps to the column between the pairs, between the two.
 # Synthesis names only the registers by unit, so a gate goes with them by
 # its fan-in cone: it joins an area when every register, memory or port
 # that it feeds lies there.
@@ -107,6 +108,9 @@ proc area_of {inst} {
   set unit [lindex [split $name .] 0]
   if {[string match *_t1* $name] || [string match u_registers.g_extract* $name]} {
     return first
+  }
+  if {[string match u_broadcast.*_b1* $name]} {
+    return column
   }
   if {$unit in {u_axi u_registers u_sequencer u_tag_line u_actions u_resolve u_sensor_core u_sensor_side}
       || [[$inst getMaster] getName] in {fakeram7_2048x39 tvsensor}} {
@@ -168,10 +172,21 @@ set south [micron $::floorplan(south_band)]
 set reset_left [micron [expr {$middle - 10}]]
 set reset_right [micron [expr {$middle + 10}]]
 set reset_top [micron [expr {$::floorplan(south_band) - $::floorplan(halo)}]]
-set boxes(first) [list [list $left 0 $reset_left $south] [list $reset_right 0 $right $south] \
+# The first stage's area reaches 21.6 um past the centre's edges: held to the
+# centre, its cells piled up at the area's edges, where the key spine leaves
+# the centre, and global routing overflowed there.
+set reach [micron 21.6]
+set boxes(first) [list [list [expr {$left - $reach}] 0 $reset_left $south] [list $reset_right 0 [expr {$right + $reach}] $south] \
   [list $reset_left $reset_top $reset_right $south]]
 set boxes(centre) [list [list $left [expr {$top / 2}] $right $top]]
-foreach area {first centre} {
+# The B1 stage takes a row half from the staging register, at the centre's
+# north half, or the key from the first stage, in the south band. It stands
+# in the south half of the column between the pairs, so that the nets that
+# cross between the bands run through rows.
+set column_left [micron [expr {$::floorplan(action_x_1) + $::floorplan(action_width)}]]
+set column_right [micron $::floorplan(action_x_2)]
+set boxes(column) [list [list $column_left $south $column_right [expr {$top / 2}]]]
+foreach area {first centre column} {
   set regions($area) [odb::dbRegion_create $block area_$area]
   $regions($area) setRegionType INCLUSIVE
   foreach box $boxes($area) {
@@ -179,7 +194,7 @@ foreach area {first centre} {
   }
 }
 
-set counts {first 0 centre 0}
+set counts {first 0 centre 0 column 0}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
     continue
@@ -192,10 +207,10 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  if {$area in {first centre}} {
+  if {$area in {first centre column}} {
     $regions($area) addInst $inst
     dict incr counts $area
   }
 }
-utl::report "areas hold [dict get $counts first] cells of the first stage and the extract selects\
-  and [dict get $counts centre] at the centre"
+utl::report "areas hold [dict get $counts first] cells of the first stage and the extract selects,\
+  [dict get $counts column] of the B1 stage and [dict get $counts centre] at the centre"

@@ -21,6 +21,8 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
+# row pieces under this width (um) beside a macro are dropped
+export TAP_ROW_MIN_WIDTH ?= 14
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
 # global routing layers and their reserve, set with the floorplan

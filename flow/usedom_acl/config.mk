@@ -27,6 +27,11 @@ export FLOORPLAN_NUMBERS = $(BUILD_DIR)/usedom_acl/floorplan/floorplan.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+# The column between the action pairs leaves 8.96 um of rows between the
+# memories' halos. They hold the B1 stage and the buffers of the nets that
+# cross between the bands; without them those nets ran 200 um beside the
+# memories with no row for a buffer (Top floorplan at 4:1).
+export TAP_ROW_MIN_WIDTH = 8
 export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/top_release_areas.tcl
 export SCAN_CHAINS = clk_core=8,9,10,11,12,13 clk_axi=14 clk_sensor=15
 
