@@ -126,8 +126,8 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - The height stack of 15 + 205 + 8 um exceeded the 225 um strip.
      - minor
      - The generator derives the bands from their wires and the strip from
-       the netlists, 16.20 + 194.40 + 14.04 = 224.64 um at E = 10.
-     - Top placement at E = 10, Top floorplan at 4:1 (898.56 x 224.64 um)
+       the netlists, 10.80 + 194.40 + 15.12 = 220.32 um at E = 10.
+     - Top placement at E = 10, Top floorplan at 4:1 (881.28 x 220.32 um)
    * - 13
      - The result outputs were said to miss the 450 ps budget because the
        clock latency at the centre is balanced to the slices.
@@ -238,21 +238,21 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - The generator derives the strip at 4:1 by construction, with the
        slices sized on it (185.76 x 194.40 um). The floorplan check holds
        the aspect between 3.96 and 4.04.
-     - Top floorplan at 4:1, floorplan check (898.56 x 224.64 um, 4.000:1)
+     - Top floorplan at 4:1, floorplan check (881.28 x 220.32 um, 4.000:1)
    * - 24
      - The first-pass top held 47.0% counted flat against the 52% start
        figure, and the die-area goal of at most 195,000 um\ :sup:`2` was
        not reached.
      - serious
      - The strip is shaped to 4:1 around smaller slices, with the centre's
-       logic fenced. The least 4:1 outline that routes clean and signs off
-       is 201,852 um\ :sup:`2`, 3.5% over the goal, at 49.9% flat (51.0%
-       measured on the placed top). On the goal's own outline
-       (194,162 um\ :sup:`2`) the column between the action pairs is
-       12.96 um: global routing kept two to five overflowed edges, and nets
-       between the bands ran 200 um beside the memories with no row for a
-       buffer, over sign-off's slew limit. The goal is missed after fourteen
-       attempts and stands in the pending list.
+       logic fenced. The goal's own outline (881.28 x 220.32 um,
+       194,162 um\ :sup:`2`) leaves a 12.96 um column between the action
+       pairs. It routes and signs off once that column keeps its 8.96 um of
+       rows, the B1 stage stands in it, and the first stage's area reaches
+       past the centre's edges; without the rows, nets between the bands ran
+       200 um beside the memories with no row for a buffer, over sign-off's
+       slew limit. The top holds 51.9% flat at the plan's cell areas and
+       53.1% on the placed top, after fifteen attempts.
      - Top floorplan at 4:1, floorplan check
    * - 25
      - The first-pass clock tree of the top reached 834 ps of latency at SS,
@@ -261,11 +261,11 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - minor
      - SLVT clock buffers at both levels, the floorplan's areas released
        before the tree (row 30), and hold repair before routing that pads no
-       end that meets hold give a mean arrival of 513 ps at the top's
-       registers at SS and 1,647 hold buffers in the routed netlist. A
+       end that meets hold give a mean arrival of 486 ps at the top's
+       registers at SS and 1,153 hold buffers in the routed netlist. A
        designed trunk with taps was tried and not finished. The aim of about
        half the insertion and a tenth of the hold buffers is met in part
-       (38% and 70% less); T1 and O1 each lie within 11 ps at the tree.
+       (42% and 79% less); T1 and O1 each lie within 8 ps at the tree.
      - Top first pass, Sign-off of usedom_acl and flat timing (clocks check,
        port skew)
    * - 26
@@ -276,7 +276,7 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - minor
      - The root is delayed by cells of the tree's own buffer, one first to
        measure what a cell adds and then the rest. In the last build
-       clk_axi came out 18 ps after clk_core at the tree at SS, so no cell
+       clk_axi came out 12 ps after clk_core at the tree at SS, so no cell
        was added. The match at FF is not measured as a figure of its own.
      - Sign-off of usedom_acl and flat timing (hold at FF met at the top
        and flat)
@@ -286,9 +286,9 @@ and Sign-off of usedom_acl and flat timing is the top's.
        slice's edge band, and their vias struck the cuts that the slice's
        view closes there, 649 cut violations on V5 and V6.
      - serious
-     - The south band is a whole number of strap pitches (16.20 um), which
-       takes the outline to 898.56 x 224.64 um.
-     - Top floorplan at 4:1 (attempt 6, no violation after detailed
+     - The south band is a whole number of strap pitches (16.20 um in
+       attempt 6, 10.80 um in the present outline of 881.28 x 220.32 um).
+     - Top floorplan at 4:1 (attempts 6 and 15, no violation after detailed
        routing)
    * - 28
      - No bench run ended a long core reset just before a conversion, so a
@@ -319,13 +319,14 @@ and Sign-off of usedom_acl and flat timing is the top's.
        outside the centre's area: the legalizer and the tree builder kept
        the clock buffers, which belong to no area, out of it. The areas now
        steer global placement only and are released before the placement is
-       legalized. The worst slew is 29.0 ps, and the port registers of
-       clk_core lie within 11 ps at SS.
+       legalized. The worst slew is 30.8 ps, and the port registers of
+       clk_core lie within 7.6 ps at SS.
      - Top floorplan at 4:1 (Clock slew), Sign-off of usedom_acl and flat
        timing (clocks check)
 
 The bench runs, the gate-level simulations and the scan shift simulation
-passed in the release build and again in the whole build of commit 1282d37
+passed in the release build and again in the whole builds of commits
+1282d37 and bf60006
 (Sign-off of acl_slice, Sign-off of usedom_acl and flat timing). The four-state simulation with keys after reset
 (``make xcheck``) passed on the RTL of commit 9f34bab, and its broken
 variant was seen to fail.

@@ -3,15 +3,14 @@ Usedom-ACL integration notes
 
 Usedom-ACL is delivered as one hard block, ``usedom_acl``, which is placed
 once in each of the sixteen ingress pipelines. The block is a strip of
-898.56 x 224.64 um (201,850 um\ :sup:`2`, 4:1) that contains four placements
+881.28 x 220.32 um (194,162 um\ :sup:`2`, 4:1) that contains four placements
 of the hard block ``acl_slice`` and the sensor black box ``tvsensor``. The
 parser lies along its south long edge and the next match-action stage along
 its north long edge. Ports and registers are specified in Usedom-ACL
 interface, and the implementation in Usedom-ACL design specification.
 
-The slice is signed off (Sign-off of acl_slice). The top's sign-off run on
-its present layout has not reported yet, so the block as a whole is not
-signed off, and its die-area goal is missed (see Open items).
+Both levels are signed off (Sign-off of acl_slice, Sign-off of usedom_acl
+and flat timing), and flat timing across them closes.
 
 Outline and pins
 ----------------
@@ -19,9 +18,8 @@ Outline and pins
 The block's origin is its south-west corner. Its signal pins are 0.084 x
 0.024 um on M4 along the west and east edges and 0.024 x 0.084 um on M5 along
 the south and north edges, the platform's layers for horizontal and vertical
-pins. The positions below are read from the routed layout
-(``build/usedom_acl/final/final.def``). The top's own LEF has not been
-written yet, so the obstructions that it will state are not listed here.
+pins. The positions below are read from the routed layout. The top's own
+LEF in the hand-off package states its obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +33,18 @@ written yet, so the obstructions that it will state are not listed here.
      - ``key_valid``, ``key_data[127:0]``, ``key_tag[15:0]``
      - 145
      - M5
-     - x from 432.1 to 462.3
+     - x from 422.4 to 459.8
    * - north
      - ``res_valid``, ``res_hit``, ``res_rule[12:0]``, ``res_action[31:0]``,
        ``res_tag[15:0]``
      - 63
      - M5
-     - x from 444.1 to 458.3
+     - x from 437.9 to 449.7
    * - west, north end
      - AXI4-Lite port, ``s_axi_*``
      - 114
      - M4
-     - y from 200.8 to 223.4
+     - y from 196.5 to 217.9
    * - west, south end
      - ``clk_core``, ``clk_axi``
      - 2
@@ -62,10 +60,10 @@ written yet, so the obstructions that it will state are not listed here.
      - ``clk_sensor``, ``sensor_alarm``, ``rst_sensor_n``
      - 3
      - M4
-     - y 170.51, 170.80 and 210.64
+     - y 200.17, 192.30 and 209.20, in that order
 
 The key and result pins stand at the middle of their edges, which lies at
-449.28 um. The block's wiring uses M1 to M7 for signals and M8 and M9 for its
+440.64 um. The block's wiring uses M1 to M7 for signals and M8 and M9 for its
 grid.
 
 Power
@@ -211,8 +209,8 @@ each domain reset follows its pin, and the clock gates are enabled by
 The lengths are those of the placed designs, as the floorplan check traces
 them. The top's eight chains hold 2,615 flops and the slices' 5,092, so a
 full load takes 637 shift cycles. The scan shift simulation passed through
-all sixteen chains on the first-pass layout and has not been run on the
-present one.
+all sixteen chains on the routed netlists of the present layout (Sign-off of
+usedom_acl and flat timing, Own checks).
 
 Port budgets
 ------------
@@ -328,22 +326,22 @@ Timing summary
      - Top
    * - setup slack, func, SS
      - +0.165 ns
-     - +0.109 ns
+     - +0.093 ns
    * - hold slack, FF
      - +0.014 ns
-     - +0.010 ns
+     - +0.012 ns
    * - clock latency at SS, mean arrival at the port registers
      - 201 ps
-     - 513 ps
+     - 486 ps
    * - port skew, SS
      - 9.9 ps
-     - 11.3 ps (clk_core), 3.8 ps (clk_axi)
+     - 7.6 ps (clk_core), 1.9 ps (clk_axi)
    * - clock slew at the register pins, typical
      - 32.4 ps
-     - 29.0 ps
+     - 30.8 ps
    * - static drop, worst rail
      - 0.63% of 1.0%
-     - 0.72% of 1.5%
+     - 0.75% of 1.5%
 
 The figures come from Sign-off of acl_slice and Sign-off of usedom_acl and
 flat timing. All rest on the
@@ -352,26 +350,18 @@ typical-only memory views and are estimates.
 Open items
 ----------
 
-* The die-area goal of at most 195,000 um\ :sup:`2` is missed. The least 4:1
-  outline that routes clean and signs off is 201,852 um\ :sup:`2`, 3.5% over
-  it after fourteen attempts, with 49.9% counted flat at the plan's cell
-  areas and 51.0% on the placed top against the 52% start figure (Top
-  floorplan at 4:1). The goal's own outline (881.28 x 220.32 um) routed with
-  two to five overflowed edges and failed sign-off's slew limit on nets that
-  cross the strip beside the memories. The goal stands in the pending list,
-  and the floorplan check reports the flat utilization under the same row.
-* The top's clock tree reaches a mean arrival of 513 ps at its registers at
-  SS against 834 ps in the first pass, and carries 1,647 hold buffers
+* The top's clock tree reaches a mean arrival of 486 ps at its registers at
+  SS against 834 ps in the first pass, and carries 1,153 hold buffers
   against 5,545. The aim of about half the insertion and a tenth of the hold
-  buffers is met in part (38% and 70% less), and the trees are the tree
+  buffers is met in part (42% and 79% less), and the trees are the tree
   builder's, not a designed trunk.
 * The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
   between the two clocks passes at FF at the top and in flat timing.
-* Flat timing shows the slice's inputs arriving up to 0.59 ns after the
+* Flat timing shows the slice's inputs arriving up to 0.54 ns after the
   slice's own clock at its port registers (``req_group``), against the
   0.35 ns input budget that hardened the slice (Slice port budgets). Flat
   setup still closes, because every slice input goes straight into a
-  register. The budget would need about 0.65 ns at the next hardening of
+  register. The budget would need about 0.60 ns at the next hardening of
   the slice.
 * Two control mutants cannot be reached at the top's ports: the slice's
   ``load_low`` enable and the key broadcast's ``req_valid`` reset. They are

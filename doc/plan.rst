@@ -322,8 +322,8 @@ bits.
      - 16.6
      - 185.8 x 194.4
      - 58.9%
-     - 898.6 x 224.6
-     - 49.9%
+     - 881.3 x 220.3
+     - 51.9%
 
 Channel widths in this table are the generator's shares before the columns
 are put on the site grid. Every top outline has an aspect of 4.00.
@@ -409,28 +409,28 @@ Top
      - ``u_slice1``, R0
    * - centre
      - 382.752
-     - 135.22
+     - 117.94
      - two action pairs, a column of rows between them, sensor, centre logic
    * - slice 2
-     - 517.968
+     - 500.688
      - 185.76
      - ``u_slice2``, MY
    * - plain channel
-     - 703.728
+     - 686.448
      - 4.75
      - no cells
    * - slice 3
-     - 708.480
+     - 691.200
      - 185.76
      - ``u_slice3``, MY
    * - east column
-     - 894.240
+     - 876.960
      - 4.32
      - entry of clk_sensor and rst_sensor_n, sensor_alarm
 
 The mirrored slices are put on the routing track by the placer, which moves
 them 0.024 um east of the positions above. Every slice stands at
-y = 16.20 um.
+y = 10.80 um.
 
 .. list-table::
    :header-rows: 1
@@ -439,14 +439,14 @@ y = 16.20 um.
      - Height (um)
      - Contents
    * - south band
-     - 16.20
-     - key spine, extractors, B1 and B2 registers, T1 and the extract selects
-       at the centre, core reset synchronizer
+     - 10.80
+     - key spine, extractors, B2 registers, T1 and the extract selects at the
+       centre, core reset synchronizer
    * - slices and centre
      - 194.40
      - as above
    * - north band
-     - 14.04
+     - 15.12
      - R1 registers, result return, AXI4-Lite bus to the centre
 
 The west column carries the 152 west-edge pins at half of the M3 and M5
@@ -458,8 +458,11 @@ The centre holds the four action memories as two facing pairs. In each pair
 the west memory is mirrored (MY) and the east one is not (R0), and both sets
 of pins face a shared channel of 11.66 um, which carries the 2 x 92 address,
 data and read pins of the pair at half of the M3 and M5 tracks between two
-halos. The pairs stand back to back with a 30.24 um column of rows between
-them, and the memories stand on the south band.
+halos. The pairs stand back to back with a 12.96 um column between them,
+and the memories stand on the south band. The column keeps 8.96 um of rows
+between the memories' halos: the top keeps row pieces down to 8 um, each
+with a tap at both ends, where the slice drops those under 14 um. These rows
+hold the B1 stage and the buffers of the nets that cross between the bands.
 
 A band carries its wires lengthwise on half of the M2, M4 and M6 tracks
 above four rows of registers (1.08 um), and is rounded up to the 2.16 um
@@ -476,16 +479,15 @@ third term being the action memories and the sensor. At 52% and 4:1 it
 would fill a strip 220.1 um high, which the 2.16 um grid brings to
 872.64 x 218.16 um. With the pairs back to back at their halos (a centre of
 109.30 um), the centre, end columns and channels take 129.60 um, and each
-slice gets (872.64 - 129.60) / 4 = 185.76 um. That strip did not route. The
-least outline that did gives the column between the pairs at least 20 um
-and the north band at least 12.96 um, which asks for
-4 x 185.76 + 129.60 - 4.32 + 20 = 888.32 um of width, or 222.48 um of height
-at 4:1 on the grid. The bands share the height that the slices leave in
-proportion to their wires, and the south band is a whole number of the
-5.4 um supply strap pitch. At 222.48 um that leaves the north band 11.88 um,
-so one more group of rows is added, which gives 16.20 + 194.40 + 14.04 =
-224.64 um. The width of 4 x 224.64 = 898.56 um goes to the column between the
-pairs (30.24 um), and the centre comes to 135.22 um.
+slice gets (872.64 - 129.60) / 4 = 185.76 um. That strip leaves no rows
+between the pairs. The least outline that gives the column between the
+pairs 12.96 um (8.96 um of rows) and the north band at least 12.96 um asks
+for 4 x 185.76 + 129.60 - 4.32 + 12.96 = 881.28 um of width, which is
+220.32 um of height at 4:1 on the grid, and 194,162 um\ :sup:`2`: the
+outline of the die-area goal. The bands share the height that the slices
+leave in proportion to their wires, and the south band is a whole number of
+the 5.4 um supply strap pitch, which gives 10.80 + 194.40 + 15.12 =
+220.32 um.
 
 The south band is held to the strap pitch because the slices stand on it,
 and their own 5.4 um straps must line up with the top's. With the slices at
@@ -497,7 +499,16 @@ The top's logic is kept in three areas. The centre units (bus engine,
 staging, register file, sequencer, tag line, action store, resolve and
 sensor logic) are fenced to the north half of the centre, by the result
 pins. The first stage (the T1 registers) and the extract selects are fenced
-to the south band at the centre, by the key pins. The core reset
+to the south band at the centre and 21.6 um past its edges, by the key pins:
+held to the centre alone, their cells piled up at the area's edges, where
+the key spine leaves the centre, and global routing overflowed there. The
+B1 stage, which takes a row half from the staging register in the north
+half or the key from T1 in the south band, is fenced to the south half of
+the column between the pairs, so that the nets between the bands cross
+through rows; left free, its select gates went north by the staging
+register, and their nets to the south band ran 200 um beside the memories
+with no row for a buffer, which sign-off read at up to 355 ps of slew
+against 320 ps (Top floorplan at 4:1). The core reset
 synchronizer and the inverters on its output sit in a 20 um box at the
 middle of the south band. Synthesis names only the registers by unit, so a
 gate is assigned by what it feeds, and it joins an area when every register,
@@ -511,22 +522,12 @@ these belong to no area: the leaves of the centre's registers stood 60 to
 slew at the typical corner, and the displaced buffers filled the north band
 at the centre's west corner (Top floorplan at 4:1, Clock slew).
 
-Counted flat, the design fills 49.9% of the 201,850 um\ :sup:`2` outline at
-the cell areas above, against the 52% start figure. The first pass was
-993.17 x 220.32 um (4.51:1) at 47.0%. The limits also set a die-area goal of
-at most 195,000 um\ :sup:`2`. The least 4:1 outline that routes clean and
-signs off is 3.5% over it after fourteen attempts (Top floorplan at 4:1).
-The goal's own outline, 881.28 x 220.32 um, leaves 185.76 um slices a column
-of 12.96 um between the pairs. There the gates that choose between the
-staging register (north) and the key (south) for the B1 registers went north,
-and their nets to the south band ran 200 um beside the memories with no row
-for a buffer, which sign-off read at up to 355 ps of slew against 320 ps;
-the south band of 10.80 um also kept two to five edges of global routing
-over by one track. With the column at 30.24 um the top routed clean, but
-slices narrowed to 181.44 um overflowed their own global routing. The goal
-stands in the pending list with these figures, and the floorplan check
-reports the flat utilization under the same row. The aspect is 4:1 by
-construction.
+Counted flat, the design fills 51.9% of the 194,162 um\ :sup:`2` outline at
+the cell areas above, and 53.1% as the floorplan check measures it on the
+placed top, against the 52% start figure. The die-area goal of at most
+195,000 um\ :sup:`2` is met after fifteen attempts (Top floorplan at 4:1).
+The first pass was 993.17 x 220.32 um (4.51:1) at 47.0%. The aspect is 4:1
+by construction.
 
 Pins
 ~~~~
@@ -565,8 +566,8 @@ integration notes, Outline and pins.
 Sensor
 ~~~~~~
 
-The sensor stands above the east action pair, at (487.728, 190.848) um, with
-its 6 um halo at the centre's east edge. Its centre lies 50.4 um east of the
+The sensor stands above the east action pair, at (470.448, 185.408) um, with
+its 6 um halo at the centre's east edge. Its centre lies 41.8 um east of the
 middle of the strip, within the tenth of the strip's length that the
 floorplan check allows, between the two inner slices.
 Standing at the east edge of the centre, it leaves the north half of the
@@ -645,16 +646,16 @@ to what they drive (see Top). Hold repair may add buffers up to 40% of the
 cell count, twice its default, and before routing it mends only the ends
 that miss hold and pads none that meet it; the routed ECO keeps 5 ps of hold
 in hand against extraction. The derates of a tree about 500 ps deep still
-take some 26 ps of hold margin at the key, tag and bus inputs, whose budgets
+take some 25 ps of hold margin at the key, tag and bus inputs, whose budgets
 count from the mean arrival with a minimum input delay of 0.
 
 The clk_axi tree serves only the bus engine and the staging register and is
 timed against the core tree. Its root can be delayed by cells of the tree's
 own buffer (BUFx4f, SLVT), as many as the measured gap at the tree needs:
 one cell is inserted first to measure what a cell adds, and then the rest.
-In the last build the tree of clk_axi came out 18 ps after clk_core's at the
-tree (593 against 575 ps, slow corner), so no cell was added, and sign-off
-reads it 17 ps before clk_core's (497 against 513 ps). The first pass used a
+In the last build the tree of clk_axi came out 12 ps after clk_core's at the
+tree (552 against 539 ps, slow corner), so no cell was added, and sign-off
+reads the two within 1 ps (485 against 486 ps). The first pass used a
 chain of RVT hold-buffer cells, which was matched at SS only and does not
 track the SLVT tree across corners.
 
@@ -668,35 +669,35 @@ track the SLVT tree across corners.
    * - clk_core, mean arrival at the top's registers, at the tree
      - 834 ps
      - 624 ps
-     - 575 ps
+     - 539 ps
    * - the same, by sign-off
      - 834 ps
      - 567 ps
-     - 513 ps
+     - 486 ps
    * - T1 and O1 registers, spread at the tree
      -
      - 595 to 634 ps and 601 to 662 ps
-     - 571 to 579 ps and 571 to 581 ps
+     - 536 to 544 ps and 536 to 540 ps
    * - slice clock pins, mean arrival
      -
      - 394 ps
-     - 348 ps
+     - 340 ps
    * - action memories, mean arrival
      -
      - 610 ps
-     - 537 ps
+     - 499 ps
    * - clock slew at the register pins, typical
      - 32.3 ps
      - 94.9 ps
-     - 29.0 ps
+     - 30.8 ps
    * - hold buffers at the tree, at global routing, at the ECO
      - 2,826, 2,719, 0
      - 2,203, 1,836, about 0
-     - 845, 622, 180
+     - 460, 571, 120
    * - hold buffers in the routed netlist
      - 5,545
      - 4,034
-     - 1,647
+     - 1,153
 
 The first-pass figures are those of its sign-off run (Top first pass), and
 the others come from the clock report of the tree stage and from sign-off
@@ -707,7 +708,7 @@ The release tree's slew of 94.9 ps had its cause in the floorplan's areas,
 which kept the leaf buffers of the centre's registers 60 to 75 um away from
 them (Top floorplan at 4:1, Clock slew). With the areas released, the
 stock tree meets the 60 ps at the typical corner, and T1 and O1 each lie
-within 11 ps at the tree, with port skew of 11 ps at sign-off.
+within 8 ps at the tree, with port skew of 7.6 ps at sign-off.
 
 The trees are the tree builder's, not a designed structure. A designed tree
 was tried, with twin trunks for clk_core and clk_axi along the south band
@@ -715,8 +716,8 @@ and taps balanced by pads. It was not finished: built with the tree
 builder's ``-clk_nets``, the branches behind clock gates got no balance, and
 the gated trees came out 150 to 300 ps late. It has no run record. The aim
 of about half the first pass's insertion and a tenth of its hold buffers is
-met in part: the insertion fell by 38% and the hold buffers by 70%. The
-slices bound the insertion: their pins are reached at 337 to 355 ps through
+met in part: the insertion fell by 42% and the hold buffers by 79%. The
+slices bound the insertion: their pins are reached at about 340 ps through
 ten BUFx12f stages along the strip, and their own tree adds about 200 ps.
 
 clk_sensor enters on the east edge and feeds the sensor domain beside the

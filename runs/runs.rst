@@ -292,3 +292,32 @@ rests on the typical-only memory views and is an estimate.
      - 0
      - 0
      - 201,852
+   * - top at the goal's outline, attempt 15 (column rows kept, B1 stage in
+       the column; sign-off's placement, grid, clocks, slack and electrical
+       checks only)
+     - 1282d37 and uncommitted floorplan files (committed as 2130645)
+     - GDS; the five checks pass
+     - +0.093
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 194,164
+   * - whole build, slice (make signoff on a clean clone, --record)
+     - bf60006
+     - GDS, SIGNOFF PASS (same DEF as release 1.0)
+     - +0.165
+     - 0
+     - +0.014
+     - 2
+     - 0
+     - 36,112
+   * - whole build, top (make signoff on a clean clone, --record)
+     - bf60006
+     - GDS, SIGNOFF PASS (29 checks); own checks pass
+     - +0.093
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 194,164

@@ -15,17 +15,17 @@ acl_slice,timed_endpoints,13263
 acl_slice,wire_length_um,391968
 usedom_acl,bench_latency_cycles,12
 usedom_acl,bench_results_per_cycle,1
-usedom_acl,cell_area_um2,2072.27
-usedom_acl,core_area_um2,201853
-usedom_acl,die_area_um2,201853
+usedom_acl,cell_area_um2,2163.22
+usedom_acl,core_area_um2,194164
+usedom_acl,die_area_um2,194164
 usedom_acl,excepted_endpoints,4850
 usedom_acl,exceptions,17
-usedom_acl,hold_slack_ns,0.0104
+usedom_acl,hold_slack_ns,0.011833
 usedom_acl,max_delays_ns,11
 usedom_acl,outline_aspect,4
 usedom_acl,period_ns,1
-usedom_acl,power_mw,302.224
-usedom_acl,setup_slack_ns,0.109375
+usedom_acl,power_mw,303.631
+usedom_acl,setup_slack_ns,0.092658
 usedom_acl,synth_cells,8559
 usedom_acl,timed_endpoints,14970
-usedom_acl,wire_length_um,404406
+usedom_acl,wire_length_um,512904

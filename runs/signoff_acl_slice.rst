@@ -14,10 +14,11 @@ same layout had passed a whole run on the working build before (commit
     N/A   rebuilt, frozen, antenna, levels, faults, record
     SIGNOFF PASS acl_slice: 28 passed
 
-The same target on a clean clone of commit 1282d37 rebuilt the slice to the
-same DEF, byte for byte, and gave the same figures and SIGNOFF PASS with 28
-checks; the commits between changed only the top's flow, the placement of
-the layout tool's own commands in tools/, and documents.
+The same target on clean clones of commits 1282d37 and bf60006 rebuilt the
+slice to the same DEF, byte for byte, and gave the same figures and SIGNOFF
+PASS with 28 checks; the commits between changed only the top's flow and
+floorplan, the placement of the layout tool's own commands in tools/, and
+documents.
 
 .. list-table::
    :header-rows: 1

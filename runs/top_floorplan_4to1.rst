@@ -194,24 +194,41 @@ overflow is that of global routing after the tree and its repairs.
        (181.44 x 194.40 um)
      - +116.0
      - top 0; the slice's own global routing 772 tracks over on 705 edges
+   * - 15
+     - 881.28 x 220.32
+     - as 8, the column's 8.96 um of rows kept (row pieces down to 8 um, a
+       tap at each end), and the B1 stage held to the column's south half
+     - -17.6
+     - 0; sign-off's placement, grid, slack, electrical and clocks checks
+       pass (setup +93 ps, hold +12 ps), floorplan check 53.1% flat
 
 On the goal's outline the slices of 185.76 um leave the column between the
-pairs 12.96 um, about 9 um of rows. The staging register sits in the north
-half of the centre, and the key in the south band, and the gates that choose
-between them for the B1 registers (a row half or the key) went north by the
-staging, with a third of the B1 registers. Their nets to the south band then
-ran 200 um along the edges of the memories and the slices, on M5 in the
-slices' edge bands, where no row lies for a buffer. The router's extraction
-read such a wire at 202 ps of slew, so nothing repaired it, and sign-off's
-read it at 355 ps against the 320 ps limit. Holding the B1 registers or the
-staging register to the south band moved the crossing rather than removing
-it, and with more wire (attempts 10 and 12). The south band of 10.80 um kept
-two to five edges over by one track at the first stage's corners in every
-arrangement, and bands of 16.20 and 9.72 um made that worse. With the
+pairs 12.96 um, and 8.96 um of rows between the memories' halos. The tap
+setting of both levels dropped row pieces under 14 um, so in attempts 7 to
+13 that column held no row at all. The staging register sits in the north
+half of the centre, and the key in the south band, and the gates that
+choose between them for the B1 registers (a row half or the key) went north
+by the staging, with a third of the B1 registers. Their nets to the south
+band then ran 200 um along the edges of the memories and the slices, on M5
+in the slices' edge bands, where no row lay for a buffer. The router's
+extraction read such a wire at 202 ps of slew, so nothing repaired it, and
+sign-off's read it at 355 ps against the 320 ps limit. Holding the B1
+registers or the staging register to the south band moved the crossing
+rather than removing it, and with more wire (attempts 10 and 12). The south
+band of 10.80 um kept two to five edges over by one track at the first
+stage's corners, and bands of 16.20 and 9.72 um made that worse. With the
 column at the width that routed, the top routed clean (attempt 14), but the
 narrower slices' channels asked for 70% more wire than their routing could
-give. The die-area goal stays missed; the least outline that routes clean
-and signs off remains attempt 6's, 201,852 um\ :sup:`2`.
+give.
+
+Attempt 15 kept the row pieces of the column: at the top the least row
+piece is 8 um, and each piece has a tap cell at each end (1,248 taps on the
+column's 633 row pieces in the routed layout), while the slice keeps its
+14 um. The B1 stage is held to the column's south half, between the staging
+register and the key, so the nets between the bands cross through rows
+where repairs can buffer them. Global routing ended with no overflow, and
+the die-area goal is met. The whole build of that tree is recorded in
+Sign-off of usedom_acl and flat timing.
 
 Clock slew
 ----------
