@@ -159,3 +159,16 @@ repaired setup to 70 ps since commit 9f34bab.
 
 The memories have a typical view only, so slack, power and drop are
 estimates. The DRC deck ran on 410 of the 2,047 windows of the die.
+
+Release bars
+------------
+
+On the same build, ``signoff run --release`` was run once for each level,
+each with a folder of its own: SIGNOFF PASS for acl_slice with 29 checks and
+for usedom_acl with 30, the record check included, which compared each
+run's figures with the rows that the ``--record`` run had written::
+
+    SIGNOFF PASS acl_slice: 29 passed; not applicable: frozen, antenna,
+                 rebuilt, levels, faults
+    SIGNOFF PASS usedom_acl: 30 passed; not applicable: frozen, antenna,
+                 rebuilt, faults
