@@ -343,10 +343,13 @@ layout this gave 845, 622 and 180 hold buffers at the tree, at global
 routing and at the ECO, 1,647 in all, and sign-off read hold +10.4 ps at FF
 and setup +109 ps at SS.
 
-About 600 of the remaining buffers sit on the key and tag inputs. Their
-budgets count from the mean arrival at the port registers with a minimum
-input delay of 0, and the 5% derates of a 515 ps tree take some 26 ps off
-their hold before the 8 ps of uncertainty, which left them 52 ps short
-before repair. A shorter tree is the only cure, and the tree is bounded by
-the slices: their pins are reached at 337 to 355 ps through ten BUFx12f
-stages along the strip, and their own tree adds about 200 ps.
+Of the remaining buffers, 702 feed the key's first-stage registers
+(``u_broadcast.key_t1``), traced from each hold buffer to the register that
+it serves. The key's budget counts from the mean arrival at the port
+registers with a minimum input delay of 0, and the 5% derates of a 515 ps
+tree take some 26 ps off its hold before the 8 ps of uncertainty, which left
+those inputs 52 ps short before repair. A shorter tree is the only cure, and
+the tree is bounded by the slices: their pins are reached at 337 to 355 ps
+through ten BUFx12f stages along the strip, and their own tree adds about
+200 ps. On the goal's outline (attempt 15) the key's inputs took 280 of
+1,153 hold buffers.
