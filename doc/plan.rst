@@ -256,8 +256,10 @@ is mostly memory and its standard cells take 4 to 6% of its area. E = 10
 comes nearest and is set. The planned size is corrected to the measured
 counts at E = 10, which are 7,781 cells per slice (Synthesis trial of the
 slice) and 8,501 at the top (Top placement at E = 10). Nothing is padded. The
-netlist that the slice signed off with has 7,727 cells and 1,273 registers,
-and the top's netlist has 8,559 cells.
+netlist that the slice signed off with at release 1.0 has 7,727 cells and
+1,273 registers, and the top's netlist has 8,559 cells. The planned size is
+now 15,600 cells per slice and 17,200 at the top, twice those counts, in
+place of the first estimate of 21,000 and 14,000.
 
 Floorplan
 ---------
@@ -1005,8 +1007,8 @@ the repository's README and in the run records.
    * - sensor interface timing
      - met against its Liberty views in each mode
    * - planned size
-     - 7,781 cells per slice and 8,501 at the top, corrected from 21,000
-       and 14,000 at E = 10
+     - 15,600 cells per slice and 17,200 at the top, twice the counts
+       synthesized at E = 10 (first estimate 21,000 and 14,000)
 
 Verification
 ------------
