@@ -21,19 +21,6 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# request interface
-set requests [get_ports {rst_core_n req_valid req_write req_half req_macro* req_group* req_data*}]
-set_input_delay {*}$outside -max 3000 $requests
-set_input_delay {*}$outside -min 0 $requests
-
-# response interface
-set responses [get_ports {rsp_hit rsp_index*}]
-set_output_delay {*}$outside -max 3000 $responses
-set_output_delay {*}$outside -min 0 $responses
-
-# scan chains, with scan_en free so that both shift and capture paths are timed
-set_input_delay {*}$outside -max 3000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-
+# port budgets, from the table that the slice budgets report reads too
+source [file join [file dirname [info script]] acl_slice_budgets.tcl]
+apply_slice_budgets shift $outside

@@ -21,6 +21,9 @@ foreach line [split [read $input] \n] {
 }
 close $input
 close $output
+foreach table [glob -nocomplain -directory [file dirname $::env(CHECK_SDC_FILE)] $::env(DESIGN_NAME)_budgets.tcl] {
+  file copy -force $table $out
+}
 read_sdc $constraints_file
 
 # routed views take the extracted wires and the built tree

@@ -198,6 +198,12 @@ def main():
                 content, origin = committed(key, run, args.checkout)
                 package.write(content.decode(), f"sdc/{level}_{mode}.sdc", origin)
 
+            # tables that the constraints source from their own folder
+            for key in sorted(run.inputs):
+                if key.startswith("constraints/") and key.endswith(".tcl"):
+                    content, origin = committed(key, run, args.checkout)
+                    package.write(content.decode(), f"sdc/{os.path.basename(key)}", origin)
+
         # The block's views are those the top was signed off with. The top's
         # own are written from its signed-off layout and are checked apart.
         top_run = runs[args.top]

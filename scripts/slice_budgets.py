@@ -38,10 +38,36 @@ def targets(text, variables, ports, where):
     return found
 
 
+def read_table(path):
+    # rows of MODE PORTS DIRECTION MAX MIN, in ps, between "set NAME {" and "}"
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^set\s+\w+\s+\{\n(.*?)^\}", text, re.S | re.M)
+    if not match:
+        raise BudgetError(f"{path} holds no budget table")
+    rows = []
+    for number, line in enumerate(match.group(1).split("\n"), start=1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 5 or words[2] not in ("input", "output"):
+            raise BudgetError(f"{path}: cannot read the table row '{line}'")
+        try:
+            late, early = float(words[3]), float(words[4])
+        except ValueError:
+            raise BudgetError(f"{path}: cannot read the table row '{line}'")
+        rows.append((words[0], words[1], words[2], late, early))
+    if not rows:
+        raise BudgetError(f"{path} holds an empty budget table")
+    return rows
+
+
 def read_sdc(path, ports):
     budget = {port: {} for port in ports}
     variables = {}
     clock = {}
+    table = None
     with open(path) as handle:
         lines = handle.read().replace("\\\n", " ").split("\n")
     for number, line in enumerate(lines, start=1):
@@ -58,6 +84,27 @@ def read_sdc(path, ports):
             clock["period"] = float(period.group(1))
         elif command == "set_clock_uncertainty" and "-setup" in words:
             clock["uncertainty"] = float(words[words.index("-setup") + 1])
+        elif command == "source" and "[info script]" in line:
+            match = re.fullmatch(r"source\s+\[file join \[file dirname \[info script\]\]\s+(\S+)\]", line)
+            if not match:
+                raise BudgetError(f"{where}: cannot read '{line}'")
+            table = read_table(os.path.join(os.path.dirname(path), match.group(1)))
+        elif command == "apply_slice_budgets":
+            if table is None or len(words) != 3:
+                raise BudgetError(f"{where}: '{line}' comes before its table is read")
+            applied = [row for row in table if row[0] == words[1]]
+            if not applied:
+                raise BudgetError(f"{where}: the table has no rows of mode {words[1]}")
+            for _, pattern, direction, late, early in applied:
+                hits = {port for port in ports if fnmatch.fnmatchcase(port, pattern) or fnmatch.fnmatchcase(base(port), pattern)}
+                if not hits:
+                    raise BudgetError(f"{where}: {pattern} matches no port of the block")
+                for port in hits:
+                    if ports[port] != direction:
+                        raise BudgetError(f"{where}: {port} is an {ports[port]}, and the table gives it an {direction} budget")
+                    kind = "input_delay" if direction == "input" else "output_delay"
+                    budget[port][f"{kind}_max"] = late
+                    budget[port][f"{kind}_min"] = early
         elif command == "set" and "[get_ports" in line:
             match = re.fullmatch(r"set\s+(\w+)\s+(\[get_ports.*\])", line)
             if not match:
@@ -157,35 +204,47 @@ def main():
                     early_share = worst([copy[3] for port in members for copy in early[port]["copies"]], min)
                     limit = settings.get("input_delay_max")
                     margin = None if share is None or limit is None else limit / 1000 - share
+                    floor = settings.get("input_delay_min")
+                    hold_margin = None if early_share is None or floor is None else early_share - floor / 1000
                 else:
                     share = worst([copy[1] for port in members for copy in late[port]["copies"]], min)
                     limit = settings.get("output_delay_max")
                     allowed = None if limit is None else (clock["period"] - clock["uncertainty"] - limit) / 1000
                     margin = None if share is None or allowed is None else share - allowed
-                    early_share = None
-                rows.append((name, members, direction, mode, settings, setup, share, margin, hold, early_share))
+                    # the top needs the data to stay until its earliest arrival less the hold slack
+                    needs = [copy[3] - copy[2] for port in members for copy in early[port]["copies"]
+                             if copy[2] is not None and copy[3] is not None]
+                    early_share = max(needs) if needs else None
+                    floor = settings.get("output_delay_min")
+                    hold_margin = None if early_share is None or floor is None else -floor / 1000 - early_share
+                rows.append((name, members, direction, mode, settings, setup, share, margin, hold, early_share, hold_margin))
     except (OSError, ValueError, BudgetError) as error:
         print(f"slice budgets: FAIL: {error}")
         return 1
 
     lines = [
-        f".. Generated by scripts/slice_budgets.py from the signed-off constraints of {args.block} and the",
-        "   boundary figures of flat timing. Rebuild it with make slice-budgets, never by hand.",
+        f".. Generated by scripts/slice_budgets.py from the signed-off constraints of {args.block}, their",
+        "   budget table and the boundary figures of flat timing. Rebuild it with make slice-budgets, never by hand.",
         "",
         "Slice port budgets",
         "==================",
         "",
         f"Each port of ``{args.block}`` is timed alone against the budget that its own constraints set,",
-        "counted from the mean clock arrival at the slice's port registers. Flat timing of the top with",
+        "counted from the mean clock arrival at the slice's registers. Flat timing of the top with",
         "its four slices gives the figures beside it, the worst of the four copies and of the bits of a group.",
         "",
         "For an input, the arrival is the time at which the data reaches the slice pin after the clock",
         "reaches the capturing register, and the setup margin is the budget less that arrival. For an",
         "output, the required time is the latest arrival at the slice pin that the top allows after the",
-        "clock reaches the launching register, and the margin is that time less the one that the budget",
-        "leaves the slice (period less setup uncertainty less output budget). A negative margin means that the",
-        "top needs more of the cycle than the budget gives it. Slacks come from the slow corner for setup",
-        "and from the fast corner for hold, and the hold arrival of an input is its earliest one.",
+        "clock reaches the launching register, and the setup margin is that time less the one that the budget",
+        "leaves the slice (period less setup uncertainty less output budget). Setup figures come from the",
+        "slow corner.",
+        "",
+        "Hold figures come from the fast corner. The hold time of an input is its earliest arrival, and",
+        "its hold margin is that time less the budget's minimum. The hold time of an output is the",
+        "earliest change that the top allows at the pin (its earliest arrival less the hold slack), and",
+        "its hold margin is the earliest change that the budget guarantees (the negated minimum) less",
+        "that time. A negative margin means that the top needs more than the budget gives it.",
         "",
         "Sources:",
         "",
@@ -206,9 +265,10 @@ def main():
         "     - Arrival or required (ns)",
         "     - Setup margin (ns)",
         "     - Hold slack (ns)",
-        "     - Hold arrival (ns)",
+        "     - Hold time (ns)",
+        "     - Hold margin (ns)",
     ]
-    for name, members, direction, mode, settings, setup, share, margin, hold, early_share in rows:
+    for name, members, direction, mode, settings, setup, share, margin, hold, early_share, hold_margin in rows:
         bits = sorted(int(member[len(name) + 1:-1]) for member in members if member != name)
         label = members[0] if len(members) == 1 else f"{name}[{bits[-1]}:{bits[0]}]"
         if "held" in settings:
@@ -227,13 +287,18 @@ def main():
             f"     - {ns(share)}",
             f"     - {ns(margin)}",
             f"     - {ns(hold)}",
-            f"     - {'' if direction == 'output' else ns(early_share)}",
+            f"     - {ns(early_share)}",
+            f"     - {ns(hold_margin)}",
         ]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    short = [row for row in rows if row[7] is not None and row[7] < 0]
-    print(f"slice budgets: {len(rows)} port groups in {args.out}, {len(short)} with a negative setup margin")
-    return 0
+    setup_short = [row for row in rows if row[7] is not None and row[7] < 0]
+    hold_short = [row for row in rows if row[10] is not None and row[10] < 0]
+    print(f"slice budgets: {len(rows)} port groups in {args.out}, {len(setup_short)} with a negative setup margin, "
+          f"{len(hold_short)} with a negative hold margin")
+    for row in setup_short + hold_short:
+        print(f"slice budgets: FAIL: {row[0]} in {row[3]} misses its budget")
+    return 1 if setup_short or hold_short else 0
 
 
 if __name__ == "__main__":

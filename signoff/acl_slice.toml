@@ -8,11 +8,11 @@ gds = "build/acl_slice/final/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/acl_slice_func.sdc"]
+sdc = ["constraints/acl_slice_budgets.tcl", "constraints/acl_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/acl_slice_shift.sdc"]
+sdc = ["constraints/acl_slice_budgets.tcl", "constraints/acl_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_64x256"
