@@ -90,6 +90,9 @@ handoff-sources:
 				--verdicts $(HANDOFF_VERDICTS) || exit 1; \
 		done; \
 	done
+	@python3 scripts/handoff.py source --run $(SIGNOFF_OUT)/$(HANDOFF_BLOCK) --level $(HANDOFF_BLOCK) \
+		--key constraints/$(HANDOFF_BLOCK)_budgets.tcl --out $(HANDOFF_WORK)/sdc/$(HANDOFF_BLOCK)_budgets.tcl \
+		--verdicts $(HANDOFF_VERDICTS)
 
 # the slice budgets beside the boundary figures of flat timing
 SLICE_BUDGETS = runs/slice_budgets.rst

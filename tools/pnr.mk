@@ -24,6 +24,7 @@ PNR_CTS_OPTIONS_usedom_acl = -latency_as_skew -max_skew 40
 
 PNR_NETLIST = $(PNR_BUILD)/$(LEVEL)/synth/synth.v
 PNR_SDC = $(CURDIR)/constraints/$(LEVEL)_flow.sdc
+PNR_BUDGETS = $(wildcard constraints/$(LEVEL)_budgets.tcl)
 
 # the top reads the slice as a block, from its routed views unless told otherwise
 SLICE_VIEWS ?= $(PNR_BUILD)/acl_slice/views
@@ -32,14 +33,14 @@ PNR_BLOCKS_usedom_acl = $(SLICE_VIEWS)/acl_slice.lef $(foreach corner,slow typ f
 PNR_BLOCKS_acl_slice =
 
 # files each stage reads besides the stage before it
-PNR_INPUTS_synth = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc \
+PNR_INPUTS_synth = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_BUDGETS) \
 	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL))
 PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/route_layers.tcl \
 	$(PNR_HOOKS_$(LEVEL))
 PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
 PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
-PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC)
+PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC) $(PNR_BUDGETS)
 PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route =
 PNR_INPUTS_eco = tools/eco.tcl
@@ -81,7 +82,7 @@ endef
 .PHONY: netlist floorplan place equiv-placed cts route final views abstract layout-picture
 
 # synthesis reruns only when its sources change in content
-PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(SYNTH_MACROS_$(LEVEL))
+PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(PNR_BUDGETS) $(SYNTH_MACROS_$(LEVEL))
 
 netlist:
 	mkdir -p $(PNR_STAMPS)
@@ -99,6 +100,7 @@ floorplan: $(PNR_BLOCKS_$(LEVEL))
 	mkdir -p $(PNR_RESULTS)
 	cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
 	cmp -s $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc || cp $(PNR_SDC) $(PNR_RESULTS)/1_2_yosys.sdc
+	$(foreach table,$(PNR_BUDGETS),cmp -s $(table) $(PNR_RESULTS)/$(notdir $(table)) || cp $(table) $(PNR_RESULTS)/)
 	$(call pnr_stamp,synth,,floorplan place cts route finish)
 	$(call pnr_stamp,floorplan,synth,place cts route finish)
 	$(PNR_FLOW) floorplan
