@@ -23,45 +23,25 @@
     "sync": true
   },
   "bench": {
-    "top": "usedom_acl_tb",
+    "top": "acl_slice_tb",
     "files": [
-      "rtl/acl_action_store.sv",
-      "rtl/acl_axi_engine.sv",
-      "rtl/acl_group_extract.sv",
-      "rtl/acl_key_broadcast.sv",
-      "rtl/acl_regfile.sv",
-      "rtl/acl_reset_sync.sv",
-      "rtl/acl_resolve.sv",
-      "rtl/acl_result_return.sv",
-      "rtl/acl_secded_decode.sv",
-      "rtl/acl_secded_encode.sv",
-      "rtl/acl_sensor_core.sv",
-      "rtl/acl_sensor_side.sv",
-      "rtl/acl_sram_2048x39.sv",
-      "rtl/acl_sync.sv",
-      "rtl/acl_tag_line.sv",
-      "rtl/acl_write_sequencer.sv",
-      "rtl/usedom_acl.sv",
       "tb/acl_model_pkg.sv",
-      "tb/usedom_acl_tb.sv"
+      "tb/acl_slice_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "instance": "dut.u_slice0",
+    "seconds": 20,
     "plusargs": [
-      "+test=workload",
+      "+test=loads",
       "+test=lookup",
-      "+test=loads +seed=1",
-      "+test=loads +seed=2",
-      "+test=ecc",
-      "+test=enable",
-      "+test=sensor",
-      "+test=sensor_reset +seed=1",
-      "+test=sensor_reset +seed=2",
-      "+test=resets",
-      "+test=random_reset +seed=1",
-      "+test=random_reset +seed=2"
+      "+test=rules",
+      "+test=priority",
+      "+test=reset",
+      "+test=back_to_back",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=workload +seed=3",
+      "+test=workload +seed=4"
     ],
     "timescale": "1ns/1ps"
   },
