@@ -1,5 +1,6 @@
-# Port budgets of acl_slice in ps, against the mean clock arrival at the
-# slice's registers: for an input its latest and earliest arrival at the pin,
+# Port budgets of acl_slice in ps, against the clock arrival at the slice
+# register nearest the mean of all its registers (read late for setup and
+# early for hold): for an input its latest and earliest arrival at the pin,
 # for an output the time that the top needs after it (set_input_delay and
 # set_output_delay, -max and -min). The slice's SDCs and the slice budgets
 # report both read this table.
@@ -10,15 +11,15 @@
 # -max where the top's setup margin is larger than that.
 set acl_slice_budgets {
   func  rst_core_n  input   690    0
-  func  req_valid   input   510    0
+  func  req_valid   input   550    0
   func  req_write   input   550  -10
-  func  req_half    input   470  -10
-  func  req_macro*  input   570  -10
+  func  req_half    input   530  -10
+  func  req_macro*  input   580  -10
   func  req_group*  input   650    0
   func  req_data*   input   570  -30
   func  scan_in*    input   350  -10
   func  rsp_hit     output  500  -30
-  func  rsp_index*  output  500  -40
+  func  rsp_index*  output  500  -70
   func  scan_out*   output  500    0
 
   shift rst_core_n  input  4600    0
@@ -31,7 +32,7 @@ set acl_slice_budgets {
   shift scan_en     input  5200    0
   shift scan_in*    input  4500  -10
   shift rsp_hit     output 3000  -30
-  shift rsp_index*  output 3000  -40
+  shift rsp_index*  output 3000  -70
   shift scan_out*   output 4500    0
 
   flow  scan_en     input   350    0

@@ -666,5 +666,7 @@ the last first half, and a ``req_macro`` above E+2 writes nothing. ``rsp_hit`` a
 are 0 in every slot that is not the response to a lookup, so the slice has no
 response valid of its own.
 
-The slice budgets are 0.35 ns for inputs and 0.50 ns for outputs against
-``clk_core``, counted from the mean clock arrival at the port registers.
+The slice's port budgets count against ``clk_core`` from the mean clock
+arrival at its registers. They were 0.35 ns for inputs and 0.50 ns for
+outputs up to release 1.0, and are now set from what the top delivers at the
+slice pins (Usedom-ACL integration notes, Port budgets).

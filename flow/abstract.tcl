@@ -29,7 +29,7 @@ read_sdc $constraints_file
 # routed views take the extracted wires and the built tree
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  set parasitics $::env(RESULTS_DIR)/6_final.spef
+  set parasitics $::env(VIEW_SPEF)
   if {[info exists ::env(VIEW_SPEF_DIR)] && $::env(VIEW_SPEF_DIR) ne ""} {
     set parasitics $::env(VIEW_SPEF_DIR)/[dict get {slow SS typ TT fast FF} $corner].spef
   }

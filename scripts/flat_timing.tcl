@@ -71,13 +71,125 @@ foreach instance $instances {
   read_spef -path $instance $block_spef
 }
 
+# Port budgets count from the mean clock arrival at the top's own registers,
+# as in the top's sign-off run, where the block copies are macros. Here the
+# SDC's helper would count the copies' registers too, and this timer reads a
+# reference pin's early arrival for setup (late for hold) with the common path
+# credited, where sign-off reads the late one (early for hold) without credit.
+# So each port delay on a reference pin is restated against the clock edge
+# with the arrival that sign-off reads at the top register nearest the mean.
+proc clock_window {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($early) > 1e9 || abs($late) > 1e9} {
+    return ""
+  }
+  return [list $early $late]
+}
+
+proc top_reference {clock} {
+  global instances reference_window
+  set name [get_name [lindex [get_clocks $clock] 0]]
+  if {[info exists reference_window($name)]} {
+    return $reference_window($name)
+  }
+  set_propagated_clock [get_clocks $name]
+  set windows {}
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set inside 0
+    foreach instance $instances {
+      set inside [expr {$inside || [string match $instance/* $pin_name]}]
+    }
+    if {$inside} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set gate [expr {$gate || [sta::is_clock $output]}]
+    }
+    if {$gate} {
+      continue
+    }
+    set window [clock_window $pin]
+    if {$window ne ""} {
+      lappend windows [list $pin_name {*}$window]
+    }
+  }
+  if {![llength $windows]} {
+    puts "flat timing: FAIL: no register of $::top outside the block copies has an arrival of $name"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap window $windows {expr {([lindex $window 1] + [lindex $window 2]) / 2}}]] / [llength $windows]}]
+  set ranked [lmap window $windows {
+    list [expr {abs(([lindex $window 1] + [lindex $window 2]) / 2 - $mean)}] {*}$window
+  }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset pin_name early late
+  puts [format "flat timing %s: %s counts ports from %s (mean %.1f, early %.1f, late %.1f)" $::label $name $pin_name $mean $early $late]
+  set reference_window($name) [list $early $late]
+  return $reference_window($name)
+}
+
+proc restate_delay {command args} {
+  set options {}
+  set values {}
+  set sides {}
+  set clock ""
+  set reference ""
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    switch -- $word {
+      -reference_pin { set reference [lindex $args [incr index]] }
+      -clock { set clock [lindex $args [incr index]] }
+      -max - -min { lappend sides [string range $word 1 end] }
+      default {
+        if {[string match -* $word]} {
+          lappend options $word
+        } else {
+          lappend values $word
+        }
+      }
+    }
+  }
+  if {$reference eq ""} {
+    return [uplevel 1 [list flat_$command {*}$args]]
+  }
+  if {$clock eq "" || "-clock_fall" in $options || [llength $values] != 2} {
+    puts "flat timing: FAIL: cannot restate $command $args"
+    exit 1
+  }
+  lassign $values delay ports
+  lassign [top_reference $clock] early late
+  foreach side [expr {[llength $sides] ? $sides : {max min}}] {
+    set shift [expr {$side eq "max" ? $late : $early}]
+    set value [expr {$command eq "set_input_delay" ? $delay + $shift : $delay - $shift}]
+    uplevel 1 [list flat_$command {*}$options -clock $clock -$side $value $ports]
+  }
+}
+
 # constraints
 # The clocks are propagated once a tree is built. The helper that sets port
 # budgets reads the same flag, so it must be set before the SDC is read.
 if {!$estimated} {
   set ::clock_tree_built 1
 }
-source [readable [setting FLAT_SDC]]
+foreach command {set_input_delay set_output_delay} {
+  rename $command flat_$command
+  interp alias {} $command {} restate_delay $command
+}
+set sdc_failed [catch {source [readable [setting FLAT_SDC]]} sdc_error]
+foreach command {set_input_delay set_output_delay} {
+  interp alias {} $command {}
+  rename flat_$command $command
+}
+if {$sdc_failed} {
+  puts "flat timing: FAIL: $sdc_error"
+  exit 1
+}
 if {!$estimated} {
   set_propagated_clock [all_clocks]
 }
@@ -144,21 +256,43 @@ report_parasitic_annotation >> $report
 set to_ns [expr {[sta::unit_scale time] / 1e-9}]
 set clock_names [lmap clock [all_clocks] {get_name $clock}]
 
-# Boundary figures of every block pin, for the block's budgets. Times at
-# the pin count from the mean of the early and late clock arrival at the
-# block's port registers (those that capture an input or launch an output,
-# clock gates left out), as the budgets do. The block's clock pins carry no
-# budget.
-proc clock_middle {pin} {
-  set register [get_pins -quiet "[file dirname [get_full_name $pin]]/CLK"]
-  if {$register eq ""} {
+# Boundary figures of every block pin, for the block's budgets. The block's
+# SDC counts its budgets from the register nearest the mean clock arrival at
+# all its registers (clock gates and macros left out), read late for setup
+# and early for hold, so times at the pin count from that register's late
+# arrival on the slow paths and its early one on the fast paths. The block's
+# clock pins carry no budget.
+proc block_reference {instance clock} {
+  set windows {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set pin_name [get_full_name $pin]
+    if {![string match $instance/* $pin_name]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$cell eq "" || [get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set gate [expr {$gate || [sta::is_clock $output]}]
+    }
+    if {$gate} {
+      continue
+    }
+    set window [clock_window $pin]
+    if {$window ne ""} {
+      lappend windows [list $pin_name {*}$window]
+    }
+  }
+  if {![llength $windows]} {
     return ""
   }
-  with_output_to_variable text {report_arrival -digits 6 $register}
-  if {[scan [lindex [regexp -inline {\^\) r ([-0-9.]+):([-0-9.]+)} $text] 0] {^) r %f:%f} early late] != 2} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
+  set mean [expr {[tcl::mathop::+ {*}[lmap window $windows {expr {([lindex $window 1] + [lindex $window 2]) / 2}}]] / [llength $windows]}]
+  set ranked [lmap window $windows {
+    list [expr {abs(([lindex $window 1] + [lindex $window 2]) / 2 - $mean)}] {*}$window
+  }]
+  return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 end]
 }
 
 proc boundary_point {path instance direction} {
@@ -178,57 +312,42 @@ proc boundary_point {path instance direction} {
 }
 
 if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+  set block_clock [setting FLAT_BLOCK_CLOCK]
   set boundary [open $::env(FLAT_BOUNDARY) w]
   foreach instance $instances {
-    set rows {}
-    set arrivals {}
+    set reference [block_reference $instance $block_clock]
+    if {$reference eq ""} {
+      puts "flat timing: FAIL: no register of $instance has an arrival of $block_clock"
+      exit 1
+    }
+    lassign $reference reference_pin early late
     foreach pin [get_pins $instance/*] {
       set name [get_full_name $pin]
       set direction [get_property $pin direction]
       if {[file tail $name] in $clock_names} {
         continue
       }
-      set row [list $name $direction]
+      set line [list $name $direction]
       foreach side {max min} {
         set path [lindex [find_timing_paths -through $pin -path_delay $side] 0]
         if {$path eq ""} {
-          lappend row none none
+          lappend line none none
           continue
         }
-        lappend row [get_property $path slack]
+        lappend line [format %.4f [expr {[get_property $path slack] * $to_ns}]]
         set point [boundary_point $path $instance $direction]
-        if {$direction eq "input"} {
-          set register [get_property $path endpoint_clock_pin]
-          set time [expr {$point eq "" ? "" : [get_property $point arrival]}]
-        } else {
-          set register [get_property $path startpoint]
-          set time [expr {$point eq "" ? "" : [get_property $point [expr {$side eq "max" ? "required" : "arrival"}]]}]
+        if {$point eq ""} {
+          lappend line none
+          continue
         }
-        lappend row [expr {$time eq "" ? "none" : $time}]
-        set cell [get_cells -quiet [file dirname [get_full_name $register]]]
-        if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
-          set middle [clock_middle $register]
-          if {$middle ne ""} {
-            lappend arrivals $middle
-          }
-        }
-      }
-      lappend rows $row
-    }
-    if {![llength $arrivals]} {
-      puts "flat timing: FAIL: no port register of $instance has a clock arrival"
-      exit 1
-    }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    foreach row $rows {
-      set line [lrange $row 0 1]
-      foreach {slack time} [lrange $row 2 end] {
-        lappend line [expr {$slack eq "none" ? "none" : [format %.4f [expr {$slack * $to_ns}]]}]
-        lappend line [expr {$time eq "none" ? "none" : [format %.4f [expr {($time - $mean) * $to_ns}]]}]
+        set time [get_property $point [expr {$direction eq "output" && $side eq "max" ? "required" : "arrival"}]]
+        set origin [expr {$side eq "max" ? $late : $early}]
+        lappend line [format %.4f [expr {($time - $origin) * $to_ns}]]
       }
       puts $boundary [join $line " "]
     }
-    puts [format "flat timing %s: mean clock arrival at the port registers of %s %.3f ns" $label $instance [expr {$mean * $to_ns}]]
+    puts [format "flat timing %s: %s counts its pins from %s (early %.3f, late %.3f ns)" $label $instance \
+      $reference_pin [expr {$early * $to_ns}] [expr {$late * $to_ns}]]
   }
   close $boundary
 }
