@@ -9,11 +9,11 @@ set_propagated_clock [all_clocks]
 # fillers give way to the repair and come back after it
 remove_fillers
 
-# Sign-off's extraction read a clock gate's enable at the top 16 ps later
-# than this one, and flat timing of both levels counts the result ports from
-# a mean arrival about 60 ps earlier than the top's own run, so setup is
-# repaired to 70 ps.
-repair_routed_timing -setup_margin 70 -hold_margin 5 \
+# This extraction spreads a wire's coupling along it, where sign-off's puts
+# it at the far end of each piece, so an end behind a long coupled wire read
+# up to 33 ps more setup slack here than at sign-off (Parasitics and port
+# reference correlation). Setup is repaired to 40 ps to cover that.
+repair_routed_timing -setup_margin 40 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -design_args [list -slew_margin $::env(SLEW_MARGIN)]
 filler_placement $::env(FILL_CELLS)

@@ -61,6 +61,7 @@ HANDOFF_FLAT_DIR = $(HANDOFF_WORK)/flat
 handoff-flat: export FLAT_TOP = $(HANDOFF_TOP)
 handoff-flat: export FLAT_BLOCK = $(HANDOFF_BLOCK)
 handoff-flat: export FLAT_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3
+handoff-flat: export FLAT_BLOCK_CLOCK = clk_core
 handoff-flat: export FLAT_TOP_NETLIST = $(call netlist_final,$(HANDOFF_TOP))
 handoff-flat: export FLAT_BLOCK_NETLIST = $(call netlist_final,$(HANDOFF_BLOCK))
 handoff-flat: export FLAT_TYPICAL_ONLY = fakeram7_64x256

@@ -146,14 +146,23 @@ route: cts
 		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
 	fi
 
-# fill, extraction and the final report, then the stream with the platform's layer map
+# Fill and the final report, then the stream with the platform's layer map.
+# The router's extraction spreads a wire's coupling along it where sign-off's
+# puts it at the far end of each piece, so it read long coupled wires up to
+# 100 ps faster (Parasitics and port reference correlation). The level's
+# parasitics are therefore extracted again in openroad, as sign-off does.
 final: route
 	$(call pnr_stamp,finish,eco,)
 	$(PNR_FLOW) finish
 	mkdir -p $(PNR_DIR)/final
-	cp $(PNR_RESULTS)/6_final.def $(PNR_RESULTS)/6_final.v $(PNR_RESULTS)/6_final.spef $(PNR_DIR)/final/
+	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
+		{ cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
 	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
-	cd $(PNR_DIR)/final && mv 6_final.def final.def && mv 6_final.v final.v && mv 6_final.spef final.spef
+	test -f $(PNR_DIR)/final/final.spef || \
+		$(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl \
+			RUN_LOG_NAME_STEM=6_extraction EXTRACTION_DEF=$(PNR_DIR)/final/final.def \
+			EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
 
 # One session a corner, since a view written with several loaded takes the
 # slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
@@ -165,7 +174,8 @@ views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
 	mkdir -p $(VIEW_DIR)
 	for corner in slow typ fast; do \
 		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) CHECK_SDC_FILE=$(PNR_SDC) || exit 1; \
+			CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) CHECK_SDC_FILE=$(PNR_SDC) \
+			VIEW_SPEF=$(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.spef) || exit 1; \
 	done
 
 abstract:
