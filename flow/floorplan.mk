@@ -1,5 +1,5 @@
 # the size table of the plan, regenerated from the synthesized netlists
-.PHONY: floorplan-table check-floorplan
+.PHONY: floorplan-table check-floorplan spares-table
 
 floorplan-table:
 	python3 floorplan/floorplan.py --table doc/floorplan_sizes.rst \
@@ -14,3 +14,10 @@ check-floorplan:
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_BUILD)/$(LEVEL)/place/placed.def \
 		--numbers $(FLOORPLAN_BUILD)/$(LEVEL)/floorplan/floorplan.tcl --config flow/$(LEVEL)/config.mk \
 		$(CHECK_INPUTS_$(LEVEL))
+
+# the spare islands of both routed levels, for the integration notes
+spares-table:
+	python3 scripts/spares_table.py --out doc/spare_cells.rst \
+		--layout acl_slice=$(FLOORPLAN_BUILD)/acl_slice/final/final.def \
+		--layout usedom_acl=$(FLOORPLAN_BUILD)/usedom_acl/final/final.def \
+		--lef $(SLICE_VIEWS)/acl_slice.lef --lef views/tvsensor.lef

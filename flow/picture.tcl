@@ -17,6 +17,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# cells, fences and the clock wiring over the floorplan, without the signal wires
+# The renderer has no highlight without a window, so each spare island is
+# drawn as an obstruction on M9, which is empty once the grid is gone.
+set block [ord::get_db_block]
+set islands {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(.+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> island]} {
+    set box [$inst getBBox]
+    set bounds [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $islands $island]} {
+      lassign [dict get $islands $island] left bottom right top
+      set bounds [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+        [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+    }
+    dict set islands $island $bounds
+  }
+}
+set margin [expr {max(2 * [$block getDbUnitsPerMicron], [[$block getDieArea] dx] / 150)}]
+set layer [[ord::get_db_tech] findLayer M9]
+dict for {island bounds} $islands {
+  lassign $bounds left bottom right top
+  odb::dbObstruction_create $block $layer [expr {$left - $margin}] [expr {$bottom - $margin}] \
+    [expr {$right + $margin}] [expr {$top + $margin}]
+}
+
+# cells, fences, spare islands and the clock wiring over the floorplan, without the signal wires
 save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Clock} true} $::env(PICTURE_PNG)

@@ -14,6 +14,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 LEVELS = {
     "acl_slice": {
         "utilization": 53.0,
+        "spare_islands": 4,
         "top_layer": "M6",
         "supply_layers": {"M6"},
         "sides": [
@@ -23,6 +24,7 @@ LEVELS = {
     },
     "usedom_acl": {
         "utilization": 52.0,
+        "spare_islands": 6,
         "top_layer": "M7",
         "supply_layers": {"M9"},
         "sides": [
@@ -43,6 +45,10 @@ ASPECT = (3.96, 4.04)
 SLICE_UTILIZATION_CEILING = 62.0
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_(\w+)_(dff|nand2|nor2|aoi21|oai21|inv|buf|tiehi|tielo)_\d+$")
+SPARE_KINDS = ["DFFHQN", "NAND2", "NOR2", "AOI", "OAI", "INV", "BUF", "TIEHI", "TIELO"]
+SPARE_SHARE = (1.0, 2.0)
+SPARE_RADIUS = 20.0
 
 
 def unescape(name):
@@ -492,6 +498,79 @@ class Checker:
         self.verdict("scan_chains", bool(problems),
                      f"{count} chains, {len(chained)} flops " + "; ".join(problems[:8]))
 
+    def check_spares(self):
+        design = self.design
+        islands = defaultdict(list)
+        logic = 0
+        for name, master in self.std_cells():
+            if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+                continue
+            found = SPARE.match(name)
+            if found:
+                islands[found.group(1)].append(name)
+            else:
+                logic += 1
+        count = sum(len(names) for names in islands.values())
+        share = 100 * count / max(logic, 1)
+        low, high = SPARE_SHARE
+        least = self.target["spare_islands"]
+        self.verdict("spare_cells", not (low <= share <= high) or len(islands) < least,
+                     f"{count} in {len(islands)} islands, {share:.2f}% of {logic} cells "
+                     f"(at least {least} islands, {low:.0f}% to {high:.0f}%)")
+
+        drivers = {}
+        by_pin = {}
+        for net, connections in design.nets.items():
+            for component, pin in connections:
+                by_pin[(component, pin)] = net
+                master = design.components.get(component, (None,))[0]
+                if self.lef.pins.get(master, {}).get(pin) == "OUTPUT":
+                    drivers[net] = component
+
+        # a spare flop's clock, traced back through the tree's buffers to a port
+        def clock_port(component):
+            net = by_pin.get((component, "CLK"))
+            for _ in range(64):
+                if net is None:
+                    return None
+                ports = [pin for part, pin in design.nets[net] if part == "PIN"]
+                if ports:
+                    return ports[0]
+                driver = drivers.get(net)
+                if driver is None:
+                    return None
+                master = design.components[driver][0]
+                inputs = [pin for pin, direction in self.lef.pins[master].items()
+                          if direction == "INPUT" and pin not in ("ENA", "SE")]
+                net = by_pin.get((driver, inputs[0])) if inputs else None
+            return None
+
+        problems = []
+        for island, names in sorted(islands.items()):
+            masters = [design.components[name][0] for name in names]
+            missing = [kind for kind in SPARE_KINDS if not any(master.startswith(kind) for master in masters)]
+            if missing:
+                problems.append(f"{island} lacks {' '.join(missing)}")
+            places = [design.components[name][1:3] for name in names]
+            centre_x = sum(x for x, y in places) / len(places)
+            centre_y = sum(y for x, y in places) / len(places)
+            far = [name for name, (x, y) in zip(names, places)
+                   if abs(x - centre_x) + abs(y - centre_y) > SPARE_RADIUS]
+            if far:
+                problems.append(f"{island} has {len(far)} cells over {SPARE_RADIUS:.0f} um from its centre")
+            for name, master in zip(names, masters):
+                for pin, direction in self.lef.pins[master].items():
+                    if direction != "INPUT":
+                        continue
+                    net = by_pin.get((name, pin))
+                    if pin == "CLK":
+                        if clock_port(name) is None:
+                            problems.append(f"{name} has its clock on no port")
+                    elif net is None or not design.components.get(drivers.get(net), ("",))[0].startswith("TIE"):
+                        problems.append(f"{name}/{pin} is not tied")
+        self.verdict("spare_islands", bool(problems) or not islands,
+                     f"{len(islands)} islands " + "; ".join(problems[:8]))
+
     def run(self, slice_design):
         self.check_utilization(slice_design)
         self.check_aspect()
@@ -502,6 +581,7 @@ class Checker:
         self.check_sensor()
         self.check_layers()
         self.check_chains()
+        self.check_spares()
         return self.results
 
 

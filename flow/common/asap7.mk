@@ -34,6 +34,7 @@ export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/route_layers.tcl
 export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
