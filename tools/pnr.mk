@@ -39,7 +39,7 @@ PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/
 	$(PNR_HOOKS_$(LEVEL))
 PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
 PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
-PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
+PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
 PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC) $(PNR_BUDGETS)
 PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route =
