@@ -305,10 +305,12 @@ and Sign-off of usedom_acl and flat timing is the top's.
        the key broadcast's ``req_valid`` reset (every reset lasts at least
        two edges, so the slices' own reset clears what it lets through).
      - minor
-     - None. They stand as listed weaknesses. A testbench of the slice alone
-       would catch the first.
-     - Sign-off of acl_slice (19 of 20 control mutants), the top's mutant
-       check
+     - The slice has its own testbench, which catches the first (run
+       loads). The second changes no output of the top: the core reset lasts
+       at least two edges, and at the second the stage that the mutant lets
+       through is 0 again (Usedom-ACL design specification, Verification).
+     - Sign-off of acl_slice (20 of 20 control mutants on the slice's own
+       bench), the top's mutant check (the second listed as a survivor)
    * - 30
      - The stock tree of the top left 94.9 ps of clock slew at the typical
        corner on 479 of 2,621 register clock pins, against 60 ps, on leaf
@@ -323,6 +325,43 @@ and Sign-off of usedom_acl and flat timing is the top's.
        clk_core lie within 7.6 ps at SS.
      - Top floorplan at 4:1 (Clock slew), Sign-off of usedom_acl and flat
        timing (clocks check)
+
+   * - 31
+     - The top delivered the slice's inputs up to 0.59 ns after the slice's
+       clock (``rst_core_n``, and 0.54 ns on ``req_group``) against the
+       0.35 ns input budget that hardened the slice, and shift-mode inputs
+       and ``scan_out`` missed their 3.0 ns budgets. Flat timing closed only
+       because every slice input goes straight into a register.
+     - serious
+     - The budgets stand in one table that the slice's SDCs and the slice
+       budgets report read. Each is flat timing's figure at the slice pins
+       plus 100 ps (func) or 500 ps (shift) of setup margin and 30 ps of
+       hold margin. The slice was hardened again on them and the top rebuilt
+       on its new views. The report exits with a failure on any negative
+       margin.
+     - Slice port budgets (no negative margin in either mode)
+   * - 32
+     - The router's extraction read a 180 um coupled M7 wire at 153 ps of
+       slew where sign-off's read 252 ps, since it spreads a wire's coupling
+       along it, so the routed ECO could not see what sign-off would fail.
+     - minor
+     - The routed level is extracted again in openroad as sign-off does, and
+       the views and routed checks read that SPEF. The ECO keeps a 40 ps
+       setup margin for what its own extraction misses (33 ps at worst), and
+       the top's flow constraints hold slew to 200 ps, since two 200 um
+       crossings between the bands still read 0.35 ns at sign-off against
+       the kit's 0.32 ns.
+     - Parasitics and port reference correlation
+   * - 33
+     - Flat timing counted the result ports from a clock arrival 37 ps
+       earlier than the top's sign-off run at SS (66 ps in shift), because
+       the SDC's helper counted the slices' registers and the timer read the
+       reference as a capture clock.
+     - minor
+     - Flat timing restates each port delay against the clock edge from the
+       arrival that sign-off reads at the top's own reference register.
+     - Parasitics and port reference correlation (flat and sign-off agree
+       at the ports)
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release build and again in the whole builds of commits

@@ -257,11 +257,35 @@ margin at each input. Inputs are driven through the kit's BUFx4 (RVT), and
 each output is loaded with 10 fF. Faster edges or larger loads at the pins
 must be checked at the chip.
 
-The slice's own ports are timed against clk_core from the mean arrival at
-its port registers, with 350 ps for inputs and 500 ps for outputs in
-functional mode and 3.0 ns each way in shift mode. Flat timing across both
-levels checks these budgets, and the hand-off package holds the budgets
-beside the margins seen at every slice pin.
+The slice's own ports are timed against clk_core from the clock arrival at
+the slice register nearest the mean of all its registers, read late for
+setup and early for hold. Its budgets stand in one table that the slice's
+constraints and the slice budgets report both read. Each is set from what
+flat timing of the top measures at the slice pins, the worst of the four
+copies, with 100 ps of setup margin in functional mode, 500 ps in shift mode
+and 30 ps of hold margin. The functional input budgets run from 0.53 ns
+(``req_half``) to 0.69 ns (``rst_core_n``), and the output budgets stay at
+0.50 ns, where the top has more than that margin. The hand-off package holds
+the budgets beside the margins seen at every slice pin (Slice port budgets),
+and no margin there is negative in either mode.
+
+Spare cells
+-----------
+
+Both levels carry spare islands in their base layers for a change in metal
+only: 162 cells in six islands in each slice and 216 in eight at the top.
+Every island holds four plain flops (DFFHQNx1), four NAND2, four NOR2,
+three AOI21, three OAI21, four inverters, three buffers and a tie pair, all
+RVT. Their inputs are tied to the island's TIEHI or TIELO, and the flops'
+data to TIELO, with their clocks on the tree of the registers around them.
+A change disconnects the pins that it needs from the tie nets and routes
+them again, so the cells, taps and fill stay where they are. The spare
+instances are named ``spare_<island>_<cell>_<n>`` and their tie nets
+``spare_<island>_lo`` and ``spare_<island>_hi``. The layout pictures mark
+each island with a box.
+
+.. include:: spare_cells.rst
+   :start-line: 5
 
 Views and estimates
 -------------------
@@ -357,15 +381,12 @@ Open items
   builder's, not a designed trunk.
 * The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
   between the two clocks passes at FF at the top and in flat timing.
-* Flat timing shows the slice's inputs arriving up to 0.54 ns after the
-  slice's own clock at its port registers (``req_group``), against the
-  0.35 ns input budget that hardened the slice (Slice port budgets). Flat
-  setup still closes, because every slice input goes straight into a
-  register. The budget would need about 0.60 ns at the next hardening of
-  the slice.
-* Two control mutants cannot be reached at the top's ports: the slice's
-  ``load_low`` enable and the key broadcast's ``req_valid`` reset. They are
-  listed weaknesses. A testbench of the slice alone would catch the first.
+* The key broadcast's ``req_valid`` reset mutant cannot be seen at any port
+  of the top, and sign-off's proof, which cuts the slices out, lists it as a
+  survivor (Usedom-ACL design specification, Verification).
+* The routed ECO repairs on the router's extraction, which reads long
+  coupled wires faster than sign-off's, and keeps 40 ps of setup margin for
+  it (Parasitics and port reference correlation).
 * The placed slice measures 60.1% utilization in the floorplan check, within
   the 62% ceiling that the check holds it to and above the 53% start figure.
 * The bump pitch of 100 um for each rail is an assumption of the block, for

@@ -959,6 +959,38 @@ sensor's pins saw 0.21% on VDD and 0.63% on VSS against 1% (Sign-off of
 usedom_acl and flat timing). Neither has been measured on the 4:1 layout
 yet.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late
+functional change can be made in metal only. They stand in islands of 27
+cells (four plain flops, four NAND2, four NOR2, three AOI21, three OAI21,
+four inverters, three buffers and a tie pair, all RVT), with every input
+tied, and each island's flops on the clock of the registers around it. An
+island is placed after global placement where the cells of the logic that
+it serves lie thickest, clear of the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Cells
+   * - ``acl_slice``
+     - match bits and AND terms, each in both halves of the slice, the
+       priority tree and the write register
+     - 162
+   * - ``usedom_acl``
+     - extractors, the key broadcast's first stage and both halves of its
+       spine, resolve and return registers, the action store's ECC, the
+       AXI port and the sensor interface
+     - 216
+
+This is 1.4% and 1.65% of the levels' placed logic cells. The gates and ties
+are kept from repair, and the flops are left to the tree builder, which
+takes them as sinks. The floorplan check counts the islands and holds the
+share to 1 to 2%. Positions and mix of each island are in Spare islands.
+
 Targets
 -------
 
@@ -1079,21 +1111,59 @@ It has twelve runs.
      - the three resets at random times close together, from a random state
        under random key and port traffic, then full recovery
 
-All twelve runs passed in the slice's sign-off run, which also measured
-100% of the slice's lines and branches covered, 30 of 30 mutants caught and
-19 of 20 in control logic (Sign-off of acl_slice). A four-state simulation
+The slice has a self-checking testbench of its own (``acl_slice_tb``),
+written from the slice section of Usedom-ACL interface and the same model.
+It drives the slice at its ports and checks ``rsp_hit`` and ``rsp_index`` in
+every cycle, zero outside a lookup's response slot. Inputs that a slot does
+not use are random. It is the slice level's bench, and the top's bench is an
+extra bench of that level (five of its runs), which counts for coverage and
+mutants but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - loads
+     - every macro with its halves back to back and apart, with lookups
+       between them, a repeated first half, a second half that reuses the
+       last first half, a first half alone, macros above E+2, and every
+       value and mask bit of each entry macro
+   * - lookup
+     - all 64 groups and every code in every field
+   * - rules
+     - rules alike but for one field, codes E to 14, and each rule the first
+       to match while its earlier copies are not valid
+   * - priority
+     - several rules hitting at once through the priority tree
+   * - reset
+     - a reset between the halves of a load, at each edge of the write, with
+       lookups in flight, of 1, 2, 4 and 8 cycles
+   * - back_to_back
+     - a request in every cycle
+   * - workload, seeds 1 to 4
+     - random loads and lookups with random resets
+
+The twelve runs of the top's bench pass in the top's sign-off run, and the
+slice's ten in the slice's. The slice's bench covers 100% of the slice's
+lines and branches on its own and catches 30 of 30 mutants and 20 of 20 in
+control logic (Sign-off of acl_slice). A four-state simulation
 checks that no control output is unknown after reset with keys arriving
 (``make xcheck``). It passed on the RTL of commit 9f34bab, and a variant
 without the lookup enable was seen to fail. The scan shift simulation is
 described under Scan.
 
-Two mutants cannot be caught at the top's ports by any sequence that this
-specification allows, and they stand as listed weaknesses.
+The slice's ``load_low`` enable with ``req_valid & req_write`` stuck at 1
+loads the low write register on a lookup as well. The top never issues the
+sequence that shows it (a first half, a lookup with ``req_half`` at 0, then
+a second half), and the slice's own bench catches it in its loads run.
 
-* The slice's ``load_low`` enable with ``req_valid & req_write`` stuck at 1
-  loads the low write register on a lookup as well. Only a first half, a
-  lookup with ``req_half`` at 0 and then a second half show it, and the top
-  never issues that sequence. A testbench of the slice alone would catch it.
-* The key broadcast's ``req_valid`` register with its reset stuck inactive
-  lets a request through during a core reset. Every reset lasts at least two
-  edges, so the slices' own reset clears what it lets through.
+The key broadcast's ``req_valid`` register with its reset stuck inactive
+lets a request through during a core reset, and no port of the top can show
+it. The core reset is held low by its synchronizer for at least two edges.
+At the first, the mutant loads ``req_valid`` from the B1 stage instead of 0,
+while ``req_write`` still resets and the slices' input registers take their
+own reset at the second edge. At the second edge the B1 stage, reset at the
+first, is 0, so the mutant's ``req_valid`` is 0 too, and every register and
+output agrees with the design from then on. Sign-off's proof cuts the slices
+out and counts their pins as outputs, so it lists the mutant as a survivor.
