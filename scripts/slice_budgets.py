@@ -90,7 +90,7 @@ def read_sdc(path, ports):
                 raise BudgetError(f"{where}: cannot read '{line}'")
             table = read_table(os.path.join(os.path.dirname(path), match.group(1)))
         elif command == "apply_slice_budgets":
-            if table is None or len(words) != 3:
+            if table is None or len(words) < 3:
                 raise BudgetError(f"{where}: '{line}' comes before its table is read")
             applied = [row for row in table if row[0] == words[1]]
             if not applied:
