@@ -75,12 +75,14 @@ placed-views: $(foreach level,$(SIGNOFF_LEVELS),$(call netlist_placed,$(level)))
 
 # scan shift through every chain, with scan_mode and scan_en held at 1
 SCAN_MODELS_acl_slice = models/fakeram7_64x256.sv
-SCAN_ARGS_acl_slice = --clock clk_core --set scan_en=1 --set rst_core_n=1
+# spare flops are not stitched: their data is tied and nothing reads them
+SCAN_SPARES = --exempt '*spare_*_dff_*'
+SCAN_ARGS_acl_slice = --clock clk_core --set scan_en=1 --set rst_core_n=1 $(SCAN_SPARES)
 SCAN_MODELS_usedom_acl = models/fakeram7_64x256.sv models/fakeram7_2048x39.sv tb/tvsensor_env_pkg.sv tb/tvsensor_model.sv
 SCAN_ARGS_usedom_acl = --block $(call own_netlist,acl_slice) \
 	--clock clk_core --clock clk_axi --clock clk_sensor \
 	--set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_axi_n=1 --set rst_sensor_n=1 \
-	--exempt 'u_reset_*.u_stage[12]'
+	--exempt 'u_reset_*.u_stage[12]' $(SCAN_SPARES)
 
 scan-shift: $(if $(filter placed,$(OWN_STAGE)),placed-views)
 	python3 scripts/scan_shift.py --netlist $(call own_netlist,$(LEVEL)) --top $(LEVEL) \
