@@ -328,7 +328,9 @@ and checked against a timing run of the routed top at each corner.
    * - ``spef``
      - parasitics of both levels at SS, TT and FF, as sign-off extracted them
    * - ``sdc``
-     - functional and shift constraints of both levels, as sign-off read them
+     - functional and shift constraints of both levels, as sign-off read them,
+       and the slice's budget table that its constraints source from their
+       own folder
    * - ``lef``, ``lib``
      - LEF and slow, typical and fast Liberty views of the top, the slice
        and the sensor
@@ -349,36 +351,40 @@ Timing summary
      - Slice
      - Top
    * - setup slack, func, SS
-     - +0.165 ns
-     - +0.093 ns
+     - +0.089 ns
+     - +0.085 ns
    * - hold slack, FF
-     - +0.014 ns
      - +0.012 ns
+     - +0.006 ns
    * - clock latency at SS, mean arrival at the port registers
-     - 201 ps
-     - 486 ps
+     - 203 ps
+     - 532 ps
    * - port skew, SS
-     - 9.9 ps
-     - 7.6 ps (clk_core), 1.9 ps (clk_axi)
+     - 21 ps
+     - 7.4 ps (clk_core), 2.2 ps (clk_axi)
    * - clock slew at the register pins, typical
-     - 32.4 ps
-     - 30.8 ps
+     - 35.8 ps
+     - 29.1 ps
    * - static drop, worst rail
-     - 0.63% of 1.0%
-     - 0.75% of 1.5%
+     - 0.62% of 1.0%
+     - 1.47% of 1.5%
 
-The figures come from Sign-off of acl_slice and Sign-off of usedom_acl and
-flat timing. All rest on the
+The figures come from the release 1.1 build of commit 362d4a9 (Sign-off of
+acl_slice, Sign-off of usedom_acl and flat timing). All rest on the
 typical-only memory views and are estimates.
 
 Open items
 ----------
 
-* The top's clock tree reaches a mean arrival of 486 ps at its registers at
-  SS against 834 ps in the first pass, and carries 1,153 hold buffers
+* The top's clock tree reaches a mean arrival of 532 ps at its registers at
+  SS against 834 ps in the first pass, and carries 1,151 hold buffers
   against 5,545. The aim of about half the insertion and a tenth of the hold
-  buffers is met in part (42% and 79% less), and the trees are the tree
+  buffers is met in part (36% and 79% less), and the trees are the tree
   builder's, not a designed trunk.
+* The top's static drop is 1.47% of the supply against its 1.5% share, up
+  from 0.75% before the spare islands and the 200 ps slew limit; the cause
+  was not traced. Hold at FF is +6 ps at the top and in flat timing, on the
+  routed ECO's 5 ps margin.
 * The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
   between the two clocks passes at FF at the top and in flat timing.
 * The key broadcast's ``req_valid`` reset mutant cannot be seen at any port

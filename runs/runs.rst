@@ -321,3 +321,64 @@ rests on the typical-only memory views and is an estimate.
      - 0
      - 0
      - 194,164
+   * - slice on the budget table, with spare islands (working build, whole
+       sign-off run without --record)
+     - d73bd9e
+     - GDS; 28 checks pass, the record check fails on the two bench figures
+       that only the top's bench printed
+     - +0.089
+     - 0
+     - +0.012
+     - 0 (4 edges before the repairs' reroutes)
+     - 0
+     - 36,112
+   * - top with spare islands (working build, whole sign-off run)
+     - d73bd9e
+     - GDS; electrical fails (slew 0.349 ns on a 200 um crossing), the
+       rest passes but for levels (a working slice run) and record
+     - +0.146
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 194,164
+   * - top, every wire over 150 um buffered at placement (sign-off's
+       electrical, slack and clocks checks only)
+     - d73bd9e and an uncommitted placement setting
+     - GDS; electrical fails (slew 0.361 ns on another crossing)
+     - +0.138
+     - 0
+     - +0.009
+     - 0
+     - 0
+     - 194,164
+   * - top, flow slew limit 200 ps (sign-off's electrical, slack and clocks
+       checks only)
+     - e32b9e3
+     - GDS; the three checks pass, flat timing closes
+     - +0.085
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 194,164
+   * - release 1.1 whole build, slice (make signoff on a clean clone,
+       --record)
+     - 362d4a9
+     - GDS, SIGNOFF PASS (28 checks), --release PASS (29); own checks pass
+     - +0.089
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 36,112
+   * - release 1.1 whole build, top (make signoff on a clean clone,
+       --record)
+     - 362d4a9
+     - GDS, SIGNOFF PASS (29 checks); own checks pass
+     - +0.085
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 194,164

@@ -1,24 +1,22 @@
 Sign-off of acl_slice
 =====================
 
-The slice at 4:1 (185.76 x 194.40 um), rebuilt from an empty build folder by
-``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit ca6f597,
-ended in SIGNOFF PASS, and the project's own checks of the slice passed. The
-same layout had passed a whole run on the working build before (commit
-02994db with the same layout files). Its verdict lines::
+Release 1.1 hardened the slice again on its new port budgets, with six
+spare islands in its base layers and its own testbench as the level's
+bench. ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+362d4a9, from an empty build folder and with an empty HOME, rebuilt it and
+ended in SIGNOFF PASS, and the project's own checks of the slice passed::
 
-    PASS  lock, placement, size, structure, design, grid, lvs, crossings,
-          electrical, parasitics, slack, corners, rtl, equiv, coverage,
-          clocks, exceptions, constrained, sdc, routing, macros, bench,
+    PASS  lock, placement, grid, size, structure, design, macros, equiv,
+          parasitics, electrical, slack, crossings, corners, lvs, clocks,
+          exceptions, constrained, sdc, rtl, bench, coverage, routing,
           power, gatesim, ir, mutants, drc, goals
-    N/A   rebuilt, frozen, antenna, levels, faults, record
+    N/A   frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS acl_slice: 28 passed
 
-The same target on clean clones of commits 1282d37 and bf60006 rebuilt the
-slice to the same DEF, byte for byte, and gave the same figures and SIGNOFF
-PASS with 28 checks; the commits between changed only the top's flow and
-floorplan, the placement of the layout tool's own commands in tools/, and
-documents.
+Release 1.0's layout of the slice (commit ca6f597) was rebuilt byte for
+byte by the whole builds of commits 1282d37 and bf60006, with the same
+figures and 28 checks passed.
 
 .. list-table::
    :header-rows: 1
@@ -26,55 +24,73 @@ documents.
    * - Figure
      - First pass (be99c72)
      - At 4:1 (ca6f597)
+     - Release 1.1 (362d4a9)
    * - die
      - 206.93 x 194.40 um
      - 185.76 x 194.40 um (36,112 um\ :sup:`2`, goal at most 40,400)
+     - same, with 162 spare cells
    * - setup slack, func, SS
      - +0.138 ns
      - +0.165 ns
+     - +0.089 ns
    * - hold slack, func and shift, FF
      - +0.013 ns
      - +0.014 ns
+     - +0.012 ns
    * - setup slack, shift, SS
      - +6.50 ns
      - +6.50 ns
+     - +4.25 ns
    * - clock latency at SS, skew, port skew
      - 289 ps, 16 ps, 11 ps
      - 201 ps, 19 ps, 9.9 ps
+     - 203 ps, 29 ps, 21 ps
    * - clock-pin slew, typical
      - 26.5 ps
      - 32.4 ps
+     - 35.8 ps
    * - utilization, as sign-off counts it
      - 54.1%
      - 60.2%
+     - 60.4%
    * - static drop (share 1.0%)
      - 0.58%
      - 0.63%
+     - 0.62%
    * - power on the workload
      - 67.4 mW
      - 67.4 mW, of which 62.8 mW in the memories
+     - 69.9 mW, of which 63.4 mW in the memories
    * - synthesized cells, registers
      - 7,781, 1,274
+     - 7,727, 1,273
      - 7,727, 1,273
    * - hold buffers in the routed netlist
      - 801
      - 499
+     - 797
    * - coverage, lines and branches
      - 100%, 100%
      - 100%, 100%
+     - 100%, 100% (own bench)
    * - mutants, all and control
      - 100%, 85%
      - 100%, 95%
+     - 100%, 100% (own bench)
    * - router and DRC violations
      - 0, 0
      - 0, 0
+     - 0, 0
 
-The shorter tree comes from SLVT clock buffers. Own checks: scan shift
-through both chains (637 and 636 flops) passed, and SLVT is 10.7% of the
-slice's 11,990 standard cells.
+The input budgets of 0.53 to 0.69 ns leave the slice less of the cycle than
+0.35 ns did, so its setup slack fell from +0.165 to +0.089 ns. The hold
+minimums of down to -30 ps at the inputs and the output minimums of -30 and
+-70 ps took the hold buffers from 499 to 797. The shift-mode setup slack is
+that of ``scan_en`` against its new 5.2 ns budget. Own checks: scan shift
+through both chains passed with the 24 spare flops listed off the chains,
+and SLVT is 2.1% of the slice's 12,623 standard cells.
 
 The memories have a typical view only, so slack, power and drop are
-estimates. The DRC deck ran on 76 of the 380 windows of the die. One control
-mutant survives, the write register's low-half load enable with the request
-valid and write stuck at 1 in its term, which the top's bench cannot reach
-(Usedom-ACL design review, row 29).
+estimates. The DRC deck ran on 76 of the 380 windows of the die. The
+slice's own bench catches every mutant drawn, the write register's low-half
+load enable included (Usedom-ACL design review, row 29).

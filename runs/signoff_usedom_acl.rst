@@ -1,26 +1,22 @@
 Sign-off of usedom_acl and flat timing
 ======================================
 
-The top at the die-area goal's outline (881.28 x 220.32 um) was rebuilt with
-the slice from an empty build folder by ``make signoff SIGNOFF_ARGS=--record``
-on a clean clone of commit bf60006, with an empty HOME, and ended in SIGNOFF
-PASS with 29 checks; the make target ended in PASS, with the project's own
-checks of both levels passed. Since release 1.0 the floorplan's areas are
-released after global placement (commit f94f661), the top's repairs before
-routing pad no end that meets hold (5dff48e), and the strip takes the
-goal's outline with rows in the column between the action pairs and the B1
-stage in it (2130645). Its verdict lines::
+Release 1.1 rebuilt the top on the slice's new views, with eight spare
+islands, the flow's slew limit of 200 ps and the router's ECO margin of
+40 ps. ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit
+362d4a9, from an empty build folder and with an empty HOME, ended in SIGNOFF
+PASS with 29 checks, and the make target ended in PASS with the project's own
+checks of both levels passed::
 
-    PASS  lock, placement, size, structure, design, grid, equiv, parasitics,
-          electrical, slack, corners, crossings, bench, constrained, clocks,
-          exceptions, sdc, rtl, macros, coverage, gatesim, power, lvs, ir,
-          routing, mutants, drc, levels, goals
+    PASS  lock, placement, size, structure, design, equiv, grid, parasitics,
+          electrical, slack, crossings, corners, power, macros, rtl,
+          constrained, clocks, exceptions, sdc, coverage, lvs, ir, gatesim,
+          routing, mutants, drc, bench, levels, goals
     N/A   frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS usedom_acl: 29 passed
 
-The same target on commit 1282d37 (the outline of release 1.0 with the
-areas released and the hold margin dropped) had ended in SIGNOFF OPEN on the
-die-area goal alone; its figures are the third column below.
+The column of commit bf60006 is the whole build that signed off the goal's
+outline before release 1.1 (Top floorplan at 4:1).
 
 .. list-table::
    :header-rows: 1
@@ -28,53 +24,53 @@ die-area goal alone; its figures are the third column below.
    * - Figure
      - First pass (bf173b5)
      - Release 1.0 (9f34bab)
-     - Areas released (1282d37)
      - Goal's outline (bf60006)
+     - Release 1.1 (362d4a9)
    * - die
      - 993.17 x 220.32 um (218,818 um\ :sup:`2`)
      - 898.56 x 224.64 um (201,852 um\ :sup:`2`)
-     - 898.56 x 224.64 um (201,852 um\ :sup:`2`)
      - 881.28 x 220.32 um (194,164 um\ :sup:`2`)
+     - same, with 216 spare cells
    * - setup slack, func, SS
      - +0.030 ns
      - +0.084 ns
-     - +0.109 ns
      - +0.093 ns
+     - +0.085 ns
    * - hold slack, func and shift, FF
      - +0.010 ns
      - +0.012 ns
-     - +0.010 ns
      - +0.012 ns
+     - +0.006 ns
    * - setup slack, shift, SS
      - +3.25 ns
      - +2.47 ns
-     - +2.83 ns
      - +2.91 ns
+     - +2.67 ns
    * - clock latency at SS, skew
      - 834 ps, 43 ps
      - 567 ps, 146 ps (the slices' own insertion included)
-     - 513 ps, 26 ps
      - 486 ps, 28 ps
+     - 532 ps, 26 ps
    * - port skew, clk_core, SS
      - 27 ps
      - 32 ps
-     - 11 ps
      - 7.6 ps
+     - 7.4 ps
    * - clock-pin slew, typical
      - 32.3 ps
      - 94.9 ps (open)
-     - 29.0 ps
      - 30.8 ps
+     - 29.1 ps
    * - static drop (share 1.5%)
      - 0.73%
      - 1.30%
-     - 0.72%
      - 0.75%
+     - 1.47%
    * - power on the workload
      - 305 mW
      - 303 mW, of which 294 mW in the memories and slices
-     - 302 mW, of which 294 mW in the memories and slices
      - 304 mW, of which 294 mW in the memories and slices
+     - 314 mW, of which 304 mW in the memories and slices
    * - synthesized cells, registers, cells of all levels
      - 8,591, 2,621, 39,691
      - 8,559, 2,621, 39,443
@@ -83,13 +79,13 @@ die-area goal alone; its figures are the third column below.
    * - placed cells of the top, hold buffers among them
      - 17,835, 5,545
      - 17,705, 4,034
-     - 14,025, 1,647
      - 14,869, 1,153
+     - 16,966, 1,151
    * - signal wire
      -
      - 462,214 um
-     - 404,406 um
      - 512,904 um
+     - 505,530 um
    * - global routing overflow
      - 7
      - 5
@@ -104,29 +100,27 @@ die-area goal alone; its figures are the third column below.
      - 100%, 90%
      - 100%, 95% (one proved equivalent)
      - 100%, 95% (one proved equivalent)
-     - 100%, 95% (one proved equivalent)
+     - 100%, 95% (one proved equivalent, one survivor)
    * - router and DRC violations
      - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0
 
-The hold buffers fell in three steps. With the areas kept, the tree builder
-and the legalizer had put the centre's clock and repair buffers on the rows
-outside the centre's area, 60 to 75 um from what they drove, which spread
-the centre's clock arrivals over 340 ps at the tree and cost hold buffers on
-every path between them. Released, the core tree's own skew is 22 ps by the
-tree builder and 26 ps by sign-off, and hold repair at the tree inserted 845
-buffers in place of 2,203. The second step dropped the 10 ps hold margin
-of the repairs before routing, which at global routing had padded ends that
-already met hold (Top floorplan at 4:1, Hold buffers): 622 buffers there in
-place of 2,274, and 180 at the ECO. On the goal's outline the strip is
-17 um shorter and its tree 27 ps shorter, and the tree, global routing and
-ECO repairs inserted 460, 571 and 120, 1,153 in all. The wire grew by a
-quarter, since the nets between the bands now run through the column
-between the pairs. The drop fell from 1.30% to 0.72% once the areas were
-released, with the same grid; the displaced buffers had crowded the rows at
-the centre's edges, but the cause of the earlier rise was not traced further.
+The spare islands and the slew limit took the top from 14,869 to 16,966
+placed cells: 216 spares and about 1,960 more repair buffers, which the
+200 ps limit asks for on the long nets between the bands (Parasitics and
+port reference correlation). Setup slack fell from +0.093 to +0.085 ns, and
+hold at FF from +0.012 to +0.006 ns; the routed ECO keeps 5 ps of hold on the
+router's extraction. The tree is 46 ps longer, since the spare flops are
+sinks of it and the bus clock is matched to the core clock. The drop rose
+from 0.75% to 1.47% of the supply against the top's share of 1.5%; its cause
+was not traced.
+
+The hold buffers of earlier builds fell in three steps (Top floorplan at
+4:1, Hold buffers): the floorplan's areas were released before
+legalization, the repairs before routing stopped padding ends that met
+hold, and the goal's outline shortened the strip and its tree.
 
 Own checks
 ----------
@@ -137,25 +131,26 @@ Own checks
    * - Check
      - Result
    * - flat timing, func, SS, setup and hold
-     - +0.089 ns, +0.037 ns
+     - +0.081 ns, +0.040 ns
    * - flat timing, func, FF, setup and hold
-     - +0.295 ns, +0.013 ns
+     - +0.254 ns, +0.006 ns
    * - flat timing, shift, SS and FF
-     - setup +2.84 and +3.34 ns, hold +0.037 and +0.013 ns
+     - setup +2.67 and +3.28 ns, hold +0.040 and +0.006 ns
    * - scan shift through all 16 chains
-     - pass, 701 cycles at 10 ns
+     - pass, 701 cycles at 10 ns, the 124 spare flops and the reset
+       synchronizers' stages listed off the chains
    * - SLVT share
-     - 12.0% of the top's 14,869 cells, 11.0% flat of 62,829
+     - 9.1% of the top's 16,966 cells, 3.9% flat of 67,458
    * - drop at the sensor's pins
      - 0.29% (VDD) and 0.40% (VSS) of 0.63 V, against 1%
    * - floorplan check of the placed top
-     - 16 passed, flat utilization 53.1% against at least 52%
+     - 18 passed, flat utilization 53.2% against at least 52%, 216 spare
+       cells in 8 islands
 
-In release 1.0 the first run on commit ca6f597 had flat setup at SS of
--0.011 ns on ``res_action[17]``: flat timing counts the result ports from a
-mean clock arrival about 60 ps earlier than the top's own run, and the path
-carried a chain of repair buffers around the sensor's halo. The ECO has
-repaired setup to 70 ps since commit 9f34bab.
+Flat timing now counts the top's ports as the top's sign-off run does, so
+its slack at the ports equals sign-off's, and the routed ECO repairs setup
+to 40 ps in place of the 70 ps that covered the difference since release
+1.0 (Parasitics and port reference correlation).
 
 The memories have a typical view only, so slack, power and drop are
 estimates. The DRC deck ran on 410 of the 2,047 windows of the die.
@@ -164,11 +159,4 @@ Release bars
 ------------
 
 On the same build, ``signoff run --release`` was run once for each level,
-each with a folder of its own: SIGNOFF PASS for acl_slice with 29 checks and
-for usedom_acl with 30, the record check included, which compared each
-run's figures with the rows that the ``--record`` run had written::
-
-    SIGNOFF PASS acl_slice: 29 passed; not applicable: frozen, antenna,
-                 rebuilt, levels, faults
-    SIGNOFF PASS usedom_acl: 30 passed; not applicable: frozen, antenna,
-                 rebuilt, faults
+each with a folder of its own (Release 1.1).
