@@ -212,6 +212,9 @@ A code of 0 to E-1 selects the match of that entry for the field, code 15
 matches any key, and any other code never matches. A rule matches when it is
 valid and all five of its fields match. Each slice reports the lowest
 matching rule of its selected group, and the lowest slice with a match wins.
+While a group's GROUP_OFF bit is 1 in a slice (bit 255 of that group's row
+in rule macro E+2, see Loads), no rule of that group matches in that slice,
+and the other slices answer as before.
 The result is then ``res_hit`` = 1, ``res_rule`` = {slice, group, rule} and
 the action stored for that rule index. When no slice matches, the result is
 ``res_hit`` = 0, ``res_rule`` = 0 and ``res_action`` = DEFAULT_ACTION.
@@ -293,8 +296,14 @@ In a slice, macros 0 to E-1 are the entry memories, so row g of macro e
 holds entry e of group g (value in bits 127:0, mask in bits 255:128).
 Macros E, E+1 and E+2 are the rule memories: row g of macro E+m holds rule
 words 12m to 12m+11 of group g, rule word 12m+j in bits 21j+20 to 21j. Macro
-E+2 holds rules 24 to 31 in bits 167:0, and its bits 255:168 are stored but
-not used. Likewise bits 255:252 of the other two rule macros.
+E+2 holds rules 24 to 31 in bits 167:0 and the group's GROUP_OFF bit in bit
+255. Every load of a macro E+2 row must write bits 255:168, with bits 254:168
+at 0, since STAGING is never reset and keeps what the last load left there.
+Bits 255:252 of the other two rule macros are stored but not used.
+
+GROUP_OFF lets software take a group out of service with one row load while
+it rewrites the group's shared entries, and put it back with another. It
+takes effect like any other rule row, under the ordering table below.
 
 COMMIT is accepted only while STATUS.PENDING is 0. Accepting it sets
 PENDING, and the operation then travels down the lookup pipeline in free
@@ -473,9 +482,11 @@ refused with SLVERR while STATUS.SENSOR_DOWN is 1.
        been received since the core domain reset
    * - 0x08C
      - SENSOR_STATUS
-     - RO
+     - RW
      - 0x00000000
-     - 0 ALARM, 1 LOADED (the sensor domain holds the current settings)
+     - 0 ALARM, 1 LOADED (the sensor domain holds the current settings),
+       2 ALARM_SEEN (the synchronized alarm has been 1 since the last clear).
+       A write of any value clears ALARM_SEEN and changes nothing else
 
 Unlisted fields read as 0 and are ignored on writes.
 
@@ -550,7 +561,14 @@ sample that causes it, and new settings reach EN, TRIM and SEL within 16
      - over-temperature alarm, from a register in the ``clk_sensor`` domain
 
 ALARM and LOADED in SENSOR_STATUS come through two-flop synchronizers, so
-they follow the sensor domain a few core cycles late. LOADED is cleared only
+they follow the sensor domain a few core cycles late. ALARM_SEEN is set at
+every ``clk_core`` edge at which the synchronized alarm is 1, and holds until
+a write to SENSOR_STATUS is accepted or the core domain is reset. The clear
+wins over a set at the same edge, as for the ECC counters. A write is
+accepted only with all four strobes, at exactly address 0x08C, and while
+SENSOR_DOWN is 0, like any other register write. Otherwise it is answered
+SLVERR and ALARM_SEEN is kept. An alarm of one sample, shorter than the
+software's poll interval, is therefore still seen. LOADED is cleared only
 by a sensor domain reset, and stays set while new settings are in transfer. A new sample reaches
 SENSOR_CODES within 8 ``clk_sensor`` cycles of its VALID.
 
@@ -638,11 +656,12 @@ reset.
    * - ``rsp_hit``
      - 1
      - out
-     - some rule of the group matched
+     - some rule of the group matched, and the group is not off
    * - ``rsp_index``
      - 11
      - out
-     - {group, rule} of the lowest matching rule, 0 on a miss
+     - {group, rule} of the lowest matching rule, 0 on a miss or while the
+       group is off
    * - ``scan_en``
      - 1
      - in
@@ -670,3 +689,35 @@ The slice's port budgets count against ``clk_core`` from the mean clock
 arrival at its registers. They were 0.35 ns for inputs and 0.50 ns for
 outputs up to release 1.0, and are now set from what the top delivers at the
 slice pins (Usedom-ACL integration notes, Port budgets).
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 makes two functional changes in the routing layers only, on the
+release 1.1 base layers of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - What software sees
+     - Reason
+   * - CR-1, GROUP_OFF
+     - slice
+     - Bit 255 of a group's row in rule macro E+2 turns the group off in that
+       slice. Every load of that macro must now write bits 255:168, with
+       254:168 at 0
+     - a group is taken out of service with one row load while its shared
+       entries are rewritten, instead of clearing the valid bits in three
+       rule rows
+   * - CR-2, ALARM_SEEN
+     - top
+     - SENSOR_STATUS is RW. Bit 2 holds any alarm since the last write to it
+     - software polls SENSOR_STATUS and missed alarms shorter than its poll
+       interval
+
+CR-1 is a change that drivers see. Release 1.1 left bits 255:168 of macro
+E+2 unused, and STAGING is never reset, so a driver of release 1.1 that
+loads a rule row of macro E+2 after an entry row with STAGING7 bit 31 at 1
+turns the group off. Drivers must write bits 255:168 of every such load.

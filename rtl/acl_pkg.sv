@@ -15,6 +15,7 @@ package acl_pkg;
   localparam int ROW_BITS = 256;
   localparam int RULE_WORD_BITS = 21;
   localparam int RULES_PER_ROW = 12;
+  localparam int GROUP_OFF_BIT = ROW_BITS - 1;
   localparam int GROUP_BITS = 6;
   localparam int RULE_BITS = 5;
   localparam int MACRO_BITS = 4;

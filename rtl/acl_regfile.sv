@@ -42,6 +42,7 @@ module acl_regfile
   input  logic                                               sensor_down,
   output logic                                               sensor_control_write,
   output logic                                               sensor_threshold_write,
+  output logic                                               sensor_status_write,
   input  logic [31:0]                                        sensor_control,
   input  logic [31:0]                                        sensor_threshold,
   input  logic [31:0]                                        sensor_codes,
@@ -176,6 +177,7 @@ module acl_regfile
           read_value = sensor_codes;
         end
         SENSOR_STATUS: begin
+          writable = 1'b1;
           refused = sensor_down;
           read_value = sensor_status;
         end
@@ -195,6 +197,7 @@ module acl_regfile
   assign commit = write_to[COMMIT];
   assign sensor_control_write = write_to[SENSOR_CONTROL];
   assign sensor_threshold_write = write_to[SENSOR_THRESHOLD];
+  assign sensor_status_write = write_to[SENSOR_STATUS];
 
   // response, held while ack is high
   logic response_clk;

@@ -6,6 +6,7 @@ module acl_sensor_core (
   // register access
   input  logic        control_write,
   input  logic        threshold_write,
+  input  logic        status_write,
   input  logic [31:0] write_data,
   output logic [31:0] control_word,
   output logic [31:0] threshold_word,
@@ -72,6 +73,17 @@ module acl_sensor_core (
   );
 
   assign sensor_down = ~up_sync;
+
+  // ALARM_SEEN, a write of SENSOR_STATUS wins over the alarm
+  logic alarm_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || status_write) begin
+      alarm_seen <= 1'b0;
+    end else if (alarm_sync) begin
+      alarm_seen <= 1'b1;
+    end
+  end
 
   // SENSOR_CONTROL
   logic       enable;
@@ -206,6 +218,6 @@ module acl_sensor_core (
   assign control_word = {14'd0, select, 2'd0, trim, 7'd0, enable};
   assign threshold_word = {4'd0, clear, 4'd0, set};
   assign codes_word = {received, 5'd0, volt, 4'd0, temp};
-  assign status_word = {30'd0, loaded_sync, alarm_sync};
+  assign status_word = {29'd0, alarm_seen, loaded_sync, alarm_sync};
 
 endmodule

@@ -165,11 +165,17 @@ module acl_slice
   logic [FIELDS-1:0][ENTRIES-1:0]       s3_match;
   logic [RULES-1:0][RULE_WORD_BITS-1:0] s3_rule_word;
 
+  // GROUP_OFF rides in the last rule row, so a group that is off clears the
+  // valid bit in the cycle of its rule words and the result is a miss
+  logic group_off;
+
+  assign group_off = rule_row[RULE_MACROS-1][GROUP_OFF_BIT];
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       s3_valid <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
+      s3_valid <= s2_valid & ~group_off;
     end
   end
 

@@ -143,6 +143,7 @@ module usedom_acl
   logic [ACTION_WORD_BITS-1:0]                        action_read;
   logic                                               sensor_down;
   logic                                               sensor_control_write;
+  logic                                               sensor_status_write;
   logic                                               sensor_threshold_write;
   logic [31:0]                                        sensor_control;
   logic [31:0]                                        sensor_threshold;
@@ -181,6 +182,7 @@ module usedom_acl
     .sensor_down            (sensor_down),
     .sensor_control_write   (sensor_control_write),
     .sensor_threshold_write (sensor_threshold_write),
+    .sensor_status_write    (sensor_status_write),
     .sensor_control         (sensor_control),
     .sensor_threshold       (sensor_threshold),
     .sensor_codes           (sensor_codes),
@@ -446,6 +448,7 @@ module usedom_acl
     .scan_en          (scan_en),
     .control_write    (sensor_control_write),
     .threshold_write  (sensor_threshold_write),
+    .status_write     (sensor_status_write),
     .write_data       (request_data),
     .control_word     (sensor_control),
     .threshold_word   (sensor_threshold),
