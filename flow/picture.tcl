@@ -41,6 +41,22 @@ dict for {island bounds} $islands {
     [expr {$right + $margin}] [expr {$top + $margin}]
 }
 
+# spare cells in use, whose outputs drive a net, are drawn on M8 with a wider margin
+set layer [[ord::get_db_tech] findLayer M8]
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [string match *_tie* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set box [$inst getBBox]
+      odb::dbObstruction_create $block $layer [expr {[$box xMin] - 2 * $margin}] [expr {[$box yMin] - 2 * $margin}] \
+        [expr {[$box xMax] + 2 * $margin}] [expr {[$box yMax] + 2 * $margin}]
+      break
+    }
+  }
+}
+
 # cells, fences, spare islands and the clock wiring over the floorplan, without the signal wires
 save_image -width $::env(PICTURE_WIDTH) -display_option {{Nets/Signal} false} \
   -display_option {{Nets/Clock} true} $::env(PICTURE_PNG)

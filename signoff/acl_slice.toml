@@ -6,6 +6,11 @@ synth = "build/acl_slice/synth/synth.v"
 def = "build/acl_slice/final/final.def"
 gds = "build/acl_slice/final/final.gds"
 
+# release 1.2 is a metal-only patch on the rebuilt release 1.1 layout
+[frozen]
+start = "build/release_1_1/build/acl_slice/final/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/acl_slice_budgets.tcl", "constraints/acl_slice_func.sdc"]

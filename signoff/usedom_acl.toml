@@ -8,6 +8,11 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl/final/final.def"
 gds = "build/usedom_acl/final/final.gds"
 
+# release 1.2 is a metal-only patch on the rebuilt release 1.1 layout
+[frozen]
+start = "build/release_1_1/build/usedom_acl/final/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/usedom_acl_func.sdc"]
