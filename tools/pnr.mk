@@ -6,6 +6,17 @@ PNR_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/base
 PNR_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/base
 PNR_STAMPS = $(PNR_DIR)/stamps
 
+# Release 1.2 is a metal-only patch on the release 1.1 layouts. The release
+# 1.1 tree is taken from this repository's history (tag v1.1) and built by
+# its own rules, and the patch is a flow variant of its own on that database.
+RELEASE_BASE_COMMIT = 1be12e67b2fb09d186eb4deda7c525243dd1d9f3
+BASE_DIR = $(PNR_BUILD)/release_1_1
+BASE_RESULTS = $(BASE_DIR)/build/$(LEVEL)/orfs/results/asap7/$(LEVEL)/base
+PATCH_VARIANT = patch_1_2
+PATCH_TABLE = flow/$(LEVEL)/patch_1_2.tcl
+PATCH_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/$(PATCH_VARIANT)
+PATCH_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/$(PATCH_VARIANT)
+
 # The stock flow reruns synthesis on every call unless its outputs are
 # declared old with -o, so the netlist and SDC are copied in by hand.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -79,7 +90,8 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed cts route final views abstract layout-picture
+.PHONY: netlist floorplan place equiv-placed cts route release-base patch final final-rtl views slice-views abstract \
+	layout-picture
 
 # synthesis reruns only when its sources change in content
 PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(PNR_BUDGETS) $(SYNTH_MACROS_$(LEVEL))
@@ -146,23 +158,61 @@ route: cts
 		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
 	fi
 
-# Fill and the final report, then the stream with the platform's layer map.
-# The router's extraction spreads a wire's coupling along it where sign-off's
-# puts it at the far end of each piece, so it read long coupled wires up to
-# 100 ps faster (Parasitics and port reference correlation). The level's
-# parasitics are therefore extracted again in openroad, as sign-off does.
-final: route
+# Both levels of release 1.1 in one build of its own tree, which starts
+# from an environment of its own so that no setting of this tree leaks in.
+release-base:
+	if ! test -f $(BASE_DIR)/build/usedom_acl/final/final.def || \
+			[ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != $(RELEASE_BASE_COMMIT) ]; then \
+		rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/tree && \
+		git -C $(CURDIR) archive $(RELEASE_BASE_COMMIT) | tar -x -C $(BASE_DIR)/tree && \
+		env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
+			PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+			make -C $(BASE_DIR)/tree final LEVEL=usedom_acl BUILD=$(BASE_DIR)/build PNR_THREADS=$(PNR_THREADS) \
+			> $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }; \
+		echo $(RELEASE_BASE_COMMIT) > $(BASE_DIR)/commit; \
+	fi
+
+# The patch moves pins of the base onto spare cells, routes the touched nets
+# again and writes the fill stage's database of its variant. The stock
+# final report and stream then take it as they take a routed level.
+PATCH_INPUTS = $(BASE_RESULTS)/6_final.odb flow/metal_eco.tcl $(PATCH_TABLE) flow/route_layers.tcl \
+	$(PNR_SDC) $(PNR_BUDGETS) flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL)) $(PNR_INPUTS_finish)
+
+patch: release-base $(if $(filter usedom_acl,$(LEVEL)),slice-views)
+	mkdir -p $(PNR_STAMPS)
+	cat $(PATCH_INPUTS) | sha256sum > $(PNR_STAMPS)/patch.new
+	if ! cmp -s $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch || ! test -f $(PATCH_RESULTS)/6_final.gds; then \
+		rm -rf $(PATCH_RESULTS) $(PATCH_LOGS) && mkdir -p $(PATCH_RESULTS) && \
+		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_patch \
+			PATCH_BASE_ODB=$(BASE_RESULTS)/6_final.odb PATCH_TABLE=$(CURDIR)/$(PATCH_TABLE) && \
+		cp $(PNR_SDC) $(PATCH_RESULTS)/6_1_fill.sdc && \
+		$(foreach table,$(PNR_BUDGETS),cp $(table) $(PATCH_RESULTS)/ &&) \
+		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds || exit 1; \
+	fi
+	mv $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch
+
+# The final report and the stream of the patch. The router's extraction
+# spreads a wire's coupling along it where sign-off's puts it at the far end
+# of each piece, so it read long coupled wires up to 100 ps faster
+# (Parasitics and port reference correlation). The level's parasitics are
+# therefore extracted again in openroad, as sign-off does.
+final: patch
+	mkdir -p $(PNR_DIR)/final
+	cmp -s $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
+		{ cp $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
+	cp $(PATCH_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
+	cp $(PATCH_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
+	test -f $(PNR_DIR)/final/final.spef || \
+		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) run OPENROAD_EXE=$(shell command -v openroad) \
+			RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl RUN_LOG_NAME_STEM=6_extraction \
+			EXTRACTION_DEF=$(PNR_DIR)/final/final.def EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
+
+# The layout of the current RTL from synthesis, as release 1.1 was built:
+# fill, the final report and the stream, for trials of a change that the
+# spares cannot hold.
+final-rtl: route
 	$(call pnr_stamp,finish,eco,)
 	$(PNR_FLOW) finish
-	mkdir -p $(PNR_DIR)/final
-	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
-		{ cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
-	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
-	test -f $(PNR_DIR)/final/final.spef || \
-		$(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl \
-			RUN_LOG_NAME_STEM=6_extraction EXTRACTION_DEF=$(PNR_DIR)/final/final.def \
-			EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
 
 # One session a corner, since a view written with several loaded takes the
 # slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
@@ -170,13 +220,24 @@ final: route
 VIEW_SOURCE ?= 6_final
 VIEW_DIR ?= $(PNR_DIR)/views
 
+VIEW_INPUTS = $(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.def $(PNR_DIR)/final/final.spef,$(PNR_RESULTS)/3_place.odb) \
+	$(wildcard $(VIEW_SPEF_DIR)/*.spef) flow/abstract.tcl $(PNR_SDC) $(PNR_BUDGETS)
+
 views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
 	mkdir -p $(VIEW_DIR)
-	for corner in slow typ fast; do \
-		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) CHECK_SDC_FILE=$(PNR_SDC) \
-			VIEW_SPEF=$(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.spef) || exit 1; \
-	done
+	cat $(VIEW_INPUTS) | sha256sum > $(VIEW_DIR)/inputs.new
+	if ! cmp -s $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs || ! test -f $(VIEW_DIR)/$(LEVEL)_fast.lib; then \
+		for corner in slow typ fast; do \
+			$(PNR_FLOW) $(if $(filter 6_final,$(VIEW_SOURCE)),FLOW_VARIANT=$(PATCH_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) \
+				CHECK_SDC_FILE=$(PNR_SDC) VIEW_SPEF=$(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.spef) || exit 1; \
+		done; \
+	fi
+	mv $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs
+
+# the top reads the slice's views, brought up to date first
+slice-views:
+	$(MAKE) --no-print-directory views LEVEL=acl_slice
 
 abstract:
 	$(MAKE) --no-print-directory views LEVEL=$(LEVEL) VIEW_SOURCE=3_place VIEW_DIR=$(PNR_DIR)/abstract
