@@ -22,6 +22,11 @@ foreach path [setting PATCH_LIBERTY] {
 }
 read_verilog [readable [setting PATCH_NETLIST]]
 link_design $top
+set nets [get_nets -quiet [setting PATCH_NETS]]
+if {![llength $nets]} {
+  puts "patch timing $corner: FAIL: no net matches [setting PATCH_NETS]"
+  exit 1
+}
 foreach path [setting PATCH_SDC] {
   read_sdc [readable $path]
 }
@@ -31,11 +36,6 @@ read_spef [readable [setting PATCH_SPEF]]
 # The worst path through each net that the patch made. Sign-off times the
 # whole level; these paths run between registers, so no port budget enters.
 set failed 0
-set nets [get_nets -quiet [setting PATCH_NETS]]
-if {![llength $nets]} {
-  puts "patch timing $corner: FAIL: no net matches [setting PATCH_NETS]"
-  exit 1
-}
 foreach net $nets {
   set name [get_full_name $net]
   set figures {}

@@ -125,3 +125,65 @@ def test_flat_timing_cut_period(tmp_path):
     status, output = flat_run("flat_top.v", "flat_case_cut.sdc", tmp_path)
     assert status == 1
     assert re.search(r"flat timing case SS setup: WNS -[0-9.]+ ns TNS -[0-9.]+ ns FAIL", output)
+
+
+def test_unscanned_faults_counts_the_cone():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "unscanned_faults.py"), "--netlist",
+                          case("unscanned.v"), "--top", "unscanned_case", "--flop", "f0"])
+    assert status == 0
+    assert "18 of 22 pin faults of unscanned_case (81.818%), 3 cells" in output
+    assert "n1" not in output.replace("unscanned_case", "")
+
+
+def test_unscanned_faults_refuses_a_gate():
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "unscanned_faults.py"), "--netlist",
+                          case("unscanned.v"), "--top", "unscanned_case", "--flop", "n1"])
+    assert status == 1
+    assert "unscanned faults: FAIL: n1 is not a flop of unscanned_case" in output
+
+
+def small_stream(path, year, name=b"LIBA"):
+    import struct
+    records = [struct.pack(">HBBH", 6, 0x00, 0x02, 600),
+               struct.pack(">HBB", 28, 0x01, 0x02) + struct.pack(">12H", year, 1, 2, 3, 4, 5, year, 1, 2, 3, 4, 5),
+               struct.pack(">HBB", 4 + len(name), 0x02, 0x06) + name,
+               struct.pack(">HBB", 4, 0x04, 0x00)]
+    path.write_bytes(b"".join(records))
+
+
+def test_base_compare_ignores_dates_and_finds_changes(tmp_path):
+    released, rebuilt = tmp_path / "released", tmp_path / "rebuilt"
+    released.mkdir()
+    rebuilt.mkdir()
+    small_stream(released / "level.gds", 2026)
+    (released / "level.def").write_text("DESIGN level ;\n")
+    reference = tmp_path / "checksums.txt"
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "base_compare.py"), "--build", str(released),
+                          "--reference", str(reference), "--write", "level.gds", "level.def"])
+    assert status == 0
+    small_stream(rebuilt / "level.gds", 2027)
+    (rebuilt / "level.def").write_text("DESIGN level ;\n")
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "base_compare.py"), "--build", str(rebuilt),
+                          "--reference", str(reference)])
+    assert status == 0
+    assert "base compare: PASS, 2 of 2 files as released" in output
+    small_stream(rebuilt / "level.gds", 2027, b"LIBB")
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "base_compare.py"), "--build", str(rebuilt),
+                          "--reference", str(reference)])
+    assert status == 1
+    assert "level.gds DIFFERS" in output
+    (rebuilt / "level.gds").write_bytes(b"\x00\x06")
+    status, output = run([sys.executable, os.path.join(SCRIPTS, "base_compare.py"), "--build", str(rebuilt),
+                          "--reference", str(reference)])
+    assert status == 1
+    assert "base compare: FAIL" in output
+
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_patch_timing_without_patch_nets(tmp_path):
+    env = dict(os.environ, PATCH_CORNER="SS", PATCH_TOP="unscanned_case", PATCH_NETS="patch_*",
+               PATCH_LIBERTY=" ".join(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_*_RVT_SS_*.lib*"))),
+               PATCH_NETLIST=case("unscanned.v"), PATCH_SDC=case("flat_case.sdc"), PATCH_SPEF=case("flat_top.spef"))
+    status, output = run(TIMING.split() + [os.path.join(SCRIPTS, "patch_timing.tcl")], env=env)
+    assert status == 1
+    assert "patch timing SS: FAIL: no net matches patch_*" in output
