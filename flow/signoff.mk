@@ -9,7 +9,7 @@ SIGNOFF_ARGS ?=
 # the placed databases with estimated parasitics
 OWN_STAGE ?= final
 
-.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views patch-timing base-compare
+.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views patch-timing base-compare mask-diff
 
 # Every level is judged even when an earlier step failed, so that one run
 # shows all the work left. The slice goes first because the top's run reads its verdict.
@@ -26,8 +26,9 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
 $(BUILD)/%/final/final.def:
 	$(MAKE) --no-print-directory final LEVEL=$*
 
-OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),patch-timing)
-OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing $(if $(filter final,$(OWN_STAGE)),sensor-ir patch-timing base-compare)
+OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),patch-timing mask-diff)
+OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir patch-timing mask-diff base-compare)
 
 own-checks:
 	@failed=""; \
@@ -147,3 +148,9 @@ patch-timing:
 # the rebuilt release 1.1 layouts against the release's checksums
 base-compare:
 	python3 scripts/base_compare.py --build $(BUILD)/release_1_1/build --reference runs/release_1_1_checksums.txt
+
+# the layers in which the patched stream differs from the rebuilt release 1.1
+# stream; any difference under M1 fails
+mask-diff:
+	python3 scripts/mask_diff.py --before $(BUILD)/release_1_1/build/$(LEVEL)/final/final.gds \
+		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
