@@ -879,13 +879,25 @@ west-edge scan pins. ``scan_en`` is buffered as a tree.
    * - first two stages of each reset synchronizer
      - 6
      - the kit's only flop with asynchronous reset has no scan version
+   * - ALARM_SEEN (``spare_ecc_dff_0``), a spare flop of the top in use
+       since release 1.2
+     - 1
+     - a spare flop has no scan version, and the metal-only patch adds no
+       cell. Its fan-in cone reaches nothing else, so 42 of the top's
+       113,380 pin faults (0.037%, 7 cells) cannot be tested by scan
+   * - spare flops that are not in use
+     - 127
+     - their data input is tied and nothing reads them (24 in each slice,
+       31 at the top)
    * - memories and sensor
      - 57
      - black boxes
 
-The scan shift simulation shifts through all sixteen chains and lists these
-cells. It passed on the first-pass layout (Sign-off of usedom_acl and flat
-timing) and has not been run on the 4:1 layout yet.
+The scan shift simulation shifts through all sixteen chains and lists the
+flops off them: 134 at the top counted flat (the six synchronizer stages,
+the ALARM_SEEN flop and 127 unused spares, 4 x 24 + 32 = 128 spare flops in
+all). The slice's patch adds no flop, so its chains are those of release
+1.1.
 
 Power
 -----
@@ -989,7 +1001,47 @@ it serves lie thickest, clear of the macros.
 This is 1.4% and 1.65% of the levels' placed logic cells. The gates and ties
 are kept from repair, and the flops are left to the tree builder, which
 takes them as sinks. The floorplan check counts the islands and holds the
-share to 1 to 2%. Positions and mix of each island are in Spare islands.
+share to 1 to 2%. Positions and mix of each island, and the cells in use,
+are in Spare islands.
+
+Release 1.2 patch
+-----------------
+
+Release 1.2 makes its two changes (Usedom-ACL interface, Changes since
+release 1.1) in the routing layers only. The start of each level is its
+release 1.1 database, rebuilt from the release 1.1 tree in the repository's
+history and held to the release's checksums. The patch is a flow stage of
+its own: it moves pins of that database onto spare cells, routes the touched
+nets again from scratch and writes a flow variant, whose final report,
+stream and extraction are taken as for a routed level. No cell is added,
+removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic
+     - Spare cells used
+   * - CR-1, GROUP_OFF, slice
+     - a NOR2 of NOT s2_valid (the S2 register's QN) and bit 255 of rule
+       macro E+2 takes the place of s2_valid at the AND2 with
+       ``rst_core_n`` in front of the S3 valid register
+     - one NOR2 of the terms_east island
+   * - CR-2, ALARM_SEEN, top
+     - the address decode of 0x08C with the sensor up, all four strobes,
+       the new error term of the response, the clear, the flop and the read
+       term of bit 2 of the response word
+     - eleven gates and a buffer of the resolve island, six gates and a flop of
+       the ecc island
+
+The slice's register of GROUP_OFF is its own S3 valid register, which stays
+on its chain, so the rule terms and the priority tree remain testable by
+scan. The RTL of each change is written as the spares build it, so that
+equivalence proves the patched layout against the resynthesised RTL, and
+the ALARM_SEEN register of the RTL holds what the spare flop's D input
+holds. Where the first tap of NOT request_write (the register's own QN)
+loaded the level's worst path (sign-off setup -0.067 ns), a copy from an
+inverter with 1.7 ns to spare was taken through a spare buffer instead.
 
 Targets
 -------
