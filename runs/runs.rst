@@ -382,3 +382,15 @@ rests on the typical-only memory views and is an estimate.
      - 0
      - 0
      - 194,164
+   * - top, static drop traced on the sign-off files of the whole builds of
+       bf60006 and 362d4a9, with trial drop runs (Static drop of the top at
+       the sensor's halo)
+     - 362d4a9
+     - GDS; VSS 1.470% at a rail end past its last via stack, 0.773% with
+       either trial change
+     - +0.085
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 194,164
