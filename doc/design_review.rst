@@ -362,6 +362,98 @@ and Sign-off of usedom_acl and flat timing is the top's.
        arrival that sign-off reads at the top's own reference register.
      - Parasitics and port reference correlation (flat and sign-off agree
        at the ports)
+   * - 34
+     - ALARM_SEEN taken onto the bus engine's RDATA, a ``clk_axi`` register,
+       would reach the port one core cycle after it changed against its
+       1.0 ns budget, change while RVALID is high, and show on a read
+       answered with SLVERR.
+     - serious
+     - The read term joins the register file's registered response word,
+       where bits 0 and 1 of SENSOR_STATUS come from, gated by the access's
+       own error.
+     - bench run alarm_seen (a read held by RREADY low while the bit sets,
+       and a read while SENSOR_DOWN that returns 0 with SLVERR)
+   * - 35
+     - A write to SENSOR_STATUS was still answered SLVERR, since the
+       register was read-only, and a clear decoded from the word bits alone
+       fired on writes with partial strobes or to an unmapped upper address.
+     - serious
+     - The clear and the OKAY answer take exactly the conditions of any
+       accepted write: access, write, all address bits of 0x08C, all four
+       strobes and SENSOR_DOWN low. The patch builds them from 17 gates and
+       a buffer of the resolve and ecc islands.
+     - bench run alarm_seen (writes with WSTRB 4'h1, to 0x408C and while
+       SENSOR_DOWN, each SLVERR with the bit kept, and a full write OKAY
+       that clears it), equiv and rtl of the patched top (Release 1.2 patch)
+   * - 36
+     - GROUP_OFF turned off groups that release 1.1 software loads
+       correctly: STAGING is never reset and bits 255:168 of the last rule
+       macro were unused, so a rule row load after an entry row that left
+       STAGING7 bit 31 at 1 set bit 255. Both benches filled those bits at
+       random.
+     - serious
+     - The interface requires every load of rule macro E+2 to write bits
+       255:168, with 254:168 at 0, and the release note marks it as a
+       change that drivers see. The benches and the model write those bits.
+     - slice and top bench runs group_off (a rule row load after an entry
+       row load with STAGING7 bit 31 at 1, once with bit 255 written 0 and
+       once 1)
+   * - 37
+     - A spare flop holding GROUP_OFF, loaded from a memory and off the
+       chains, would be uncontrolled in scan capture and mask ``rsp_hit``
+       and ``rsp_index``, so the rule terms and the priority tree could no
+       longer be tested.
+     - serious
+     - No flop: the slice's own S3 valid register takes s2_valid AND NOT
+       bit 255, through one NOR2 of the terms_east island that replaces
+       s2_valid at the AND2 with ``rst_core_n`` in front of it. It acts in
+       the cycle of the rule words and stays on its chain.
+     - equiv of the patched slice with the resynthesised RTL, and the scan
+       shift check with no new exempt flop in the slice (Release 1.2 patch)
+   * - 38
+     - The used spare flop at the top keeps a spare's name and QN output,
+       so equivalence might not pair it with the new register, and the scan
+       check would still exempt it as an unused spare.
+     - minor
+     - The RTL register holds what the spare's D input holds, and sign-off's
+       equivalence pairs the two. The scan check names the flop as an
+       exemption of its own, and the plan lists it among the flops that are
+       not scanned. The frozen check counts no renamed cell, since the
+       instance keeps its name and place, so it needs no exception.
+     - equiv and frozen of the patched top, the scan record (Release 1.2
+       patch)
+   * - 39
+     - The top's static drop rose from 0.75% (build of bf60006) to 1.47%
+       (build of 362d4a9) against its 1.5% share, and the cause was not
+       traced.
+     - minor
+     - Traced: two BUFx16f clock leaves stand on a rail end that the
+       sensor's halo cuts 5 um past its last via stack. The cure needs the
+       base layers (via stacks at the cut rails' ends, or a halo on the
+       strap pitch) and is listed for the next release that rebuilds them.
+     - Static drop of the top at the sensor's halo
+   * - 40
+     - ``make bench`` ran only the top's bench, and the slice's bench ran
+       only through sign-off.
+     - minor
+     - ``make bench`` runs both levels' benches.
+     - Release 1.2 (``make bench``)
+   * - 41
+     - A concatenation of random calls evaluates in a different order in
+       the two simulators, so one seed gave different stimulus in each.
+     - minor
+     - Every random call is a statement of its own, so the order is fixed,
+       and each run prints a digest of its stimulus.
+     - the same digest for the same run and seed in both simulators
+       (Release 1.2)
+   * - 42
+     - The scan record named 124 spare flops off the chains, where
+       4 x 24 + 32 = 128 are placed.
+     - minor
+     - The record was wrong: the check listed 134 flops off the chains, the
+       six synchronizer stages and the 128 spare flops. Since release 1.2
+       these are six stages, the ALARM_SEEN flop and 127 unused spares.
+     - scan shift check (Release 1.2 patch)
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37

@@ -172,7 +172,9 @@ Test
 ----
 
 Every flop is a scan flop except the two asynchronous stages of each of the
-three reset synchronizers. ``scan_mode`` must be held at 1 throughout test
+three reset synchronizers, the spare flops and, since release 1.2, the spare
+flop that holds ALARM_SEEN (``spare_ecc_dff_0``). Scan cannot test the 42
+pin faults of the seven cells behind that flop, 0.037% of the top's. ``scan_mode`` must be held at 1 throughout test
 and at 0 in functional operation. ``scan_en`` selects shift. In test every
 clock port runs at 100 MHz, the reset synchronizers are bypassed so that
 each domain reset follows its pin, and the clock gates are enabled by
@@ -282,10 +284,41 @@ A change disconnects the pins that it needs from the tie nets and routes
 them again, so the cells, taps and fill stay where they are. The spare
 instances are named ``spare_<island>_<cell>_<n>`` and their tie nets
 ``spare_<island>_lo`` and ``spare_<island>_hi``. The layout pictures mark
-each island with a box.
+each island with a box, and each cell in use with a wider one.
 
 .. include:: spare_cells.rst
    :start-line: 5
+
+Release 1.2 masks
+-----------------
+
+Release 1.2 changes the routing layers of both levels and keeps their base
+layers, so a chip that has taken the release 1.1 base layers needs new
+masks for the layers below only. The patched streams were compared with the
+rebuilt release 1.1 streams layer by layer, the top's with its slices merged
+in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Wire layers changed
+     - Via layers changed
+     - Unchanged
+   * - ``acl_slice``
+     - M2 to M6
+     - V1 to V5
+     - every layer up to M1 and V0, and the slice has nothing above M6
+   * - ``usedom_acl`` with its slices
+     - M2 to M7
+     - V1 to V6
+     - every layer up to M1 and V0, V7, M8 and M9
+
+The slice's LEF is the same file as in release 1.1, so the top's placement
+of the slices, their pins and their obstructions are unchanged. Its Liberty,
+netlist, GDS and parasitics are new. CR-1 is a change that drivers see: every
+load of rule macro E+2 must write bits 255:168 (Usedom-ACL interface, Changes
+since release 1.1).
 
 Views and estimates
 -------------------
