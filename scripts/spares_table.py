@@ -142,7 +142,7 @@ def main():
         total = sum(int(row[5]) for row in rows)
         free = sum(int(row[7]) for row in rows)
         lines.append(f"The {level} layout ({os.path.basename(path)}) holds {total} spare cells in {len(rows)} islands, "
-                     f"of which {len(used)} are in use and {free} gates and flops are free.")
+                     f"of which {len(used)} {'is' if len(used) == 1 else 'are'} in use and {free} gates and flops are free.")
         lines.append("")
         lines += table(f"Spare islands of {level}",
                        ["Island", "Beside", "Centre (um)", "Clock", "Cells", "Count", "Used", "Free"], rows)
