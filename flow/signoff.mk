@@ -9,7 +9,7 @@ SIGNOFF_ARGS ?=
 # the placed databases with estimated parasitics
 OWN_STAGE ?= final
 
-.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views patch-timing base-compare mask-diff
+.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views patch-timing base-compare mask-diff slice-lef
 
 # Every level is judged even when an earlier step failed, so that one run
 # shows all the work left. The slice goes first because the top's run reads its verdict.
@@ -26,7 +26,7 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
 $(BUILD)/%/final/final.def:
 	$(MAKE) --no-print-directory final LEVEL=$*
 
-OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),patch-timing mask-diff)
+OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),patch-timing mask-diff slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
 	$(if $(filter final,$(OWN_STAGE)),sensor-ir patch-timing mask-diff base-compare)
 
@@ -154,3 +154,11 @@ base-compare:
 mask-diff:
 	python3 scripts/mask_diff.py --before $(BUILD)/release_1_1/build/$(LEVEL)/final/final.gds \
 		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+
+# the top placed the slice by its release 1.1 LEF, which the patch must keep
+slice-lef:
+	@if cmp -s $(BUILD)/acl_slice/views/acl_slice.lef $(BUILD)/release_1_1/build/acl_slice/views/acl_slice.lef; then \
+		echo "slice LEF: PASS, the same file as in release 1.1"; \
+	else \
+		echo "slice LEF: FAIL, differs from release 1.1 or is missing"; exit 1; \
+	fi
