@@ -7,6 +7,8 @@ FIELDS = 5
 RULE_MACROS = 3
 RULES_PER_ROW = 12
 RULE_WORD_BITS = 21
+ROW_BITS = 256
+GROUP_OFF_BIT = ROW_BITS - 1
 WILDCARD = 15
 HALF_BITS = 128
 KEY_BITS = 128
@@ -56,6 +58,7 @@ WRITE_MASKS = {
     SENSOR_THRESHOLD: 0x0FFF0FFF,
 }
 SENSOR_REGISTERS = (SENSOR_CONTROL, SENSOR_THRESHOLD, SENSOR_CODES, SENSOR_STATUS)
+ALARM_SEEN_BIT = 2
 THRESHOLD_RESET = 0x0FFF0FFF
 
 CLEAN = "clean"
@@ -124,11 +127,16 @@ def entry_row(value, mask):
     return (mask & ((1 << KEY_BITS) - 1)) << HALF_BITS | value & ((1 << KEY_BITS) - 1)
 
 
-def rule_row(words):
+def rule_row(words, group_off=False):
     row = 0
     for position, word in enumerate(words):
         row |= (word & ((1 << RULE_WORD_BITS) - 1)) << (RULE_WORD_BITS * position)
-    return row
+    return row | int(group_off) << GROUP_OFF_BIT
+
+
+# the last rule macro carries rules 24 to 31 in bits 167:0 and GROUP_OFF in bit 255, bits 254:168 at 0
+def last_rule_row(row, group_off):
+    return row & ((1 << 168) - 1) | int(group_off) << GROUP_OFF_BIT
 
 
 def staging_words(row):
@@ -192,6 +200,7 @@ class Classifier:
         self.sensor_control = 0
         self.sensor_threshold = THRESHOLD_RESET
         self.sensor_codes = 0
+        self.alarm_seen = False
 
         # an abandoned operation takes effect whole or not at all, and the caller decides which
         abandoned = self.pending
@@ -222,8 +231,13 @@ class Classifier:
                 matches[field][entry] = difference & FIELD_MASKS[field] == 0
         return matches
 
+    def group_off(self, slice_index, group):
+        return bool(self.macros[slice_index][self.entries + RULE_MACROS - 1][group] >> GROUP_OFF_BIT & 1)
+
     def slice_match(self, slice_index, key):
         group = self.group(slice_index, key)
+        if self.group_off(slice_index, group):
+            return group, None
         matches = self.match_bits(slice_index, group, key)
         for rule in range(RULES):
             word = self.rule_word(slice_index, group, rule)
@@ -289,6 +303,19 @@ class Classifier:
     def sensor_sample(self, temp, volt):
         self.sensor_codes = 1 << 31 | (volt & 0x3FF) << 16 | temp & 0xFFF
 
+    # one core cycle of the synchronized alarm, with the register write of that cycle if any
+    def core_cycle(self, alarm, write=None):
+        response = None
+        cleared = False
+        if write is not None:
+            address, data, *strobe = write
+            response = self.write(address, data, *strobe)
+            cleared = response == OKAY and (address & 0xFFFC) == SENSOR_STATUS
+        self.sensor_alarm = bool(alarm)
+        if self.sensor_alarm and not cleared:
+            self.alarm_seen = True
+        return response
+
     # registers
 
     def write(self, address, data, strobe=0xF):
@@ -320,6 +347,9 @@ class Classifier:
             return OKAY
         if address == ECC_LAST_INDEX:
             self.last_index = 0
+            return OKAY
+        if address == SENSOR_STATUS:
+            self.alarm_seen = False
             return OKAY
         if address not in WRITE_MASKS:
             return SLVERR
@@ -387,6 +417,6 @@ class Classifier:
             SENSOR_CONTROL: self.sensor_control,
             SENSOR_THRESHOLD: self.sensor_threshold,
             SENSOR_CODES: self.sensor_codes,
-            SENSOR_STATUS: int(self.sensor_alarm) | int(self.sensor_loaded) << 1,
+            SENSOR_STATUS: int(self.sensor_alarm) | int(self.sensor_loaded) << 1 | int(self.alarm_seen) << ALARM_SEEN_BIT,
         }
         return values.get(address)

@@ -185,3 +185,137 @@ def test_codes_at_the_limits_of_e(entries):
     assert not model.step(True, 0x85).hit
     assert model.write(acl_model.COMMIT, acl_model.commit_word(acl_model.OP_ROW_LOAD, 0, entries + 3, 0)) == acl_model.SLVERR
     assert model.read(acl_model.INFO) == (acl_model.OKAY, 0x400 | entries)
+
+
+# GROUP_OFF
+
+def row_load(model, slice_index, macro, group, row):
+    for index, word in enumerate(acl_model.staging_words(row)):
+        assert model.write(acl_model.STAGING + 4 * index, word) == acl_model.OKAY
+    assert model.write(acl_model.COMMIT, acl_model.commit_word(acl_model.OP_ROW_LOAD, slice_index, macro, group)) == acl_model.OKAY
+    model.step(False)
+    model.step(False)
+
+
+def catch_all_model(entries, groups):
+    model = Classifier(entries)
+    model.write(acl_model.CONTROL, 1)
+    for slice_index in range(acl_model.SLICES):
+        for group in groups:
+            row_load(model, slice_index, entries, group, acl_model.rule_row([acl_model.rule_word(True, [15] * 5)]))
+            row_load(model, slice_index, entries + 1, group, 0)
+            row_load(model, slice_index, entries + 2, group, acl_model.rule_row([]))
+    return model
+
+
+def key_for_groups(model, groups):
+    key = 0
+    for slice_index, group in enumerate(groups):
+        for position, select in enumerate(model.selects[slice_index]):
+            key &= ~(1 << select)
+            key |= (group >> position & 1) << select
+    return key
+
+
+@pytest.mark.parametrize("entries", [6, 10])
+@pytest.mark.parametrize("group", [0, 63])
+def test_group_off_in_each_slice(entries, group):
+    model = catch_all_model(entries, [group])
+    for index, word in enumerate([0x03020100, 0x0504, 0x09080706, 0x0B0A, 0x0F0E0D0C, 0x1110, 0x15141312, 0x1716]):
+        model.write(acl_model.EXTRACT + 4 * index, word)
+    key = key_for_groups(model, [group] * acl_model.SLICES)
+    last = entries + 2
+    for off in range(acl_model.SLICES + 1):
+        if off < acl_model.SLICES:
+            row_load(model, off, last, group, acl_model.rule_row([], group_off=True))
+        result = model.step(True, key)
+        if off < acl_model.SLICES - 1:
+            assert result.hit and result.rule == acl_model.rule_index(off + 1, group, 0)
+        else:
+            assert result == acl_model.Result(False, 0, 0, 0)
+    row_load(model, 2, last, group, acl_model.rule_row([]))
+    assert model.step(True, key).rule == acl_model.rule_index(2, group, 0)
+
+
+def test_group_off_leaves_other_groups():
+    model = catch_all_model(8, [5, 6])
+    row_load(model, 0, 10, 5, acl_model.rule_row([], group_off=True))
+    assert not model.group_off(0, 6)
+    assert model.slice_match(0, key_for_groups(model, [6]))[1] == 0
+    assert model.slice_match(0, key_for_groups(model, [5]))[1] is None
+
+
+def test_group_off_from_staging_left_by_an_entry_row():
+    model = catch_all_model(8, [9])
+    key = key_for_groups(model, [9] * acl_model.SLICES)
+    row_load(model, 0, 3, 9, acl_model.entry_row(0, 1 << 127))
+    assert model.staging[7] >> 31 == 1
+    for group_off in (False, True, False):
+        row_load(model, 0, 10, 9, acl_model.rule_row([], group_off))
+        assert model.staging[7] == (0x80000000 if group_off else 0)
+        assert model.step(True, key).rule == acl_model.rule_index(1 if group_off else 0, 9, 0)
+
+
+def test_last_rule_row_clears_the_unused_bits():
+    row = (1 << 256) - 1
+    assert acl_model.last_rule_row(row, False) == (1 << 168) - 1
+    assert acl_model.last_rule_row(row, True) == (1 << 168) - 1 | 1 << 255
+    assert acl_model.staging_words(acl_model.last_rule_row(0, True))[5:] == [0, 0, 0x80000000]
+
+
+# ALARM_SEEN
+
+def alarm_seen(model):
+    response, value = model.read(acl_model.SENSOR_STATUS)
+    assert response == acl_model.OKAY
+    return value >> acl_model.ALARM_SEEN_BIT & 1
+
+
+def test_alarm_seen_set_held_and_cleared():
+    model = Classifier(8)
+    assert model.read(acl_model.SENSOR_STATUS) == (acl_model.OKAY, 0)
+    model.core_cycle(True)
+    assert model.read(acl_model.SENSOR_STATUS) == (acl_model.OKAY, 0x5)
+    for _ in range(3):
+        model.core_cycle(False)
+    assert model.read(acl_model.SENSOR_STATUS) == (acl_model.OKAY, 0x4)
+    assert model.core_cycle(False, (acl_model.SENSOR_STATUS, 0)) == acl_model.OKAY
+    assert alarm_seen(model) == 0
+    model.core_cycle(True)
+    assert model.core_cycle(False, (acl_model.SENSOR_STATUS, 0xFFFFFFFF)) == acl_model.OKAY
+    assert model.read(acl_model.SENSOR_STATUS) == (acl_model.OKAY, 0)
+
+
+def test_alarm_seen_clear_wins_over_set():
+    model = Classifier(8)
+    model.core_cycle(True)
+    assert model.core_cycle(True, (acl_model.SENSOR_STATUS, 0x4)) == acl_model.OKAY
+    assert alarm_seen(model) == 0
+    model.core_cycle(False)
+    assert alarm_seen(model) == 0
+    model.core_cycle(True)
+    assert alarm_seen(model) == 1
+
+
+def test_alarm_seen_refused_writes_keep_it():
+    model = Classifier(8)
+    model.core_cycle(True)
+    model.core_cycle(False)
+    assert model.core_cycle(False, (acl_model.SENSOR_STATUS, 0, 0x1)) == acl_model.SLVERR
+    assert model.core_cycle(False, (0x408C, 0)) == acl_model.SLVERR
+    model.sensor_down = True
+    assert model.core_cycle(False, (acl_model.SENSOR_STATUS, 0)) == acl_model.SLVERR
+    assert model.read(acl_model.SENSOR_STATUS) == (acl_model.SLVERR, 0)
+    assert model.read(0x408C) == (acl_model.SLVERR, 0)
+    model.sensor_down = False
+    assert alarm_seen(model) == 1
+    assert model.write(acl_model.SENSOR_STATUS | 0x3, 0) == acl_model.OKAY
+    assert alarm_seen(model) == 0
+
+
+def test_alarm_seen_core_reset():
+    model = Classifier(8)
+    model.core_cycle(True)
+    model.core_cycle(False)
+    model.reset_core()
+    assert alarm_seen(model) == 0
