@@ -78,11 +78,11 @@
       "+test=ecc",
       "+test=enable",
       "+test=sensor",
-      "+test=sensor_reset +seed=1",
-      "+test=sensor_reset +seed=2",
+      "+test=sensor_reset",
       "+test=resets",
-      "+test=random_reset +seed=1",
-      "+test=random_reset +seed=2"
+      "+test=random_reset",
+      "+test=group_off",
+      "+test=alarm_seen"
     ],
     "timescale": "1ns/1ps"
   },

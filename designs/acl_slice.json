@@ -41,7 +41,8 @@
       "+test=workload +seed=1",
       "+test=workload +seed=2",
       "+test=workload +seed=3",
-      "+test=workload +seed=4"
+      "+test=workload +seed=4",
+      "+test=group_off"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,4 +59,4 @@ load_ff = 10
 top = "usedom_acl_tb"
 files = ["rtl/acl_action_store.sv", "rtl/acl_axi_engine.sv", "rtl/acl_group_extract.sv", "rtl/acl_key_broadcast.sv", "rtl/acl_regfile.sv", "rtl/acl_reset_sync.sv", "rtl/acl_resolve.sv", "rtl/acl_result_return.sv", "rtl/acl_secded_decode.sv", "rtl/acl_secded_encode.sv", "rtl/acl_sensor_core.sv", "rtl/acl_sensor_side.sv", "rtl/acl_sram_2048x39.sv", "rtl/acl_sync.sv", "rtl/acl_tag_line.sv", "rtl/acl_write_sequencer.sv", "rtl/usedom_acl.sv", "tb/acl_model_pkg.sv", "tb/usedom_acl_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=lookup", "+test=loads +seed=1", "+test=loads +seed=2", "+test=enable", "+test=random_reset +seed=1"]
+plusargs = ["+test=lookup", "+test=loads +seed=1", "+test=loads +seed=2", "+test=enable", "+test=random_reset", "+test=group_off"]
