@@ -1102,11 +1102,14 @@ GDS and coverage stood at 100% of lines and branches, and a later change to
 the RTL was to be made as an ECO with its own sign-off configuration. One
 change has been made since, in the RTL itself and not as an ECO patch. The
 slice lost its unused response valid (commit 10e5a95). The slice's sign-off
-run was repeated on it.
+run was repeated on it. The two change requests of release 1.2 changed the
+RTL again (commit 6fd199f), and reached the layouts as a metal-only patch
+(Release 1.2 patch), which equivalence proves against the resynthesised
+RTL.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
-ECC_INJECT, the enable, the counters and the register map of Usedom-ACL
-interface. It works in T1 slots. A register write takes effect between two
+ECC_INJECT, the enable, the counters, GROUP_OFF, ALARM_SEEN and the register
+map of Usedom-ACL interface. It works in T1 slots. A register write takes effect between two
 slots, and each result is returned in its own slot without the 12-cycle
 delay. Its tests run on hand-computed cases.
 
@@ -1114,8 +1117,12 @@ The self-checking top-level testbench is written from the specification. It
 checks every result against its own model of the design, checks that the
 result outputs and the AXI responses are zero while their valid is low,
 and bounds the sensor's settings and sample latencies. Resets are applied at
-their minimum lengths.
-It has twelve runs.
+their minimum lengths. Every SENSOR_STATUS read is checked against its own
+model of ALARM_SEEN. Every random call is a statement of its own, so a seed
+gives the same stimulus in both simulators, and each run prints a digest of
+its stimulus. It has twelve runs, the most that sign-off takes for a bench,
+so the seed pairs of release 1.1's sensor_reset and random_reset runs now
+run as one each.
 
 .. list-table::
    :header-rows: 1
@@ -1149,9 +1156,10 @@ It has twelve runs.
        side, CLEAR above SET, LOADED during a transfer, EN cleared, the
        sensor registers refused during a sensor reset, and an AXI reset
        followed by a sensor reset
-   * - sensor_reset, seeds 1 and 2
+   * - sensor_reset
      - a sensor reset in each cycle of a settings transfer and of a sample
-       transfer, then settings, alarm and codes checked
+       transfer, from both start offsets, then settings, alarm and codes
+       checked
    * - resets
      - an AXI reset alone in mid-traffic and in each cycle of an access, a
        pending operation across an AXI reset, an action write abandoned by a
@@ -1159,9 +1167,20 @@ It has twelve runs.
        in each cycle of an access, a settings transfer and a sample
        transfer, and a long core reset that ends just before a conversion,
        whose sample must still reach SENSOR_CODES in time
-   * - random_reset, seeds 1 and 2
-     - the three resets at random times close together, from a random state
-       under random key and port traffic, then full recovery
+   * - random_reset
+     - six rounds of the three resets at random times close together, from a
+       random state under random key and port traffic, then full recovery
+   * - group_off
+     - GROUP_OFF set and cleared around lookups and row loads in each slice,
+       in groups 0 and 63, with the slices above hitting, and a rule row
+       load after an entry row load that left STAGING7 bit 31 at 1, once
+       with bit 255 written 0 and once 1
+   * - alarm_seen
+     - ALARM_SEEN set by an alarm of one sample and held, cleared by a
+       write, clear against set at the same edge, core reset, a read held by
+       RREADY low while the bit sets, writes with WSTRB 4'h1, to 0x408C and
+       while SENSOR_DOWN (each SLVERR with the bit kept), and a read while
+       SENSOR_DOWN (0 with SLVERR)
 
 The slice has a self-checking testbench of its own (``acl_slice_tb``),
 written from the slice section of Usedom-ACL interface and the same model.
@@ -1195,15 +1214,27 @@ mutants but not at a release.
      - a request in every cycle
    * - workload, seeds 1 to 4
      - random loads and lookups with random resets
+   * - group_off
+     - GROUP_OFF set and cleared in groups 0, 63 and one between, around
+       lookups and row loads
 
-The twelve runs of the top's bench pass in the top's sign-off run, and the
-slice's ten in the slice's. The slice's bench covers 100% of the slice's
-lines and branches on its own and catches 30 of 30 mutants and 20 of 20 in
-control logic (Sign-off of acl_slice). A four-state simulation
-checks that no control output is unknown after reset with keys arriving
-(``make xcheck``). It passed on the RTL of commit 9f34bab, and a variant
-without the lookup enable was seen to fail. The scan shift simulation is
-described under Scan.
+Every load of rule macro E+2 writes bits 255:168 in both benches, with
+GROUP_OFF set in a few random rows. The twelve runs of the top's bench pass
+in the top's sign-off run, and the slice's eleven in the slice's. The
+slice's bench covers 100% of the slice's lines and branches on its own and
+catches 30 of 30 mutants and 20 of 20 in control logic (Sign-off of
+acl_slice). Sign-off drew no mutant in the logic of the two change requests,
+so 14 were made by hand in a working copy of the RTL and run in the
+four-state simulator (not kept in the repository): GROUP_OFF stuck at 0 or
+1, taken from bit 254 or from macro E+1, and at the top a set that wins
+over the clear, no reset, no clear, a clear from the unsynchronized alarm,
+bit 2 not shown, SENSOR_STATUS read-only, and a clear that ignores the
+strobes, the unmapped address, SENSOR_DOWN or all three. Every one failed a
+bench run. A four-state simulation checks that no control output is unknown
+after reset with keys arriving (``make xcheck``). It passed on the RTL of
+commit 9f34bab, where a variant without the lookup enable was seen to fail,
+and again on the release 1.2 RTL. The scan shift simulation is described
+under Scan.
 
 The slice's ``load_low`` enable with ``req_valid & req_write`` stuck at 1
 loads the low write register on a lookup as well. The top never issues the
