@@ -191,12 +191,14 @@ patch: release-base $(if $(filter usedom_acl,$(LEVEL)),slice-views)
 	fi
 	mv $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch
 
-# The final report and the stream of the patch. The router's extraction
+# The final report and the stream of the patch, and the netlist of the
+# current RTL that sign-off proves the patch against. The router's extraction
 # spreads a wire's coupling along it where sign-off's puts it at the far end
 # of each piece, so it read long coupled wires up to 100 ps faster
 # (Parasitics and port reference correlation). The level's parasitics are
 # therefore extracted again in openroad, as sign-off does.
 final: patch
+	$(MAKE) --no-print-directory netlist LEVEL=$(LEVEL)
 	mkdir -p $(PNR_DIR)/final
 	cmp -s $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
 		{ cp $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
