@@ -394,3 +394,24 @@ rests on the typical-only memory views and is an estimate.
      - 0
      - 0
      - 194,164
+   * - release 1.2 whole build, slice: release 1.1 rebuilt from its tag and
+       patched in metal only (make signoff on a clean clone, --record)
+     - 4a0b7c1
+     - GDS, SIGNOFF PASS (29 checks, frozen among them), --release PASS
+       (30); own checks pass
+     - +0.089
+     - 0
+     - +0.012
+     - 0 (incremental)
+     - 0
+     - 36,112
+   * - release 1.2 whole build, top (make signoff on a clean clone,
+       --record)
+     - 4a0b7c1
+     - GDS, SIGNOFF PASS (30 checks, frozen among them); own checks pass
+     - +0.081
+     - 0
+     - +0.006
+     - 0 (incremental)
+     - 0
+     - 194,164
