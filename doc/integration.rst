@@ -10,7 +10,9 @@ its north long edge. Ports and registers are specified in Usedom-ACL
 interface, and the implementation in Usedom-ACL design specification.
 
 Both levels are signed off (Sign-off of acl_slice, Sign-off of usedom_acl
-and flat timing), and flat timing across them closes.
+and flat timing), and flat timing across them closes. Release 1.2 changes
+the routing layers only, on the base layers of release 1.1 (Release 1.2
+masks).
 
 Outline and pins
 ----------------
@@ -385,7 +387,7 @@ Timing summary
      - Top
    * - setup slack, func, SS
      - +0.089 ns
-     - +0.085 ns
+     - +0.081 ns
    * - hold slack, FF
      - +0.012 ns
      - +0.006 ns
@@ -402,7 +404,7 @@ Timing summary
      - 0.62% of 1.0%
      - 1.47% of 1.5%
 
-The figures come from the release 1.1 build of commit 362d4a9 (Sign-off of
+The figures come from the release 1.2 build of commit 4a0b7c1 (Sign-off of
 acl_slice, Sign-off of usedom_acl and flat timing). All rest on the
 typical-only memory views and are estimates.
 
@@ -415,9 +417,13 @@ Open items
   buffers is met in part (36% and 79% less), and the trees are the tree
   builder's, not a designed trunk.
 * The top's static drop is 1.47% of the supply against its 1.5% share, up
-  from 0.75% before the spare islands and the 200 ps slew limit; the cause
-  was not traced. Hold at FF is +6 ps at the top and in flat timing, on the
-  routed ECO's 5 ps margin.
+  from 0.75% in the build of bf60006. Two clock leaf buffers stand on the
+  end of a rail that the sensor's halo cuts 5 um past its last via stack
+  (Static drop of the top at the sensor's halo). The cure needs the base
+  layers and waits for the next release that rebuilds them. Hold at FF is
+  +6 ps at the top and in flat timing, on the routed ECO's 5 ps margin.
+* Drivers of release 1.1 must be changed to write bits 255:168 of every
+  load of rule macro E+2 (Usedom-ACL interface, Changes since release 1.1).
 * The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
   between the two clocks passes at FF at the top and in flat timing.
 * The key broadcast's ``req_valid`` reset mutant cannot be seen at any port
