@@ -43,7 +43,8 @@ SENSOR_HALO = 6.0
 MIDDLE_SPAN = 0.1
 ASPECT = (3.96, 4.04)
 SLICE_UTILIZATION_CEILING = 62.0
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
+# repair also buffers data nets with the kit's clock inverters (CKINVDC)
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|ICG|CKINVDC)")
 FLOP = re.compile(r"^SDFH")
 SPARE = re.compile(r"^spare_(\w+)_(dff|nand2|nor2|aoi21|oai21|inv|buf|tiehi|tielo)_\d+$")
 SPARE_KINDS = ["DFFHQN", "NAND2", "NOR2", "AOI", "OAI", "INV", "BUF", "TIEHI", "TIELO"]
