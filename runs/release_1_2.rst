@@ -17,7 +17,13 @@ the release bars to that build, each in a folder of its own::
     signoff run signoff/usedom_acl.toml -j 8 --release
     SIGNOFF PASS usedom_acl: 31 passed; not applicable: antenna, rebuilt, faults
 
-Both levels are signed off, and the release commit is tagged ``v1.2``.
+Both levels are signed off, and the release commit is tagged ``v1.2``. CI
+(``.ci/run``, which runs ``make ci``) passed on a clean clone of commit
+caaf7da with an empty HOME in 10 minutes, the rebuilt release 1.1 base, the
+slice's patch, its masks and its equivalence with the RTL among its steps.
+That commit changed, beside records, only the floorplan check, which traced
+a slice chain to a stop at a clock inverter that repair had put on a data
+net of the current RTL's placement.
 
 What changed since release 1.1
 ------------------------------
