@@ -23,11 +23,24 @@ module acl_action_store
   output logic [ACTION_WORD_BITS-1:0]                  action_read
 );
 
+  // Each memory is clocked only in a cycle in which it is read or written,
+  // since its clock pin draws power on every edge whatever its enable.
+  logic [SLICES-1:0] memory_clk;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_memory_clock
+    acl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable_r2[s]),
+      .test_enable (scan_en),
+      .gated_clk   (memory_clk[s])
+    );
+  end
+
   // action memories (A1)
   logic [SLICES-1:0][ACTION_WORD_BITS-1:0] read_data;
 
   acl_sram_2048x39 u_action0 (
-    .clk        (clk),
+    .clk        (memory_clk[0]),
     .enable     (enable_r2[0]),
     .write      (write_r2[0]),
     .address    (address_r2[0]),
@@ -36,7 +49,7 @@ module acl_action_store
   );
 
   acl_sram_2048x39 u_action1 (
-    .clk        (clk),
+    .clk        (memory_clk[1]),
     .enable     (enable_r2[1]),
     .write      (write_r2[1]),
     .address    (address_r2[1]),
@@ -45,7 +58,7 @@ module acl_action_store
   );
 
   acl_sram_2048x39 u_action2 (
-    .clk        (clk),
+    .clk        (memory_clk[2]),
     .enable     (enable_r2[2]),
     .write      (write_r2[2]),
     .address    (address_r2[2]),
@@ -54,7 +67,7 @@ module acl_action_store
   );
 
   acl_sram_2048x39 u_action3 (
-    .clk        (clk),
+    .clk        (memory_clk[3]),
     .enable     (enable_r2[3]),
     .write      (write_r2[3]),
     .address    (address_r2[3]),
@@ -79,7 +92,32 @@ module acl_action_store
   always_ff @(posedge clk) begin
     index_a1 <= address_r2;
     index_a2 <= index_a1;
-    word_a2 <= read_data;
+  end
+
+  // words, taken only from a memory that was read
+  logic [SLICES-1:0] enable_a1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_a1 <= '0;
+    end else begin
+      enable_a1 <= enable_r2;
+    end
+  end
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_word
+    logic word_clk;
+
+    acl_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (enable_a1[s]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_a2[s] <= read_data[s];
+    end
   end
 
   // ACTION_READ and ACTION_READ_CHECK

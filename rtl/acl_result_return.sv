@@ -37,6 +37,11 @@ module acl_result_return
     index_r1 <= rsp_index;
   end
 
+  // lowest slice with a hit, whose action memory alone is read
+  logic [SLICES-1:0] lowest_r1;
+
+  assign lowest_r1 = hit_r1 & ~(hit_r1 - 1'b1);
+
   // action address (R2)
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic target;
@@ -50,7 +55,7 @@ module acl_result_return
         write_r2[s] <= 1'b0;
       end else begin
         hit_r2[s] <= hit_r1[s];
-        enable_r2[s] <= hit_r1[s] | target;
+        enable_r2[s] <= lowest_r1[s] | target;
         write_r2[s] <= target & write_r1;
       end
     end
