@@ -28,11 +28,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The router's extraction reads a long wire beside a long neighbour up to
-# 1.65 times faster than sign-off's, so the flow holds every pin to 200 ps of
-# slew, which sign-off then reads under the kit's 320 ps.
-set_max_transition 200 [current_design]
-
 # budgets against the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
