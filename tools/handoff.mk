@@ -25,7 +25,7 @@ handoff-views:
 		test -f $(SIGNOFF_OUT)/$(HANDOFF_TOP)/parasitics/$$corner.spef || \
 			{ echo "handoff: FAIL: no sign-off parasitics $(SIGNOFF_OUT)/$(HANDOFF_TOP)/parasitics/$$corner.spef"; exit 1; }; \
 	done
-	@test -f $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/$(PATCH_VARIANT)/6_final.odb || \
+	@test -f $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/base/6_final.odb || \
 		{ echo "handoff: FAIL: no routed database of $(HANDOFF_TOP) in $(PNR_BUILD)"; exit 1; }
 	VIEW_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/$(HANDOFF_TOP)/parasitics \
 		$(MAKE) --no-print-directory views LEVEL=$(HANDOFF_TOP) -o final
@@ -166,4 +166,4 @@ handoff:
 		--top $(HANDOFF_TOP) --block $(HANDOFF_BLOCK) --sensor tvsensor --modes func shift \
 		--corners $(HANDOFF_CORNERS) --physical $(HANDOFF_WORK)/netlist --reports $(HANDOFF_WORK)/reports \
 		--budgets $(SLICE_BUDGETS) --verdicts $(HANDOFF_VERDICTS) \
-		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/$(PATCH_VARIANT)/6_final.def
+		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/base/6_final.def

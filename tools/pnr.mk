@@ -6,16 +6,12 @@ PNR_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/base
 PNR_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/base
 PNR_STAMPS = $(PNR_DIR)/stamps
 
-# Release 1.2 is a metal-only patch on the release 1.1 layouts. The release
-# 1.1 tree is taken from this repository's history (tag v1.1) and built by
-# its own rules, and the patch is a flow variant of its own on that database.
-RELEASE_BASE_COMMIT = 1be12e67b2fb09d186eb4deda7c525243dd1d9f3
-BASE_DIR = $(PNR_BUILD)/release_1_1
-BASE_RESULTS = $(BASE_DIR)/build/$(LEVEL)/orfs/results/asap7/$(LEVEL)/base
-PATCH_VARIANT = patch_1_2
-PATCH_TABLE = flow/$(LEVEL)/patch_1_2.tcl
-PATCH_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/$(PATCH_VARIANT)
-PATCH_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/$(PATCH_VARIANT)
+# Release 1.2, the metal-only patch on the release 1.1 layouts, is rebuilt
+# from its own commit by its own rules, and release 1.1 from its own commit
+# beneath it, since release 1.2's rules take release 1.1 from the history.
+RELEASE_1_1_COMMIT = 1be12e67b2fb09d186eb4deda7c525243dd1d9f3
+RELEASE_1_2_COMMIT = 718da8a4bc5678c8afac1e1717722d2c9182420e
+RELEASE_1_2_DIR = $(PNR_BUILD)/release_1_2
 
 # The stock flow reruns synthesis on every call unless its outputs are
 # declared old with -o, so the netlist and SDC are copied in by hand.
@@ -90,7 +86,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed cts route release-base patch final final-rtl views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed cts route release-1-2 finish final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -158,63 +154,47 @@ route: cts
 		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
 	fi
 
-# Both levels of release 1.1 in one build of its own tree, which starts
-# from an environment of its own so that no setting of this tree leaks in.
-release-base:
-	if ! test -f $(BASE_DIR)/build/usedom_acl/final/final.def || \
-			[ "$$(cat $(BASE_DIR)/commit 2>/dev/null)" != $(RELEASE_BASE_COMMIT) ]; then \
-		rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/tree && \
-		git -C $(CURDIR) archive $(RELEASE_BASE_COMMIT) | tar -x -C $(BASE_DIR)/tree && \
-		env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
-			PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
-			make -C $(BASE_DIR)/tree final LEVEL=usedom_acl BUILD=$(BASE_DIR)/build PNR_THREADS=$(PNR_THREADS) \
-			> $(BASE_DIR)/build.log 2>&1 || { tail -30 $(BASE_DIR)/build.log; exit 1; }; \
-		echo $(RELEASE_BASE_COMMIT) > $(BASE_DIR)/commit; \
+# A release's tree, built in an environment of its own so that no setting
+# of this tree leaks in.
+# $(call release_build,COMMIT,FOLDER OF THE TREE,BUILD FOLDER)
+define release_build
+	mkdir -p $(2)/tree && git -C $(CURDIR) archive $(1) | tar -x -C $(2)/tree && \
+	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
+		PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+		make -C $(2)/tree final LEVEL=usedom_acl BUILD=$(3) PNR_THREADS=$(PNR_THREADS) \
+		> $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }; \
+	echo $(1) > $(2)/commit
+endef
+
+# Both levels of release 1.2. Its rules find the release 1.1 layouts built
+# beneath its own build folder and do not build them again.
+release-1-2:
+	if [ "$$(cat $(RELEASE_1_2_DIR)/commit 2>/dev/null)" != $(RELEASE_1_2_COMMIT) ] || \
+			! test -f $(RELEASE_1_2_DIR)/build/usedom_acl/final/final.def; then \
+		rm -rf $(RELEASE_1_2_DIR) && \
+		$(call release_build,$(RELEASE_1_1_COMMIT),$(RELEASE_1_2_DIR)/build/release_1_1,$(RELEASE_1_2_DIR)/build/release_1_1/build) && \
+		$(call release_build,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR),$(RELEASE_1_2_DIR)/build); \
 	fi
 
-# The patch moves pins of the base onto spare cells, routes the touched nets
-# again and writes the fill stage's database of its variant. The stock
-# final report and stream then take it as they take a routed level.
-PATCH_INPUTS = $(BASE_RESULTS)/6_final.odb flow/metal_eco.tcl $(PATCH_TABLE) flow/route_layers.tcl \
-	$(PNR_SDC) $(PNR_BUDGETS) flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL)) $(PNR_INPUTS_finish)
-
-patch: release-base $(if $(filter usedom_acl,$(LEVEL)),slice-views)
-	mkdir -p $(PNR_STAMPS)
-	cat $(PATCH_INPUTS) | sha256sum > $(PNR_STAMPS)/patch.new
-	if ! cmp -s $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch || ! test -f $(PATCH_RESULTS)/6_final.gds; then \
-		rm -rf $(PATCH_RESULTS) $(PATCH_LOGS) && mkdir -p $(PATCH_RESULTS) && \
-		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_patch \
-			PATCH_BASE_ODB=$(BASE_RESULTS)/6_final.odb PATCH_TABLE=$(CURDIR)/$(PATCH_TABLE) && \
-		cp $(PNR_SDC) $(PATCH_RESULTS)/6_1_fill.sdc && \
-		$(foreach table,$(PNR_BUDGETS),cp $(table) $(PATCH_RESULTS)/ &&) \
-		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds || exit 1; \
-	fi
-	mv $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch
-
-# The final report and the stream of the patch, and the netlist of the
-# current RTL that sign-off proves the patch against. The router's extraction
-# spreads a wire's coupling along it where sign-off's puts it at the far end
-# of each piece, so it read long coupled wires up to 100 ps faster
-# (Parasitics and port reference correlation). The level's parasitics are
-# therefore extracted again in openroad, as sign-off does.
-final: patch
-	$(MAKE) --no-print-directory netlist LEVEL=$(LEVEL)
-	mkdir -p $(PNR_DIR)/final
-	cmp -s $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
-		{ cp $(PATCH_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
-	cp $(PATCH_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
-	cp $(PATCH_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
-	test -f $(PNR_DIR)/final/final.spef || \
-		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) run OPENROAD_EXE=$(shell command -v openroad) \
-			RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl RUN_LOG_NAME_STEM=6_extraction \
-			EXTRACTION_DEF=$(PNR_DIR)/final/final.def EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
-
-# The layout of the current RTL from synthesis, as release 1.1 was built:
-# fill, the final report and the stream, for trials of a change that the
-# spares cannot hold.
-final-rtl: route
+# fill, the final report and the stream of the routed level
+finish: route
 	$(call pnr_stamp,finish,eco,)
 	$(PNR_FLOW) finish
+
+# The router's extraction spreads a wire's coupling along it where sign-off's
+# puts it at the far end of each piece, so it read long coupled wires up to
+# 100 ps faster (Parasitics and port reference correlation). The level's
+# parasitics are therefore extracted again in openroad, as sign-off does.
+final: finish
+	mkdir -p $(PNR_DIR)/final
+	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
+		{ cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
+	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
+	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
+	test -f $(PNR_DIR)/final/final.spef || \
+		$(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+			RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl RUN_LOG_NAME_STEM=6_extraction \
+			EXTRACTION_DEF=$(PNR_DIR)/final/final.def EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
 
 # One session a corner, since a view written with several loaded takes the
 # slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
@@ -230,7 +210,7 @@ views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
 	cat $(VIEW_INPUTS) | sha256sum > $(VIEW_DIR)/inputs.new
 	if ! cmp -s $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs || ! test -f $(VIEW_DIR)/$(LEVEL)_fast.lib; then \
 		for corner in slow typ fast; do \
-			$(PNR_FLOW) $(if $(filter 6_final,$(VIEW_SOURCE)),FLOW_VARIANT=$(PATCH_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+			$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) \
 				CHECK_SDC_FILE=$(PNR_SDC) VIEW_SPEF=$(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.spef) || exit 1; \
 		done; \
