@@ -4,7 +4,7 @@ LEVEL ?= acl_slice
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all ci test model-test signoff-quick early patch-check
+.PHONY: all ci test model-test signoff-quick early layout-check
 
 all: ci
 
@@ -18,15 +18,14 @@ ci: model-test signoff-quick
 	$(MAKE) --no-print-directory equiv-placed LEVEL=acl_slice
 	$(MAKE) --no-print-directory synth LEVEL=usedom_acl
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory patch-check
+	$(MAKE) --no-print-directory layout-check
 
-# the release 1.1 base rebuilt and held to its checksums, and the slice
-# patched on it, with its masks and its equivalence with the RTL
-patch-check:
+# the slice through the whole flow against its RTL, and release 1.2 rebuilt
+# from its commit and held to its checksums
+layout-check:
 	$(MAKE) --no-print-directory final LEVEL=acl_slice
-	$(MAKE) --no-print-directory base-compare
-	$(MAKE) --no-print-directory mask-diff LEVEL=acl_slice
 	$(MAKE) --no-print-directory eqcheck LEVEL=acl_slice EQCHECK_NETLIST=$(abspath $(BUILD))/acl_slice/final/final.v
+	$(MAKE) --no-print-directory release-compare
 
 test: ci
 

@@ -9,11 +9,11 @@ SIGNOFF_ARGS ?=
 # the placed databases with estimated parasitics
 OWN_STAGE ?= final
 
-.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views patch-timing base-compare mask-diff slice-lef
+.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views release-compare slice-lef
 
 # Every level is judged even when an earlier step failed, so that one run
 # shows all the work left. The slice goes first because the top's run reads its verdict.
-signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def) release-1-2
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
@@ -26,9 +26,9 @@ signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def)
 $(BUILD)/%/final/final.def:
 	$(MAKE) --no-print-directory final LEVEL=$*
 
-OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),patch-timing mask-diff slice-lef)
+OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir patch-timing mask-diff base-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir release-compare)
 
 own-checks:
 	@failed=""; \
@@ -80,11 +80,10 @@ SCAN_MODELS_acl_slice = models/fakeram7_64x256.sv
 SCAN_SPARES = --exempt '*spare_*_dff_*'
 SCAN_ARGS_acl_slice = --clock clk_core --set scan_en=1 --set rst_core_n=1 $(SCAN_SPARES)
 SCAN_MODELS_usedom_acl = models/fakeram7_64x256.sv models/fakeram7_2048x39.sv tb/tvsensor_env_pkg.sv tb/tvsensor_model.sv
-# spare_ecc_dff_0 holds ALARM_SEEN since release 1.2: a spare flop has no scan twin
 SCAN_ARGS_usedom_acl = --block $(call own_netlist,acl_slice) \
 	--clock clk_core --clock clk_axi --clock clk_sensor \
 	--set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_axi_n=1 --set rst_sensor_n=1 \
-	--exempt 'u_reset_*.u_stage[12]' --exempt spare_ecc_dff_0 $(SCAN_SPARES)
+	--exempt 'u_reset_*.u_stage[12]' $(SCAN_SPARES)
 
 scan-shift: $(if $(filter placed,$(OWN_STAGE)),placed-views)
 	python3 scripts/scan_shift.py --netlist $(call own_netlist,$(LEVEL)) --top $(LEVEL) \
@@ -127,38 +126,12 @@ sensor-ir:
 	python3 scripts/sensor_ir.py --vdd $(SIGNOFF_OUT)/usedom_acl/ir/VDD.voltage.csv \
 		--vss $(SIGNOFF_OUT)/usedom_acl/ir/VSS.voltage.csv --instance u_sensor
 
-# The paths through the nets of the release 1.2 patch, on the level's own
-# extraction (the one that equals sign-off's), one session a corner
-PATCH_SDC_acl_slice = constraints/acl_slice_budgets.tcl constraints/acl_slice_func.sdc
-PATCH_SDC_usedom_acl = constraints/usedom_acl_func.sdc
-PATCH_BLOCK_acl_slice =
-PATCH_BLOCK_usedom_acl = $(SLICE_VIEWS)/acl_slice_$(1).lib
-PATCH_TIMING_DIR = $(OWN_BUILD)/patch_timing/$(LEVEL)
+# the rebuilt release 1.2 layouts against the release's checksums
+release-compare: release-1-2
+	python3 scripts/base_compare.py --build $(BUILD)/release_1_2/build --reference runs/release_1_2_checksums.txt
 
-patch_session = PATCH_CORNER=$(1) PATCH_TOP=$(LEVEL) PATCH_NETS='patch_*' \
-	PATCH_LIBERTY="$(LIBERTY_$(1)) $(call PATCH_BLOCK_$(LEVEL),$(2))" PATCH_SDC="$(PATCH_SDC_$(LEVEL))" \
-	PATCH_NETLIST=$(BUILD)/$(LEVEL)/final/final.v PATCH_SPEF=$(BUILD)/$(LEVEL)/final/final.spef \
-	$(TIMING_EXE) scripts/patch_timing.tcl > $(PATCH_TIMING_DIR)/$(1).log 2>&1 || failed=1; \
-	grep -h -e '^patch timing' -e '^Error' $(PATCH_TIMING_DIR)/$(1).log;
-
-patch-timing:
-	@mkdir -p $(PATCH_TIMING_DIR)
-	@failed=0; $(call patch_session,SS,slow) $(call patch_session,FF,fast) exit $$failed
-
-# the rebuilt release 1.1 layouts against the release's checksums
-base-compare:
-	python3 scripts/base_compare.py --build $(BUILD)/release_1_1/build --reference runs/release_1_1_checksums.txt
-
-# the layers in which the patched stream differs from the rebuilt release 1.1
-# stream; any difference under M1 fails
-mask-diff:
-	python3 scripts/mask_diff.py --before $(BUILD)/release_1_1/build/$(LEVEL)/final/final.gds \
-		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
-
-# the top placed the slice by its release 1.1 LEF, which the patch must keep
-slice-lef:
-	@if cmp -s $(BUILD)/acl_slice/views/acl_slice.lef $(BUILD)/release_1_1/build/acl_slice/views/acl_slice.lef; then \
-		echo "slice LEF: PASS, the same file as in release 1.1"; \
-	else \
-		echo "slice LEF: FAIL, differs from release 1.1 or is missing"; exit 1; \
-	fi
+# The top places the slice by its LEF, whose size, pins and pin shapes must
+# stay those of release 1.2. A difference in the blockages is listed.
+slice-lef: release-1-2
+	python3 scripts/lef_compare.py --before $(BUILD)/release_1_2/build/acl_slice/views/acl_slice.lef \
+		--after $(BUILD)/acl_slice/views/acl_slice.lef --macro acl_slice

@@ -8,10 +8,15 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl/final/final.def"
 gds = "build/usedom_acl/final/final.gds"
 
-# release 1.2 is a metal-only patch on the rebuilt release 1.1 layout
+# release 1.3 is built anew from RTL and keeps release 1.2's abstract
 [frozen]
-start = "build/release_1_1/build/usedom_acl/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+start = "build/release_1_2/build/usedom_acl/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# release 1.3 target on the workload
+[[goal]]
+figure = "power_mw"
+max = 305
 
 [[mode]]
 name = "func"
