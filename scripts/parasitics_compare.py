@@ -8,7 +8,7 @@ import sys
 
 
 def read_spef(path):
-    """Total resistance (ohm) and capacitance (fF) of every net."""
+    """Total resistance (ohm), capacitance and coupling capacitance (fF), and largest resistor, of every net."""
     names = {}
     nets = {}
     scale = {"PF": 1e3, "FF": 1.0}
@@ -30,16 +30,22 @@ def read_spef(path):
                 section = "map"
             elif head == "*D_NET":
                 net = names.get(words[1], words[1]).replace("\\", "")
-                nets[net] = [0.0, float(words[2]) * capacitance_unit]
+                nets[net] = [0.0, float(words[2]) * capacitance_unit, 0.0, 0.0]
                 section = None
             elif head == "*RES":
                 section = "res"
-            elif head in ("*CAP", "*CONN", "*END"):
+            elif head == "*CAP":
+                section = "cap"
+            elif head in ("*CONN", "*END"):
                 section = None
             elif section == "map" and len(words) == 2 and head.startswith("*"):
                 names[head] = words[1]
             elif section == "res" and len(words) == 4:
-                nets[net][0] += float(words[3]) * resistance_unit
+                resistance = float(words[3]) * resistance_unit
+                nets[net][0] += resistance
+                nets[net][3] = max(nets[net][3], resistance)
+            elif section == "cap" and len(words) == 4:
+                nets[net][2] += float(words[3]) * capacitance_unit
     return nets
 
 
@@ -80,6 +86,9 @@ def main():
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--optimistic", type=float, default=0.9,
                         help="a net counts as read optimistic below this share of sign-off's slew")
+    parser.add_argument("--by", action="append", choices=("slew", "wire_delay", "coupling"),
+                        help="rank the nets by sign-off's slew, wire delay, or largest resistor times coupling capacitance")
+    parser.add_argument("--list", type=int, default=0, help="list this many of the worst nets of each ranking")
     arguments = parser.parse_args()
 
     reference = load(arguments.reference)
@@ -89,10 +98,17 @@ def main():
     if len(missing) > len(table) // 10:
         sys.exit(f"parasitics compare: FAIL: {len(missing)} nets of the table are not in the reference SPEF")
 
+    # Sign-off's extraction hangs a straight piece's coupling on its far end,
+    # so a long wire beside a long neighbour shows as a large resistor in a
+    # net with much coupling capacitance.
     rankings = {}
-    for column in ("slew", "wire_delay"):
-        ranked = [net for net in table if number(table[net][column]) is not None]
-        ranked.sort(key=lambda net: -number(table[net][column]))
+    for column in arguments.by or ("slew", "wire_delay"):
+        if column == "coupling":
+            ranked = [net for net in table if net in reference[2] and number(table[net]["slew"]) is not None]
+            ranked.sort(key=lambda net: -reference[2][net][3] * reference[2][net][2])
+        else:
+            ranked = [net for net in table if number(table[net][column]) is not None]
+            ranked.sort(key=lambda net: -number(table[net][column]))
         rankings[column] = ranked[: arguments.count]
         if len(rankings[column]) < arguments.count:
             sys.exit(f"parasitics compare: FAIL: only {len(rankings[column])} nets have a {column}")
@@ -123,6 +139,21 @@ def main():
             print("   * - " + "\n     - ".join(cells))
     print()
     print(f"Ratios are medians over the {arguments.count} nets, against sign-off's reading of each net.")
+
+    heads = "".join(f" {name:>10} {'less':>7}" for name, _, _ in cases)
+    for column, nets in rankings.items() if arguments.list else ():
+        print()
+        print(f"Worst nets by {column.replace('_', ' ')}, slew in ps, and {reference[0]} less each case::")
+        print()
+        print(f"    {'net':<24} {'R (ohm)':>8} {'piece':>8} {'Cc (fF)':>8} {reference[0]:>10}{heads}")
+        for net in nets[: arguments.list]:
+            resistance, _, coupling, piece = reference[2].get(net, [0.0, 0.0, 0.0, 0.0])
+            own = number(table[net]["slew"])
+            line = f"    {net:<24} {resistance:8.0f} {piece:8.0f} {coupling:8.1f} {own:10.1f}"
+            for _, rows, _ in cases:
+                slew = number(rows.get(net, {}).get("slew", "none"))
+                line += f" {'none':>10} {'':>7}" if slew is None else f" {slew:10.1f} {own - slew:+7.1f}"
+            print(line)
 
 
 if __name__ == "__main__":

@@ -60,9 +60,66 @@ switch -- [lindex $source 0] {
 
 # constraints, read after the parasitics as sign-off does
 set ::clock_tree_built 1
-read_sdc [readable [setting COMPARE_SDC]]
-set_propagated_clock [all_clocks]
+foreach path [setting COMPARE_SDC] {
+  read_sdc [readable $path]
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set ::sta_recovery_removal_checks_enabled 1
+set ::sta_gated_clock_checks_enabled 1
+
+# The port budgets asked for clock arrivals, after which the timer keeps each
+# net's reduced model, so the parasitics are read once more as sign-off does.
+if {[lindex $source 0] eq "spef"} {
+  read_spef [readable [lindex $source 1]]
+} elseif {[lindex $source 0] eq "extract"} {
+  read_spef $spef
+}
+
+# A driver without parasitics would be timed as an ideal wire.
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "parasitics compare: FAIL: cannot read the parasitic annotation report"
+  exit 1
+}
+puts "parasitics compare: $unannotated drivers without parasitics"
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which moves with the clock tree's parasitics.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  set clock [lindex [split $key ,] 0]
+  puts "parasitics compare: reference [string map {, " "} $key], mean arrival [format %.1f [mean_clock_arrival $clock]]"
+}
 puts "parasitics compare: setup WNS [format %.1f [worst_slack -max]] hold WNS [format %.1f [worst_slack -min]]"
+
+# worst setup and hold slack at each endpoint
+if {[info exists ::env(COMPARE_ENDPOINTS)] && $::env(COMPARE_ENDPOINTS) ne ""} {
+  set endpoints {}
+  foreach {side delay} {setup max hold min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 10000000] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $endpoints $pin $side] || $slack < [dict get $endpoints $pin $side]} {
+        dict set endpoints $pin $side $slack
+      }
+    }
+  }
+  set stream [open $::env(COMPARE_ENDPOINTS) w]
+  puts $stream "endpoint\tsetup\thold"
+  dict for {pin slacks} $endpoints {
+    set row [list $pin]
+    foreach side {setup hold} {
+      lappend row [expr {[dict exists $slacks $side] ? [format %.2f [dict get $slacks $side]] : "none"}]
+    }
+    puts $stream [join $row "\t"]
+  }
+  close $stream
+  puts "parasitics compare: [dict size $endpoints] endpoints"
+}
 
 # Slew is the worst edge at any load. Wire delay is the largest gap between
 # the arrival at the driver and at a load, on the same edge, derates included.

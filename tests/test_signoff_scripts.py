@@ -212,3 +212,47 @@ def test_mask_diff_names_metal_and_fails_on_base(tmp_path):
     status, output = run(command + ["--after", str(tmp_path / "base.gds")])
     assert status == 1
     assert "mask diff: FAIL, base layers differ: well drawing" in output
+
+
+def slack_command(case_table, margin):
+    return [sys.executable, os.path.join(SCRIPTS, "slack_compare.py"), "--reference", "own=" + case("slack_own.tsv"),
+            "--case", "router=" + case(case_table), "--side", "setup", "--side", "hold", "--count", "2",
+            "--margin", str(margin)]
+
+
+def test_slack_compare_finds_the_optimistic_reading():
+    status, output = run(slack_command("slack_router.tsv", 30))
+    assert status == 0, output
+    assert "slack compare setup: 4 endpoints, own less router: worst -30.0 ps, median -4.5 ps, largest +5.0 ps" in output
+    assert re.search(r"u_a\.q_reg/D +120\.5 +150\.5 +-30\.0", output)
+    assert "slack compare hold: 3 endpoints, own less router: worst -8.0 ps" in output
+    assert "slack compare hold: router optimistic by up to 8.0 ps, margin 30.0 ps pass" in output
+
+    status, output = run(slack_command("slack_router.tsv", 20))
+    assert status == 1
+    assert "slack compare setup: router optimistic by up to 30.0 ps, margin 20.0 ps FAIL" in output
+
+
+def test_slack_compare_refuses_a_broken_table():
+    status, output = run(slack_command("slack_router_broken.tsv", 30))
+    assert status == 1
+    assert "slack compare: FAIL: " in output and "line 3 has no slack: INF ps 20.50" in output
+
+
+def coupled_command(reference_spef):
+    return [sys.executable, os.path.join(SCRIPTS, "parasitics_compare.py"),
+            "--reference", f"own={case('coupled_own.tsv')}:{case(reference_spef)}",
+            "--case", f"router={case('coupled_router.tsv')}:{case('coupled_router.spef')}",
+            "--by", "coupling", "--count", "3", "--list", "3"]
+
+
+def test_parasitics_compare_ranks_far_coupled_wires():
+    status, output = run(coupled_command("coupled_own.spef"))
+    assert status == 0, output
+    listed = output.split("Worst nets by coupling")[1].splitlines()[3:6]
+    assert [line.split()[0] for line in listed] == ["long_wire", "neighbour", "short_tree"]
+    assert re.search(r"long_wire +2000 +2000 +30\.0 +240\.0 +142\.0 +\+98\.0", output)
+
+    status, output = run(coupled_command("coupled_cut.spef"))
+    assert status == 1
+    assert "parasitics compare: FAIL: 2 nets of the table are not in the reference SPEF" in output
