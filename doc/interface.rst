@@ -354,6 +354,12 @@ one transfer at a time. A write needs both its address and its data
 handshake, in either order or together, before it is performed. Address bits
 1:0 are ignored.
 
+An idle engine hands a transfer to the register file three ``clk_core``
+edges after the ``clk_axi`` edge at which the transfer is taken (its last
+handshake). Since both clocks rise together at that edge, call it core edge
+h. A write takes effect at core edge h+3, and a read takes the register's
+word at that edge. This holds whenever neither domain is in reset.
+
 Responses are OKAY (0) or SLVERR (2). A transfer answered with SLVERR changes
 nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
 unmapped address, a write with WSTRB other than 4'b1111, a write to a
