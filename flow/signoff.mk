@@ -28,7 +28,7 @@ $(BUILD)/%/final/final.def:
 
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir release-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing release-compare)
 
 own-checks:
 	@failed=""; \
@@ -119,6 +119,33 @@ flat-timing: $(if $(filter placed,$(OWN_STAGE)),placed-views)
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) \
+	exit $$failed
+
+# clock gates and inputs of the action memories on the routed top and its own
+# extraction, setup at SS and hold at FF in functional mode
+MEMORY_DIR = $(OWN_BUILD)/memory
+# 0 for a release without the memory clock gates
+MEMORY_GATED ?= 1
+
+.PHONY: memory-timing
+memory-timing: export MEMORY_TOP = usedom_acl
+memory-timing: export MEMORY_CLOCK = clk_core
+memory-timing: export MEMORY_MACROS = $(foreach slice,0 1 2 3,u_actions.u_action$(slice).u_macro)
+memory-timing: export MEMORY_CLOCK_GATES = $(foreach slice,0 1 2 3,u_actions.g_memory_clock[$(slice)].u_gate.u_cell)
+memory-timing: export MEMORY_WORD_GATES = $(foreach slice,0 1 2 3,u_actions.g_word[$(slice)].u_gate.u_cell)
+memory-timing: export MEMORY_NETLIST = $(call netlist_routed,usedom_acl)
+memory-timing: export MEMORY_SPEF = $(call spef_routed,usedom_acl)
+memory-timing: export MEMORY_SDC = constraints/usedom_acl_func.sdc
+
+memory_session = MEMORY_CORNER=$(1) MEMORY_GATED=$(MEMORY_GATED) MEMORY_LIBERTY="$(LIBERTY_$(1)) $(SLICE_VIEWS)/acl_slice_$(2).lib" \
+	MEMORY_REPORT=$(MEMORY_DIR)/func_$(1).rpt \
+	$(TIMING_EXE) -threads $(PNR_THREADS) scripts/memory_timing.tcl > $(MEMORY_DIR)/func_$(1).log 2>&1 || failed=1; \
+	grep -h -e '^memory timing' -e '^Error' $(MEMORY_DIR)/func_$(1).log;
+
+memory-timing:
+	@mkdir -p $(MEMORY_DIR)
+	@failed=0; \
+	$(call memory_session,SS,slow) $(call memory_session,FF,fast) \
 	exit $$failed
 
 # static drop at the sensor's supply pins, from the top's sign-off run at the SS supply

@@ -127,6 +127,39 @@ def test_flat_timing_cut_period(tmp_path):
     assert re.search(r"flat timing case SS setup: WNS -[0-9.]+ ns TNS -[0-9.]+ ns FAIL", output)
 
 
+def memory_run(netlist, sdc, tmp_path, gated="1"):
+    env = dict(os.environ, MEMORY_CORNER="FF", MEMORY_TOP="memory_case", MEMORY_CLOCK="clk_core",
+               MEMORY_MACROS="u_memory", MEMORY_CLOCK_GATES="u_gate", MEMORY_GATED=gated,
+               MEMORY_NETLIST=case(netlist), MEMORY_SPEF=case("memory_case.spef"), MEMORY_SDC=case(sdc),
+               MEMORY_REPORT=str(tmp_path / "memory.rpt"),
+               MEMORY_LIBERTY=" ".join(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"))
+                                       + glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib*"))
+                                       + [os.path.join(LIBERTY, "fakeram7_2048x39.lib")]))
+    env.pop("MEMORY_WORD_GATES", None)
+    return run(TIMING.split() + [os.path.join(SCRIPTS, "memory_timing.tcl")], env)
+
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_memory_timing_missing_gate_and_early_data(tmp_path):
+    status, output = memory_run("memory_case.v", "memory_case.sdc", tmp_path)
+    assert status == 0, output
+    assert re.search(r"memory timing FF: gate u_gate hold \+[0-9.]+ ps at ENA", output)
+    assert re.search(r"memory u_memory hold \+[0-9.]+ ps at \S+ of 52 pins, hold buffers 1 pass", output)
+
+    status, output = memory_run("memory_case_ungated.v", "memory_case.sdc", tmp_path)
+    assert status == 1
+    assert "memory timing FF: FAIL: memory_case has no gate u_gate" in output
+
+    status, output = memory_run("memory_case_ungated.v", "memory_case.sdc", tmp_path, gated="0")
+    assert status == 0, output
+    assert "memory timing FF: gates: none expected and none found" in output
+
+    status, output = memory_run("memory_case.v", "memory_case_early.sdc", tmp_path)
+    assert status == 1
+    assert re.search(r"memory u_memory hold -[0-9.]+ ps at \S+ of 52 pins, hold buffers 1 FAIL", output)
+    assert "memory timing FF: FAIL" in output
+
+
 def test_unscanned_faults_counts_the_cone():
     status, output = run([sys.executable, os.path.join(SCRIPTS, "unscanned_faults.py"), "--netlist",
                           case("unscanned.v"), "--top", "unscanned_case", "--flop", "f0"])

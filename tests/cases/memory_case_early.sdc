@@ -1,0 +1,5 @@
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay -max 300 -clock clk_core [get_ports {enable data}]
+set_input_delay -min -400 -clock clk_core [get_ports {enable data}]
+set_output_delay 0 -clock clk_core [get_ports q]
