@@ -50,7 +50,7 @@ PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl $(
 PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC) $(PNR_BUDGETS)
 PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route =
-PNR_INPUTS_eco = tools/eco.tcl
+PNR_INPUTS_eco = tools/eco.mk tools/eco_repair.tcl flow/routed_eco.tcl flow/extraction.tcl
 PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
 
 # results that each stage writes, by name prefix
@@ -143,14 +143,15 @@ cts: place
 	$(call pnr_stamp,cts,place,route finish)
 	$(PNR_FLOW) cts
 
-# The last violations are repaired on the routed database, which then takes
-# the place of the router's own result.
+# The last violations are repaired on the routed database and the level's
+# own extraction (tools/eco.mk), and the result takes the place of the
+# router's own.
 route: cts
 	$(call pnr_stamp,route,cts,eco finish)
 	$(PNR_FLOW) route
 	$(call pnr_stamp,eco,route,finish)
 	if ! test -f $(PNR_RESULTS)/5_4_eco.odb; then \
-		$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(MAKE) --no-print-directory routed-eco LEVEL=$(LEVEL) BUILD=$(BUILD) && \
 		cp $(PNR_RESULTS)/5_4_eco.odb $(PNR_RESULTS)/5_route.odb; \
 	fi
 
