@@ -50,3 +50,10 @@ CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6
 export CTS_ARGS = $(CTS_TOOL_ARGS) -buf_list {$(CTS_BUFFERS)}
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# routed ECO on the level's own extraction, which equals sign-off's: setup
+# to the release's 50 ps with 10 ps for the nets that a round changes, hold
+# to 5 ps where it misses, in at most three rounds
+export ECO_SETUP_MARGIN = 60
+export ECO_HOLD_MARGIN = 5
+export ECO_ROUNDS = 3
