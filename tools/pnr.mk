@@ -44,12 +44,12 @@ PNR_INPUTS_synth = $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(PNR
 	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL))
 PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/route_layers.tcl \
 	$(PNR_HOOKS_$(LEVEL))
-PNR_HOOKS_acl_slice = flow/slice_pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
-PNR_HOOKS_usedom_acl = flow/top_pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
+PNR_HOOKS_acl_slice = flow/acl_slice/pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
+PNR_HOOKS_usedom_acl = flow/usedom_acl/pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
 PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
 PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC) $(PNR_BUDGETS)
-PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
-PNR_INPUTS_route =
+PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/rail_ends.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
+PNR_INPUTS_route = $(if $(filter acl_slice,$(LEVEL)),flow/grt_hold.tcl)
 PNR_INPUTS_eco = tools/eco.mk tools/eco_repair.tcl flow/routed_eco.tcl flow/extraction.tcl
 PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
 
@@ -100,7 +100,7 @@ netlist:
 	fi
 	mv $(PNR_STAMPS)/netlist.new $(PNR_STAMPS)/netlist
 
-floorplan: $(PNR_BLOCKS_$(LEVEL))
+floorplan: $(PNR_BLOCKS_$(LEVEL)) $(if $(filter usedom_acl,$(LEVEL)),slice-views)
 	$(MAKE) --no-print-directory netlist LEVEL=$(LEVEL)
 	$(if $(filter usedom_acl,$(LEVEL)),$(MAKE) --no-print-directory netlist LEVEL=acl_slice)
 	python3 floorplan/floorplan.py --level $(LEVEL) --out $(PNR_DIR)/floorplan \
