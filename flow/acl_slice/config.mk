@@ -18,7 +18,9 @@ MACRO_TYP_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_64x256.lib
 # floorplan, from the generator
 -include $(BUILD_DIR)/acl_slice/floorplan/floorplan.mk
 export FLOORPLAN_NUMBERS = $(BUILD_DIR)/acl_slice/floorplan/floorplan.tcl
-export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/slice_pins.tcl
+# Signal pins stand where release 1.2 put them, so that the abstract stays.
+# The table places them with the floorplan, and the pin placer is not run.
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/acl_slice/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/slice_pdn.tcl
 export SCAN_CHAINS = clk_core=0,1
@@ -30,3 +32,6 @@ export MAX_ROUTING_LAYER = M6
 # placement: cells gather at the macro pins, so the local density is held
 # well under the platform's default to spread the compare logic over the channels
 export PLACE_DENSITY = 0.40
+
+# global routing repairs setup alone
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_hold.tcl
