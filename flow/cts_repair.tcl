@@ -16,5 +16,8 @@ repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 
+# clock cells off the rail ends past the last via stack
+source [file join [file dirname [info script]] rail_ends.tcl]
+
 # arrivals and hold buffers for the run records
 source [file join [file dirname [info script]] clock_report.tcl]

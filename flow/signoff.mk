@@ -28,7 +28,7 @@ $(BUILD)/%/final/final.def:
 
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing release-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends release-compare)
 
 own-checks:
 	@failed=""; \
