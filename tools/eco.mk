@@ -1,7 +1,9 @@
 # The routed ECO repairs on the level's own extraction, which openroad
 # writes exactly as sign-off does. The router and openroad share no
 # database, so each round's layout goes to openroad as DEF, and the router
-# carries its own database from round to round.
+# carries its own database from round to round. Of the rounds read, the
+# one with the most setup slack that meets hold and every limit is kept,
+# since a round's repair can lose setup where its rerouted nets run.
 ECO_DIR = $(PNR_DIR)/eco
 ECO_EXTRACTOR = $(shell command -v openroad)
 
@@ -27,5 +29,9 @@ routed-eco:
 		test -f $(ECO_DIR)/round_$$((round + 1)).odb || break; \
 		round=$$((round + 1)); \
 	done; \
-	cp $(ECO_DIR)/round_$$round.odb $(PNR_RESULTS)/5_4_eco.odb
-	column -t $(ECO_DIR)/rounds.txt
+	best=$$(awk -F'\t' 'NR > 1 && $$3 >= 0 && $$4 + $$5 + $$6 == 0 && (best == "" || $$2 > setup) { best = $$1; setup = $$2 } \
+		END { print (best == "" ? "none" : best) }' $(ECO_DIR)/rounds.txt); \
+	column -t $(ECO_DIR)/rounds.txt; \
+	if [ "$$best" = none ]; then echo "routed ECO: FAIL, no round meets hold and the limits"; exit 1; fi; \
+	echo "routed ECO: round $$best kept"; \
+	cp $(ECO_DIR)/round_$$best.odb $(PNR_RESULTS)/5_4_eco.odb
