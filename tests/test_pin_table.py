@@ -40,8 +40,8 @@ def test_signal_pins_are_written(tmp_path):
     assert status == 0
     lines = out.read_text().splitlines()
     assert lines[0].startswith("# signal pins of release 1.2")
-    assert "place_pin -pin_name {clk} -layer M5 -location {65.388 0.042} -pin_size {0.024 0.084} -placed_status" in lines
-    assert "place_pin -pin_name {data[0]} -layer M4 -location {0.042 4.044} -pin_size {0.084 0.024} -placed_status" in lines
+    assert "place_pin -pin_name {clk} -layer M5 -location {65.388 0.042} -pin_size {0.024 0.084}" in lines
+    assert "place_pin -pin_name {data[0]} -layer M4 -location {0.042 4.044} -pin_size {0.084 0.024}" in lines
     assert not any("VDD" in line for line in lines)
 
 

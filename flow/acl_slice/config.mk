@@ -19,7 +19,7 @@ MACRO_TYP_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_64x256.lib
 -include $(BUILD_DIR)/acl_slice/floorplan/floorplan.mk
 export FLOORPLAN_NUMBERS = $(BUILD_DIR)/acl_slice/floorplan/floorplan.tcl
 # Signal pins stand where release 1.2 put them, so that the abstract stays.
-# The table places them with the floorplan, and the pin placer is not run.
+# The table places them, fixed, with the floorplan, so the pin placer moves none.
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/acl_slice/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/slice_pdn.tcl

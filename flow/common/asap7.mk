@@ -53,7 +53,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # routed ECO on the level's own extraction, which equals sign-off's: setup
 # to the release's 50 ps with 10 ps for the nets that a round changes, hold
-# to 5 ps where it misses, in at most three rounds
+# to 5 ps where it misses, in at most five rounds
 export ECO_SETUP_MARGIN = 60
 export ECO_HOLD_MARGIN = 5
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 5

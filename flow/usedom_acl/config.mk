@@ -25,7 +25,7 @@ MACRO_TYP_LIBS = $(FAKERAM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SLICE_VIEWS)/acl
 -include $(BUILD_DIR)/usedom_acl/floorplan/floorplan.mk
 export FLOORPLAN_NUMBERS = $(BUILD_DIR)/usedom_acl/floorplan/floorplan.tcl
 # Signal pins stand where release 1.2 put them, so that the abstract stays.
-# The table places them with the floorplan, and the pin placer is not run.
+# The table places them, fixed, with the floorplan, so the pin placer moves none.
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/usedom_acl/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
