@@ -15,6 +15,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${stem}_$round.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints find as they are read, so they are read again on the
+# extracted tree, as sign-off reads them. Read on the estimate, they counted
+# the slice's inputs from another register, 7 ps off.
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+
 proc worst_slack {corner delay} {
   set worst ""
   foreach end [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1] {
