@@ -4,9 +4,10 @@ Usedom-ACL design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Cases that
 came up later, while the design was built and verified, were settled in the
-same way and are listed after them. Each row gives a failing case, its
-severity, the fix now in the design or the reason for none, and the
-testbench run or flow run that covers it. Bench runs are named as in
+same way and are listed after them. Rows 43 to 47 come from the review of
+the plan for release 1.3. Each row gives a failing case, its severity, the
+fix now in the design or the reason for none, and the testbench run or flow
+run that covers it. Bench runs are named as in
 Usedom-ACL design specification, Verification, and flow runs by the title of
 their run record. Sign-off of acl_slice is the slice's whole sign-off run,
 and Sign-off of usedom_acl and flat timing is the top's.
@@ -350,7 +351,7 @@ and Sign-off of usedom_acl and flat timing is the top's.
        setup margin for what its own extraction misses (33 ps at worst), and
        the top's flow constraints hold slew to 200 ps, since two 200 um
        crossings between the bands still read 0.35 ns at sign-off against
-       the kit's 0.32 ns.
+       the kit's 0.32 ns. Release 1.3 replaces this fix (row 43).
      - Parasitics and port reference correlation
    * - 33
      - Flat timing counted the result ports from a clock arrival 37 ps
@@ -420,6 +421,7 @@ and Sign-off of usedom_acl and flat timing is the top's.
        exemption of its own, and the plan lists it among the flops that are
        not scanned. The frozen check counts no renamed cell, since the
        instance keeps its name and place, so it needs no exception.
+       Release 1.3 uses no spare, and ALARM_SEEN is a scan flop.
      - equiv and frozen of the patched top, the scan record (Release 1.2
        patch)
    * - 39
@@ -431,6 +433,8 @@ and Sign-off of usedom_acl and flat timing is the top's.
        sensor's halo cuts 5 um past its last via stack. The cure needs the
        base layers (via stacks at the cut rails' ends, or a halo on the
        strap pitch) and is listed for the next release that rebuilds them.
+       Release 1.3 makes it: every rail that a macro or its halo cuts ends
+       on a via stack, and clock cells are kept off such ends.
      - Static drop of the top at the sensor's halo
    * - 40
      - ``make bench`` ran only the top's bench, and the slice's bench ran
@@ -451,9 +455,74 @@ and Sign-off of usedom_acl and flat timing is the top's.
        4 x 24 + 32 = 128 are placed.
      - minor
      - The record was wrong: the check listed 134 flops off the chains, the
-       six synchronizer stages and the 128 spare flops. Since release 1.2
-       these are six stages, the ALARM_SEEN flop and 127 unused spares.
+       six synchronizer stages and the 128 spare flops. In release 1.2
+       these were six stages, the ALARM_SEEN flop and 127 unused spares,
+       and since release 1.3 they are again the six stages and 128 spares.
      - scan shift check (Release 1.2 patch)
+   * - 43
+     - The routed ECO repaired on the router's extraction, which read a long
+       coupled M7 wire at 153 ps of slew where sign-off read 252 ps, and the
+       level's own extraction ran only after the ECO. Dropping the top's
+       200 ps flow slew limit alone would fail sign-off's slew limit, as
+       release 1.1's first layout did (0.349 ns). The differences had been
+       measured only at SS, in functional mode and at the top.
+     - serious
+     - The differences were measured at SS and FF at both levels, and the
+       router was optimistic by up to 43.6 ps of setup and 25.8 ps of hold
+       at the top. The routed ECO now repairs in rounds on the level's own
+       extraction, which equals sign-off's, at both corners, routes the
+       changed nets again and extracts again, with 60 ps of setup and 5 ps
+       of hold margin. The 200 ps limit is gone, and a long wire still over
+       256 ps (the kit's 320 ps less 20%) gets a repeater halfway.
+     - Parasitics and port reference correlation (Release 1.2 layouts at SS
+       and FF), the routed ECO's rounds
+   * - 44
+     - A clock gate at each action memory's clock pin delays the memory's
+       clock, which is 40 ps early so that the memory's 50 ps input hold is
+       met. Late by the gate's delay, the memory misses hold on its address,
+       enable and data pins at FF, and the gate's enable, launched at R2,
+       can pass its latch after the late edge, which gives a wrong action or
+       a write at the wrong index.
+     - serious
+     - Each gated memory is a tap of its own, and its clock after the gate
+       keeps the early arrival. The enables of the memory and word gates
+       are timed as clock-gating checks, setup at SS and hold at FF.
+     - the memory timing check (gate enables, memory clock arrival, hold at
+       the memory inputs and the hold buffers there), sign-off slack of the
+       top
+   * - 45
+     - A top insertion target of 450 ps is out of reach: the slices' clock
+       pins are reached at 337 to 355 ps through the strip and their own
+       tree adds about 200 ps, with the clock entry fixed on the west edge.
+       A cell target of 15,000 fell with it, since release 1.1's outline
+       already held 14,869 cells before its 216 spares and 326 cells of
+       resynthesis growth.
+     - serious
+     - The insertion target is dropped and the insertion is recorded. The
+       top's cell target is 15,500.
+     - Release 1.3 record (before-and-after table)
+   * - 46
+     - A hold target of +10 ps at FF at the top contradicts any cut in hold
+       buffers: a 10 ps flow margin once gave 2,274 hold buffers, most of
+       them padding scan and key inputs that already met hold.
+     - serious
+     - Hold at FF is held to sign-off's bar (not negative, with 8 ps of
+       uncertainty) on the repaired parasitics, and the hold buffers may not
+       rise above release 1.2's. The routed ECO mends hold only where it is
+       missed.
+     - sign-off hold at FF at both levels and flat timing, the hold buffer
+       counts (Release 1.3 record)
+   * - 47
+     - At most 500 hold buffers in the slice cannot be met with the release
+       1.1 budget margins kept: those margins' hold minimums took the count
+       from 499 to 797, and write-data hold has no exception to use, since
+       such an exception needs an assertion in the locked testbench.
+     - serious
+     - No cut is targeted. The slice's hold buffers may not rise above
+       release 1.2's 797, and the budget margins stay. Global routing of the
+       slice repairs setup only, since hold repair on the route's estimate
+       added some 240 buffers.
+     - Slice port budgets, the hold buffer counts (Release 1.3 record)
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37

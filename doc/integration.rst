@@ -9,10 +9,12 @@ parser lies along its south long edge and the next match-action stage along
 its north long edge. Ports and registers are specified in Usedom-ACL
 interface, and the implementation in Usedom-ACL design specification.
 
-Both levels are signed off (Sign-off of acl_slice, Sign-off of usedom_acl
-and flat timing), and flat timing across them closes. Release 1.2 changes
+Release 1.2 is signed off at both levels (Sign-off of acl_slice, Sign-off of
+usedom_acl and flat timing), and flat timing across them closes. It changes
 the routing layers only, on the base layers of release 1.1 (Release 1.2
-masks).
+masks). Release 1.3 builds both levels again from RTL on a new base and
+keeps the abstract of release 1.2 (Release 1.3). Its sign-off and figures
+are in the Release 1.3 record.
 
 Outline and pins
 ----------------
@@ -20,8 +22,9 @@ Outline and pins
 The block's origin is its south-west corner. Its signal pins are 0.084 x
 0.024 um on M4 along the west and east edges and 0.024 x 0.084 um on M5 along
 the south and north edges, the platform's layers for horizontal and vertical
-pins. The positions below are read from the routed layout. The top's own
-LEF in the hand-off package states its obstructions.
+pins. The positions below are those of the release 1.2 layout, which
+release 1.3 keeps pin for pin. The top's own LEF in the hand-off package
+states its obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +38,18 @@ LEF in the hand-off package states its obstructions.
      - ``key_valid``, ``key_data[127:0]``, ``key_tag[15:0]``
      - 145
      - M5
-     - x from 422.4 to 459.8
+     - x from 422.0 to 460.1
    * - north
      - ``res_valid``, ``res_hit``, ``res_rule[12:0]``, ``res_action[31:0]``,
        ``res_tag[15:0]``
      - 63
      - M5
-     - x from 437.9 to 449.7
+     - x from 436.8 to 449.7
    * - west, north end
      - AXI4-Lite port, ``s_axi_*``
      - 114
      - M4
-     - y from 196.5 to 217.9
+     - y from 196.5 to 218.6
    * - west, south end
      - ``clk_core``, ``clk_axi``
      - 2
@@ -62,7 +65,7 @@ LEF in the hand-off package states its obstructions.
      - ``clk_sensor``, ``sensor_alarm``, ``rst_sensor_n``
      - 3
      - M4
-     - y 200.17, 192.30 and 209.20, in that order
+     - y 199.79, 199.12 and 209.39, in that order
 
 The key and result pins stand at the middle of their edges, which lies at
 440.64 um. The block's wiring uses M1 to M7 for signals and M8 and M9 for its
@@ -87,9 +90,9 @@ M6 pins. The sensor's pins are held to 1% from the M9 pins. The chip's own
 drop to the M9 pins, with the spread from the bumps along the straps, comes
 on top of these figures. For IR analysis the memories and the sensor draw
 117.5 mW at full load (2 mW for each of the 52 64x256 memories, 3 mW for each
-of the four 2048x39 memories and 1.5 mW for the sensor). The slice draws
-67.4 mW on the workload run, an estimate, and its drop is 0.63% (Sign-off of
-acl_slice).
+of the four 2048x39 memories and 1.5 mW for the sensor). The power and drop
+of release 1.3 on the workload run are in the Release 1.3 record, and those
+of release 1.2 in the sign-off records of both levels. All are estimates.
 
 Clocks
 ------
@@ -174,10 +177,10 @@ Test
 ----
 
 Every flop is a scan flop except the two asynchronous stages of each of the
-three reset synchronizers, the spare flops and, since release 1.2, the spare
-flop that holds ALARM_SEEN (``spare_ecc_dff_0``). Scan cannot test the 42
-pin faults of the seven cells behind that flop, 0.037% of the top's. ``scan_mode`` must be held at 1 throughout test
-and at 0 in functional operation. ``scan_en`` selects shift. In test every
+three reset synchronizers and the spare flops. In release 1.2 ALARM_SEEN was
+held in a spare flop off the chains. Since release 1.3 it is a scan flop on
+a chain of the top's core domain. ``scan_mode`` must be held at 1 throughout
+test and at 0 in functional operation. ``scan_en`` selects shift. In test every
 clock port runs at 100 MHz, the reset synchronizers are bypassed so that
 each domain reset follows its pin, and the clock gates are enabled by
 ``scan_en``. ``scan_out`` is undefined while ``scan_mode`` is 0.
@@ -197,10 +200,14 @@ each domain reset follows its pin, and the clock gates are enabled by
      - ``clk_core``
      - chain 1 of slices 0 to 3
      - 636 each
-   * - 8 to 13
+   * - 8 to 12
      - ``clk_core``
      - the top's core domain
-     - 360 each
+     - 361 each
+   * - 13
+     - ``clk_core``
+     - the top's core domain
+     - 360
    * - 14
      - ``clk_axi``
      - the AXI domain
@@ -210,11 +217,13 @@ each domain reset follows its pin, and the clock gates are enabled by
      - the sensor domain
      - 90
 
-The lengths are those of the placed designs, as the floorplan check traces
-them. The top's eight chains hold 2,615 flops and the slices' 5,092, so a
-full load takes 637 shift cycles. The scan shift simulation passed through
-all sixteen chains on the routed netlists of the present layout (Sign-off of
-usedom_acl and flat timing, Own checks).
+The lengths are those of the placed designs of release 1.3, as the
+floorplan check traces them. The top's eight chains hold 2,620 flops (2,615
+in release 1.2, whose chains 8 to 13 held 360 each) and the slices' 5,092,
+so a full load takes 637 shift cycles. The scan shift simulation of release
+1.2 passed through all sixteen chains on its routed netlists (Sign-off of
+usedom_acl and flat timing, Own checks), and that of release 1.3 is in the
+Release 1.3 record.
 
 Port budgets
 ------------
@@ -288,6 +297,13 @@ instances are named ``spare_<island>_<cell>_<n>`` and their tie nets
 ``spare_<island>_lo`` and ``spare_<island>_hi``. The layout pictures mark
 each island with a box, and each cell in use with a wider one.
 
+Release 1.2 used one NOR2 of the slice's terms_east island for GROUP_OFF,
+and eleven gates and a buffer of the top's resolve island and six gates and
+a flop of its ecc island for ALARM_SEEN (Usedom-ACL design specification,
+Release 1.2 patch). Release 1.3 builds both as ordinary logic and uses no
+spare cell, so every island of both levels is free. The islands of release
+1.3 stand in the same clusters, at places of the new base.
+
 .. include:: spare_cells.rst
    :start-line: 5
 
@@ -321,6 +337,57 @@ of the slices, their pins and their obstructions are unchanged. Its Liberty,
 netlist, GDS and parasitics are new. CR-1 is a change that drivers see: every
 load of rule macro E+2 must write bits 255:168 (Usedom-ACL interface, Changes
 since release 1.1).
+
+Release 1.3
+-----------
+
+Release 1.3 builds both levels again from RTL, so their base layers change
+as well as their routing layers, and a chip that takes it needs new masks
+for the block's base layers too. The abstract is that of release 1.2: the
+LEF size, the pins with their layers and places, the pin order and the
+outline of both levels (Outline and pins). Each level's pins are placed from
+a table generated from its release 1.2 layout, and sign-off's frozen check
+holds the ports, pins, pin order and outline of each level to the rebuilt
+release 1.2 layout. Function and cycle timing at the ports do not change, so
+release 1.2 drivers run unchanged, and the chip's placement of the block
+stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3
+   * - GDS of both levels
+     - new
+   * - netlists of both levels, with and without physical cells
+     - new
+   * - Liberty views of both levels at the slow, typical and fast corners
+     - new, written from the new layouts
+   * - parasitics of both levels
+     - new
+   * - LEF of the slice
+     - size, pins, pin order and each pin's shape at the outline as in
+       release 1.2, with new blockages and a new wire drawn with each pin
+       inside the outline
+   * - LEF of the top
+     - size, pins, pin order and outline as in release 1.2, written from the
+       new layout
+   * - functional and shift constraints, and the slice's budget table
+     - unchanged
+   * - sensor LEF and Liberty views
+     - unchanged
+
+The slice's LEF is compared with release 1.2's by an own check of the slice
+(``slice-lef``). It fails when the size, the set of pins or any pin's
+footprint at the outline differs, and lists every other difference. The
+differences that it lists are the blockages on each layer and the wire
+drawn with a pin inside the outline, both of which follow the new routing.
+
+The action memories are now clocked only when they are read or written
+(Usedom-ACL design specification, Memories), which changes no port's timing.
+The power of both levels on the workload run, and the other measured figures
+of release 1.3, are in the Release 1.3 record. Release 1.2 can still be
+rebuilt from its commit (Usedom-ACL design specification, Release 1.3).
 
 Views and estimates
 -------------------
@@ -405,23 +472,25 @@ Timing summary
      - 1.47% of 1.5%
 
 The figures come from the release 1.2 build of commit 4a0b7c1 (Sign-off of
-acl_slice, Sign-off of usedom_acl and flat timing). All rest on the
-typical-only memory views and are estimates.
+acl_slice, Sign-off of usedom_acl and flat timing), and those of release 1.3
+are in the Release 1.3 record. All rest on the typical-only memory views and
+are estimates.
 
 Open items
 ----------
 
-* The top's clock tree reaches a mean arrival of 532 ps at its registers at
-  SS against 834 ps in the first pass, and carries 1,151 hold buffers
-  against 5,545. The aim of about half the insertion and a tenth of the hold
-  buffers is met in part (36% and 79% less), and the trees are the tree
-  builder's, not a designed trunk.
-* The top's static drop is 1.47% of the supply against its 1.5% share, up
-  from 0.75% in the build of bf60006. Two clock leaf buffers stand on the
-  end of a rail that the sensor's halo cuts 5 um past its last via stack
-  (Static drop of the top at the sensor's halo). The cure needs the base
-  layers and waits for the next release that rebuilds them. Hold at FF is
-  +6 ps at the top and in flat timing, on the routed ECO's 5 ps margin.
+* The top's clock tree is bounded by the slices, whose pins it reaches at
+  about 340 ps and whose own tree adds about 200 ps. In release 1.2 it
+  reached a mean arrival of 532 ps at the top's registers at SS against
+  834 ps in the first pass, with 1,151 hold buffers against 5,545. The trees
+  are the tree builder's, not a designed trunk, and release 1.3 records
+  their insertion and hold buffers without a target for them.
+* The top's static drop was 1.47% in release 1.2 against its 1.5% share,
+  because two clock leaf buffers stood on the end of a rail that the
+  sensor's halo cuts 5 um past its last via stack (Static drop of the top at
+  the sensor's halo). Release 1.3 ends every rail that a macro or its halo
+  cuts on a via stack and keeps clock cells off such ends, with a target of
+  1.0% for the top. Its figure is in the Release 1.3 record.
 * Drivers of release 1.1 must be changed to write bits 255:168 of every
   load of rule macro E+2 (Usedom-ACL interface, Changes since release 1.1).
 * The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
@@ -429,9 +498,6 @@ Open items
 * The key broadcast's ``req_valid`` reset mutant cannot be seen at any port
   of the top, and sign-off's proof, which cuts the slices out, lists it as a
   survivor (Usedom-ACL design specification, Verification).
-* The routed ECO repairs on the router's extraction, which reads long
-  coupled wires faster than sign-off's, and keeps 40 ps of setup margin for
-  it (Parasitics and port reference correlation).
 * The placed slice measures 60.1% utilization in the floorplan check, within
   the 62% ceiling that the check holds it to and above the 53% start figure.
 * The bump pitch of 100 um for each rail is an assumption of the block, for

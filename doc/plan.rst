@@ -62,8 +62,10 @@ of the group, so the compare array grows with E and not with the number of
 rules.
 
 At the top, R2 turns the result of slice s into an address of action memory
-s. The four memories are read together at A1, and no resolve is needed
-before the read. At O1 the lowest slice with a hit is chosen, its word is
+s, and registers the enable of that memory. Of the four hit bits that return
+at R1, only the lowest slice with a hit enables its memory, so at most one
+memory is read at A1, and no other resolve is needed before the read. At O1
+the lowest slice with a hit is chosen again from the hit bits, its word is
 checked and corrected, and the action, DEFAULT_ACTION or ERROR_ACTION is
 registered at the result pins.
 
@@ -106,6 +108,19 @@ Usedom-ACL interface, Loads. Each macro sits in a wrapper
 the kit ships no model for the 64x256. The macros have a typical timing view
 only. Paths through them carry a 10% derate, and figures that rest on them
 are estimates.
+
+Each action memory takes its clock through a clock gate of its own
+(``u_actions.g_memory_clock[s]``, an ICGx1 in the ``acl_clock_gate``
+wrapper), because only a stopped clock saves the power of its clock pin (see
+Power). The gate's enable is the R2 register ``enable_r2[s]``, which also
+drives the memory's ``ce_in``. It is set for the lowest slice with a hit
+(``hit_r1 & ~(hit_r1 - 1)``) or for the target of an action operation's
+slot, so memory s is clocked at A1 only when it is read or written. The A2
+word register of each memory is gated in the same way (``u_actions.g_word[s]``)
+by ``enable_a1[s]``, a copy of the enable taken at A1 and reset to 0, so it
+loads only the word of a memory that was read. The A2 index and hit registers
+are not gated. A word register that did not load holds an older word, which
+O1 never uses. Every gate is open while ``scan_en`` is high.
 
 Loads
 -----
@@ -178,15 +193,16 @@ One stage is one core cycle, and all four slices see a key in the same cycle.
    * - R2
      - 9
      - top, centre
-     - second return hop, action addresses
+     - second return hop, action addresses, enable of the lowest slice with
+       a hit
    * - A1
      - 10
      - top, centre
-     - action memories read
+     - the enabled action memory read or written
    * - A2
      - 11
      - top, centre
-     - action words and hits registered
+     - the read word, indexes and hits registered
    * - O1
      - 12
      - top, centre of the north band
@@ -565,6 +581,13 @@ wires filled the west column on their way to the north band (Top floorplan
 at 4:1). The pin layers and exact positions are given in Usedom-ACL
 integration notes, Outline and pins.
 
+Since release 1.3 both levels keep the pins of release 1.2 exactly. A table
+of each level's signal pins, generated from its release 1.2 layout, places
+every pin fixed at its release 1.2 place together with the floorplan, and the
+pin placer moves none of them. Left to the pin placer, a rebuilt level got
+many of its pins in other places, which would change the abstract that the
+chip has placed.
+
 Sensor
 ~~~~~~
 
@@ -637,6 +660,8 @@ buffers at the tree from 658 to 336. The routed slice has a latency of
 skew of 9.9 ps (Sign-off of acl_slice). The slice's Liberty views are
 written from its routed database with propagated clocks, so their arcs
 carry this latency, and the clock pin's max_clock_tree_path arc states it.
+Global routing of the slice repairs setup only, because hold repair on the
+global route's estimate added some 240 hold buffers.
 
 At the top, clk_core and clk_axi enter at the south end of the west edge,
 and each tree is built from its pin with its skew bounded to 40 ps. The
@@ -646,10 +671,26 @@ and the sensor's CLK pin up to 500 ps early (see below). The floorplan's
 areas are released before the tree is built, so that its buffers stand next
 to what they drive (see Top). Hold repair may add buffers up to 40% of the
 cell count, twice its default, and before routing it mends only the ends
-that miss hold and pads none that meet it; the routed ECO keeps 5 ps of hold
-in hand against extraction. The derates of a tree about 500 ps deep still
-take some 25 ps of hold margin at the key, tag and bus inputs, whose budgets
-count from the mean arrival with a minimum input delay of 0.
+that miss hold and pads none that meet it. The routed ECO mends hold to
+5 ps on the level's own extraction where it is missed (see Release 1.3).
+The derates of a tree about 500 ps deep still take some 25 ps of hold margin
+at the key, tag and bus inputs, whose budgets count from the mean arrival
+with a minimum input delay of 0.
+
+Each gated action memory is a tap of its own, with the gate in front of it
+and no other load. The memory's clock pin keeps its 40 ps of early latency,
+which the tree builder builds in through the gate, so the memory keeps the
+early arrival that its 50 ps input hold needs. Late by the gate's delay, it
+would miss hold on its address, enable and data pins at FF. The memory
+timing check reads the routed top on its own extraction, and found the
+memories clocked 33 to 38 ps before the mean of the core registers at SS and
+about 20 ps before it at FF.
+The enable of every memory and word gate is timed against the gate's clock
+as a clock-gating check, setup at SS and hold at FF, by sign-off and by the
+memory timing check. An enable that reached the gate's latch after the edge
+would read the wrong memory or write at the wrong index. The same check
+reads the hold at every memory input and counts the hold buffers on their
+nets.
 
 The clk_axi tree serves only the bus engine and the staging register and is
 timed against the core tree. Its root can be delayed by cells of the tree's
@@ -864,11 +905,13 @@ Scan
 All flops are scan flops except those listed below. The sixteen chains of
 Usedom-ACL interface, Test each stay in one clock domain. Each slice stitches
 its two chains inside itself (637 and 636 flops), and the top threads them to
-its scan ports together with its own eight (six of 360 flops on clk_core, 365
-on clk_axi and 90 on clk_sensor). Flops are replaced by their scan
-versions after the floorplan, and chains are stitched by location after the
-first global placement. Each chain of the top starts and ends by the
-west-edge scan pins. ``scan_en`` is buffered as a tree.
+its scan ports together with its own eight (six on clk_core, five of 361
+flops and one of 360, then 365 on clk_axi and 90 on clk_sensor). Flops are
+replaced by their scan versions after the floorplan, and chains are stitched
+by location after the first global placement. Each chain of the top starts
+and ends by the west-edge scan pins. ``scan_en`` is buffered as a tree, and
+it opens every clock gate in shift, so the gated word registers of the
+action store shift like any other.
 
 .. list-table::
    :header-rows: 1
@@ -879,25 +922,22 @@ west-edge scan pins. ``scan_en`` is buffered as a tree.
    * - first two stages of each reset synchronizer
      - 6
      - the kit's only flop with asynchronous reset has no scan version
-   * - ALARM_SEEN (``spare_ecc_dff_0``), a spare flop of the top in use
-       since release 1.2
-     - 1
-     - a spare flop has no scan version, and the metal-only patch adds no
-       cell. Its fan-in cone reaches nothing else, so 42 of the top's
-       113,380 pin faults (0.037%, 7 cells) cannot be tested by scan
-   * - spare flops that are not in use
-     - 127
+   * - spare flops
+     - 128
      - their data input is tied and nothing reads them (24 in each slice,
-       31 at the top)
+       32 at the top)
    * - memories and sensor
      - 57
      - black boxes
 
 The scan shift simulation shifts through all sixteen chains and lists the
-flops off them: 134 at the top counted flat (the six synchronizer stages,
-the ALARM_SEEN flop and 127 unused spares, 4 x 24 + 32 = 128 spare flops in
-all). The slice's patch adds no flop, so its chains are those of release
-1.1.
+flops off them, 134 at the top counted flat: the six synchronizer stages and
+the 128 spare flops. ALARM_SEEN, which release 1.2 held in a spare flop off
+the chains, is an ordinary scan flop (SDFHx1) on a chain of the top's core
+domain since release 1.3. The scan check exempts only the synchronizer
+stages and the spare flops. The top's core domain gains that flop and the
+four A1 enables of the word gates, so its six chains hold 2,165 flops where
+release 1.2 had 2,160. The slice's chains are those of release 1.1.
 
 Power
 -----
@@ -963,13 +1003,34 @@ The memories and the sensor draw 117.5 mW, or 187 mA at 0.63 V, of which
 array at a pitch of 100 um for each rail, and the IR analysis feeds the grid
 at the M9 pins.
 
-The slice's drop is 0.63% (3.95 mV) on VDD and 0.53% on VSS against 1.0%
-(Sign-off of acl_slice). Its power in the workload run is 67.4 mW, of which
-62.8 mW are in the memories, an estimate because it rests on their typical
-view. On the first-pass layout the top's drop was 0.73% against 1.5%, and the
-sensor's pins saw 0.21% on VDD and 0.63% on VSS against 1% (Sign-off of
-usedom_acl and flat timing). Neither has been measured on the 4:1 layout
-yet.
+A halo ends the rows, and with them the M1 and M2 rails, wherever it lies,
+often some microns past a rail's last via stack. In release 1.2 two clock
+leaf buffers on such a rail end, past the sensor's halo, took the top's drop
+to 1.47% (Static drop of the top at the sensor's halo). Since release 1.3 the
+top's grid carries every M2 rail that a macro or its halo cuts on to the
+next M5 strap of its net, and joins it there with a copy of the net's via
+stack. Where that strap lies over the macro, a short M5 strap pair is laid
+in the halo and joined to the M6 straps that cross it. The grid mends 1,530
+rail ends in this way. The tree builder and the legalizer do not see where a
+rail is tapped, so after the clock tree every clock cell that stands wholly
+past a rail's last via stack is moved back over it. The rail-end check fails
+on a cut rail end without a via stack and on a clock cell on a stub.
+
+Release 1.3 saves power mainly at the action memories. The Liberty view of
+the 2048x39 memory charges its clock pin 1.345 pJ on every edge, whatever
+its enables, which is 2.69 mW a memory at 1 GHz, so only a stopped clock
+saves it. The gates described under Memories stop it in every cycle in
+which a memory is neither read for the lowest slice with a hit nor written.
+On the top bench's workload run (3,014 lookups in 14,033 core cycles, or
+0.215 a cycle, every one a hit and 75.3% of them in several slices, and 51
+action writes) this is estimated to save 10.2 mW. Most of the saving comes
+from the cycles without a key, and reading the lowest slice alone adds about
+0.6 mW to what gating on every hitting slice would give. The 3.0 mW that the
+limits add to each action memory and the 2.0 mW for each slice memory do not
+depend on activity and stay. The estimate and each level's power by class
+of cell are in Power recovery of release 1.3. The measured power and drop
+of release 1.2 are in Sign-off of acl_slice and Sign-off of usedom_acl and
+flat timing, and those of release 1.3 in the Release 1.3 record.
 
 Spare cells
 -----------
@@ -998,23 +1059,25 @@ it serves lie thickest, clear of the macros.
        AXI port and the sensor interface
      - 216
 
-This is 1.4% and 1.65% of the levels' placed logic cells. The gates and ties
-are kept from repair, and the flops are left to the tree builder, which
+This is about 1.4% and 1.7% of the levels' placed logic cells. The gates and
+ties are kept from repair, and the flops are left to the tree builder, which
 takes them as sinks. The floorplan check counts the islands and holds the
-share to 1 to 2%. Positions and mix of each island, and the cells in use,
-are in Spare islands.
+share to 1 to 2%. Release 1.2 used one spare cell in the slice and 19 at the
+top for its two changes (Release 1.2 patch). Release 1.3 builds those changes
+as ordinary logic and uses no spare cell, so every island of both levels is
+free. Positions and mix of each island are in Spare islands.
 
 Release 1.2 patch
 -----------------
 
-Release 1.2 makes its two changes (Usedom-ACL interface, Changes since
-release 1.1) in the routing layers only. The start of each level is its
+Release 1.2 made its two changes (Usedom-ACL interface, Changes since
+release 1.1) in the routing layers only. The start of each level was its
 release 1.1 database, rebuilt from the release 1.1 tree in the repository's
-history and held to the release's checksums. The patch is a flow stage of
-its own: it moves pins of that database onto spare cells, routes the touched
-nets again from scratch and writes a flow variant, whose final report,
-stream and extraction are taken as for a routed level. No cell is added,
-removed, resized or moved.
+history and held to the release's checksums. The patch was a flow stage of
+its own in the release 1.2 tree. It moved pins of that database onto spare
+cells, routed the touched nets again from scratch and wrote a flow variant,
+whose final report, stream and extraction were taken as for a routed level.
+No cell was added, removed, resized or moved.
 
 .. list-table::
    :header-rows: 1
@@ -1034,14 +1097,103 @@ removed, resized or moved.
      - eleven gates and a buffer of the resolve island, six gates and a flop of
        the ecc island
 
-The slice's register of GROUP_OFF is its own S3 valid register, which stays
-on its chain, so the rule terms and the priority tree remain testable by
-scan. The RTL of each change is written as the spares build it, so that
-equivalence proves the patched layout against the resynthesised RTL, and
-the ALARM_SEEN register of the RTL holds what the spare flop's D input
-holds. Where the first tap of NOT request_write (the register's own QN)
+The slice's register of GROUP_OFF was its own S3 valid register, which
+stayed on its chain, so the rule terms and the priority tree remained
+testable by scan. The RTL of each change was written as the spares built it,
+so that equivalence proved the patched layout against the resynthesised
+RTL, and the ALARM_SEEN register of the RTL held what the spare flop's D
+input held. Where the first tap of NOT request_write (the register's own QN)
 loaded the level's worst path (sign-off setup -0.067 ns), a copy from an
 inverter with 1.7 ns to spare was taken through a spare buffer instead.
+
+Release 1.3
+-----------
+
+Release 1.3 recovers power and area on a new base. Both levels are built
+again from their RTL through the whole flow: synthesis, floorplan,
+placement, clock tree, routing, the routed ECO, fill, the final report, the
+stream and the level's own extraction. The base layers therefore change,
+while the abstract of both levels stays that of release 1.2. Their ports,
+pins, pin order and outline do not change (see Pins), and the top keeps its
+bands, slice columns, action pairs and sensor site. Function and cycle
+timing at the ports do not change either, and the testbenches are those of
+release 1.2. The RTL changes only for the clock gates of the action memories
+and their word registers (see Memories and Clocks). GROUP_OFF and
+ALARM_SEEN, built from spare cells in release 1.2, are ordinary logic of the
+new base.
+
+Each level's frozen check in sign-off starts from the rebuilt release 1.2
+layout and keeps its ports, pins, pin order and outline. The top places the
+slice by its LEF, which the slice LEF check compares with release 1.2's.
+Size, the set of pins and each pin's footprint at the outline must match.
+Other differences (the blockages on each layer and the wire drawn with a pin
+inside the outline) are listed, since a new base changes them. The top's
+netlist is proved equal to its RTL by equivalence checking, which gave no
+answer on the patched top of release 1.2.
+
+The router's extraction spreads a wire's coupling along it, where sign-off's
+hangs it at the far end of each piece, so it reads long coupled wires faster
+than sign-off. On the release 1.2 layouts it was optimistic by up to 43.6 ps
+of setup at SS and 25.8 ps of hold at FF at the top, and by 20.7 and 9.9 ps
+in the slice. It read the slew of the worst coupled net of the top 98 ps too
+low, 145 against 243 ps (Parasitics and port reference correlation, Release
+1.2 layouts at SS and FF). The routed ECO therefore repairs on the level's
+own extraction, which equals sign-off's. It runs in at most five rounds. A
+round extracts the round's layout, repairs it on that extraction at the slow
+and fast corners, legalizes only the cells that it added or resized, and
+routes the changed nets again. The repair takes the design limits first,
+then setup to a margin of 60 ps and hold to 5 ps where hold is missed. The
+setup margin is the release's 50 ps target and 10 ps for the nets that a
+round changes, and the hold margin stays at 5 ps because the ECO now reads
+what sign-off reads. The ECO stops at a clean round and keeps, of the rounds
+read, the one with the most setup slack that meets hold and every limit.
+
+The top's flow constraints no longer hold every pin to 200 ps of slew, and
+the routed ECO repairs long coupled wires on their true parasitics instead.
+Its design repair works to the kit's 320 ps less a 20% margin (256 ps).
+Because that repair sizes drivers but does not cut wires, every cell input
+still over 256 ps and more than 50 um from its driver then gets a repeater
+halfway along the wire. The rail ends at the macros' halos are mended in
+the top's grid (see Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 1.3
+     - Value
+     - Release 1.2
+   * - top placed cells
+     - at most 15,500
+     - 16,966
+   * - hold buffers, top and slice
+     - not above release 1.2's
+     - 1,151 and 797
+   * - top power on the workload run
+     - at most 305 mW
+     - 313.5 mW, with 3.0 mW that the limits add to each action memory
+   * - slice power on the workload run
+     - not above release 1.2's
+     - 69.746 mW
+   * - setup slack at SS, slice, top and flat
+     - at least +50 ps
+     - +89, +81 and +80 ps
+   * - hold slack at FF, slice, top and flat, on the repaired parasitics
+     - not negative
+     - +12, +6 and +6 ps
+   * - top static drop
+     - at most 1.0%
+     - 1.47%
+
+The clock tree stays bounded by the slices (see Clocks), so its insertion and
+the hold buffers are recorded and not targeted, and the slice budgets keep
+the margins of release 1.1. The measured figures of release 1.3 are in the
+Release 1.3 record.
+
+Release 1.2 stays buildable. ``make release-1-2`` takes the release 1.2 tree
+from its commit (718da8a), with release 1.1 built from its commit (1be12e6)
+beneath it, and builds it by its own rules in a folder and environment of
+its own. Its ten layout and view files are held to the release's checksums,
+and sign-off's frozen checks of release 1.3 start from that build.
 
 Targets
 -------
@@ -1104,8 +1256,12 @@ change has been made since, in the RTL itself and not as an ECO patch. The
 slice lost its unused response valid (commit 10e5a95). The slice's sign-off
 run was repeated on it. The two change requests of release 1.2 changed the
 RTL again (commit 6fd199f), and reached the layouts as a metal-only patch
-(Release 1.2 patch), which equivalence proves against the resynthesised
-RTL.
+(Release 1.2 patch), which equivalence proved against the resynthesised
+RTL. Release 1.3 changed the RTL for the action memories' clock gates
+(commit efd8877) and rebuilds both levels from it (Release 1.3). Function at
+the ports does not change, and sign-off proves the mutant that holds
+``enable_a1`` at 1 equivalent, since a word register that loads in every
+cycle changes no output.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
 ECC_INJECT, the enable, the counters, GROUP_OFF, ALARM_SEEN and the register
