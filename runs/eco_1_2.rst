@@ -20,7 +20,7 @@ the release 1.1 hand-off manifest. The streams differ from the manifest's
 only in the dates that the stream writer stamps into the library and cell
 headers, so they are compared with those dates set to zero.
 
-The patch (``flow/metal_eco.tcl`` with ``flow/<level>/patch_1_2.tcl``) is
+The patch (``flow/metal_eco.tcl`` with ``flow/<level>/patch_1_2.tcl`` in the release 1.2 tree) is
 the flow variant ``patch_1_2``. It moves each named pin off its net (a
 spare's tie net, or the net of a base cell's input), destroys the wiring of
 every touched net, routes those nets again globally and in detail, and
