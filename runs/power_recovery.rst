@@ -6,10 +6,11 @@ largest single item is the clock of the four action memories, which in
 release 1.2 runs on every core edge. In release 1.3 memory s is clocked only
 in a cycle in which it is read for the lowest slice with a hit or takes an
 action operation's slot. This record holds the power of both levels by class
-of cell before the change, the workload figures that the memory gating
-depends on, and an estimate of its saving. The columns headed release 1.3
-are left open until the release 1.3 sign-off runs exist, and are filled from
-those runs with the same script.
+of cell before and after the change, the workload figures that the memory
+gating depends on, and an estimate of its saving. The release 1.3 columns
+come from the sign-off runs of ``make signoff SIGNOFF_ARGS=--record`` on a
+clean clone of commit e6c820d (Release 1.3 record), read by the same script.
+Sign-off's power check read 302.7 mW at the top and 69.72 mW in the slice.
 
 Every release 1.2 figure comes from the sign-off runs of the build of
 4a0b7c1 (``make signoff SIGNOFF_ARGS=--record``, Release 1.2), the top's
@@ -93,79 +94,79 @@ Top level
      - 4
      - 278.983
      - 89.0%
-     - open
-     - open
+     - 278.886
+     - 92.1%
    * - action memories, Liberty (fakeram7_2048x39)
      - 4
      - 11.307
      - 3.6%
-     - open
-     - open
+     - 1.122
+     - 0.4%
    * - action memories, limits (4 x 3.0 mW)
      -
      - 12.000
      - 3.8%
-     - open
-     - open
+     - 12.000
+     - 4.0%
    * - sensor (tvsensor)
      - 1
      - 1.500
      - 0.5%
-     - open
-     - open
+     - 1.500
+     - 0.5%
    * - clock network
      - 411
      - 2.001
      - 0.6%
-     - open
-     - open
+     - 1.942
+     - 0.6%
    * - sequential
      - 2,621
      - 2.468
      - 0.8%
-     - open
-     - open
+     - 2.405
+     - 0.8%
    * - combinational
      - 5,920
      - 0.875
      - 0.3%
-     - open
-     - open
+     - 1.002
+     - 0.3%
    * - hold buffers
      - 1,151
      - 0.233
      - 0.1%
-     - open
-     - open
+     - 0.130
+     - 0.0%
    * - repair buffers
      - 6,412
      - 3.957
      - 1.3%
-     - open
-     - open
+     - 3.478
+     - 1.1%
    * - port buffers
      - 235
      - 0.163
      - 0.1%
-     - open
-     - open
+     - 0.164
+     - 0.1%
    * - tap, fill, decap and spare cells
      - 85,442
      - 0.025
      - 0.0%
-     - open
-     - open
+     - 0.028
+     - 0.0%
    * - other
      - 0
      - 0.000
      - 0.0%
-     - open
-     - open
+     - 0.000
+     - 0.0%
    * - total
      - 102,201
      - 313.513
      - 100%
-     - open
+     - 302.657
      - 100%
 
 Slice
@@ -184,67 +185,67 @@ Slice
      - 13
      - 37.265
      - 53.4%
-     - open
-     - open
+     - 37.264
+     - 53.4%
    * - entry and rule memories, limits (13 x 2.0 mW)
      -
      - 26.000
      - 37.3%
-     - open
-     - open
+     - 26.000
+     - 37.3%
    * - clock network
      - 89
      - 0.949
      - 1.4%
-     - open
-     - open
+     - 1.055
+     - 1.5%
    * - sequential
      - 1,273
      - 1.546
      - 2.2%
-     - open
-     - open
+     - 1.554
+     - 2.2%
    * - combinational
      - 6,308
      - 0.694
      - 1.0%
-     - open
-     - open
+     - 0.705
+     - 1.0%
    * - hold buffers
      - 797
      - 0.244
      - 0.3%
-     - open
-     - open
+     - 0.228
+     - 0.3%
    * - repair buffers
      - 3,839
      - 2.908
      - 4.2%
-     - open
-     - open
+     - 2.776
+     - 4.0%
    * - port buffers
      - 155
      - 0.118
      - 0.2%
-     - open
-     - open
+     - 0.118
+     - 0.2%
    * - tap, fill, decap and spare cells
      - 48,047
      - 0.023
      - 0.0%
-     - open
-     - open
+     - 0.023
+     - 0.0%
    * - other
      - 0
      - 0.000
      - 0.0%
-     - open
-     - open
+     - 0.000
+     - 0.0%
    * - total
      - 60,521
      - 69.746
      - 100%
-     - open
+     - 69.722
      - 100%
 
 Outside the memories, the repair buffers draw more than the synthesized
@@ -381,12 +382,27 @@ comes from the 11,019 cycles without a key. In a stream of one key per
 cycle in which every key hits, exactly one memory is clocked in each cycle,
 and the saving is 3 x 2.690 = 8.07 mW.
 
+Measured saving
+---------------
+
+In release 1.3 the four action memories draw 1.122 mW of Liberty power
+against 11.307 mW in release 1.2, a saving of 10.19 mW that equals the
+estimate. The top's own cells draw 23.77 mW against 34.53 mW, and the top's
+total fell from 313.5 to 302.7 mW. Beside the memories, the top has 2,670
+fewer repair and hold buffers (0.58 mW less), since its flow no longer holds
+every pin to 200 ps of slew. The clock network of the top changed little
+(1.942 against 2.001 mW), the eight new gates included. The slice's total
+fell by 0.024 mW, from fewer hold and repair buffers (0.148 mW less) against
+a larger clock network (1.055 against 0.949 mW) in its new tree.
+
+The gates' timing, the memories' input hold at the gated clock and the hold
+buffers there are in Release 1.3 record, Action memory gates.
+
 Not checked
 -----------
 
-* The estimate was not run on a gated netlist. The gates' timing, the hold
-  of the memories' inputs at the gated clock and the new clock tree were not
-  looked at.
+* The estimate was made before the gates were built, and the measured
+  figure rests on the same workload.
 * The switching power of the wire and pin between each memory's leaf buffer
   and its clock pin (25 fF, about 10 uW a memory at 0.63 V) is left out of
   the saving.

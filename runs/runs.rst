@@ -415,3 +415,23 @@ rests on the typical-only memory views and is an estimate.
      - 0 (incremental)
      - 0
      - 194,164
+   * - release 1.3 whole build, slice: from RTL, pins of release 1.2, routed
+       ECO on its own extraction (make signoff on a clean clone, --record)
+     - e6c820d
+     - GDS, SIGNOFF PASS (29 checks, frozen among them); own checks pass
+     - +0.057
+     - 0
+     - +0.006
+     - 2 edges (cleared in detailed routing); ECO kept round 2 of 4
+     - 0
+     - 36,112
+   * - release 1.3 whole build, top (make signoff on a clean clone,
+       --record)
+     - e6c820d
+     - GDS, SIGNOFF PASS (30 checks, frozen among them); own checks pass
+     - +0.083
+     - 0
+     - +0.005
+     - 2 edges (cleared in detailed routing); ECO clean in round 0
+     - 0
+     - 194,164

@@ -1,6 +1,27 @@
 Sign-off of acl_slice
 =====================
 
+Release 1.3 built the slice again from RTL with release 1.2's pins and
+repaired it in the routed ECO on its own extraction (Release 1.3 record).
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit e6c820d,
+from an empty build folder and with an empty HOME, ended in SIGNOFF PASS,
+and the project's own checks of the slice passed::
+
+    PASS  lock, placement, grid, size, structure, macros, parasitics,
+          crossings, electrical, slack, design, corners, frozen, equiv, lvs,
+          rtl, clocks, exceptions, constrained, sdc, routing, gatesim,
+          power, ir, mutants, drc, goals, bench, coverage
+    N/A   antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS acl_slice: 29 passed
+
+    figures: setup +0.057 ns (SS), hold +0.006 ns (FF), 69.72 mW,
+             drop 0.33%, 12,624 placed cells, 776 hold buffers
+    frozen: ports, pins, pin_order and outline as in release 1.2
+    scan shift: PASS (2 chains, 701 cycles at 10 ns)
+    lef compare: size 185.76 x 194.4 um, 162 pins
+    lef compare: 130 pins have other shapes inside the outline than before
+    lef compare: PASS
+
 Release 1.2 patched the slice's release 1.1 layout in metal only (Release
 1.2 patch). ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of
 commit 4a0b7c1, from an empty build folder and with an empty HOME, rebuilt

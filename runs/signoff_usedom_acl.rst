@@ -1,6 +1,32 @@
 Sign-off of usedom_acl and flat timing
 ======================================
 
+Release 1.3 built the top again from RTL on the new slice's views, with
+release 1.2's pins, the action memories' clock gates, the routed ECO on its
+own extraction and the rail ends mended (Release 1.3 record). ``make
+signoff SIGNOFF_ARGS=--record`` on a clean clone of commit e6c820d ended in
+SIGNOFF PASS, and the make target in PASS with the own checks of both
+levels passed::
+
+    PASS  lock, placement, size, structure, grid, equiv, parasitics,
+          electrical, slack, frozen, corners, crossings, design,
+          constrained, clocks, exceptions, rtl, sdc, macros, lvs, power, ir,
+          routing, gatesim, mutants, drc, levels, goals, bench, coverage
+    N/A   antenna, rebuilt, faults, record
+    SIGNOFF PASS usedom_acl: 30 passed
+
+    figures: setup +0.083 ns (SS), hold +0.005 ns (FF), 302.7 mW,
+             drop 0.77%, 14,447 placed cells, 734 hold buffers
+    flat timing func SS setup: WNS 0.080 ns TNS 0.000 ns pass
+    flat timing func FF hold: WNS 0.005 ns TNS 0.000 ns pass
+    scan shift: PASS (16 chains, 701 cycles at 10 ns)
+    vt share flat: SLVT 4.3% of 64943 standard cells
+    sensor ir VDD: u_sensor/VDD drop 1.80 mV (0.29% of 0.63 V), at most 6.30 mV pass
+    sensor ir VSS: u_sensor/VSS drop 2.52 mV (0.40% of 0.63 V), at most 6.30 mV pass
+    pass rail_ends: 0 of 1530 cut rail ends without a stack at the end
+    pass clock_cells_on_stubs: 0 of 483 clock cells beyond a rail's last stack
+    base compare: PASS, 10 of 10 files as released
+
 Release 1.2 patched the top's release 1.1 layout in metal only, on the
 patched slice's views (Release 1.2 patch). ``make signoff
 SIGNOFF_ARGS=--record`` on a clean clone of commit 4a0b7c1, from an empty
