@@ -526,8 +526,8 @@ and Sign-off of usedom_acl and flat timing is the top's.
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37
-and bf60006, in the release 1.1 build of commit 362d4a9 and in the release
-1.2 build of commit 4a0b7c1 (Sign-off of acl_slice, Sign-off of usedom_acl
-and flat timing). The four-state simulation with keys after reset
+and bf60006, in the release 1.1 build of commit 362d4a9, in the release
+1.2 build of commit 4a0b7c1 and in the release 1.3 build of commit e6c820d
+(Sign-off of acl_slice, Sign-off of usedom_acl and flat timing). The four-state simulation with keys after reset
 (``make xcheck``) passed on the RTL of commit 9f34bab, where its broken
-variant was seen to fail, and on the release 1.2 RTL.
+variant was seen to fail, and on the release 1.2 and release 1.3 RTL.

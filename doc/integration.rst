@@ -385,8 +385,11 @@ drawn with a pin inside the outline, both of which follow the new routing.
 
 The action memories are now clocked only when they are read or written
 (Usedom-ACL design specification, Memories), which changes no port's timing.
-The power of both levels on the workload run, and the other measured figures
-of release 1.3, are in the Release 1.3 record. Release 1.2 can still be
+On the workload run the top draws 302.7 mW (313.5 mW in release 1.2), of
+which 278.9 mW are the four slices at 69.72 mW each, and the top's static
+drop is 0.77% (1.47%). These and the other measured figures of release 1.3
+are in the Release 1.3 record, and the power by class of cell in Power
+recovery of release 1.3. Release 1.2 can still be
 rebuilt from its commit (Usedom-ACL design specification, Release 1.3).
 
 Views and estimates
