@@ -228,7 +228,23 @@ Release runs
 ------------
 
 The release bars were applied to the same build, each in a folder of its
-own (see the README for their verdicts).
+own::
+
+    signoff run signoff/acl_slice.toml -j 8 --release
+    SIGNOFF PASS acl_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    signoff run signoff/usedom_acl.toml -j 8 --release
+    SIGNOFF PASS usedom_acl: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` then collected 42 files from the signed-off databases of
+both levels. The top's Liberty matched a timing run of the routed top within
+0.6 ps at each corner, and the slice budgets report found no negative margin
+in its 24 port groups (Slice port budgets, Flat timing of the hand-off,
+Sensor drop and interface timing of the hand-off). CI (``.ci/run``, which runs ``make ci``)
+passed on a clean clone of commit e6c820d with an empty HOME in 14 minutes,
+with the slice built through the whole flow, its routed netlist proved equal
+to the RTL, and release 1.2 rebuilt and equal to its checksums among its
+steps. The release commit is tagged ``v1.3``.
 
 Not checked
 -----------
