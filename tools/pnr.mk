@@ -86,7 +86,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed cts route release-1-2 finish final views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed equiv-routed cts route release-1-2 finish final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -136,6 +136,10 @@ PLACED_NETLIST ?= $(PNR_DIR)/place/placed.v
 equiv-placed:
 	test -f $(PLACED_NETLIST) || $(MAKE) --no-print-directory place LEVEL=$(LEVEL)
 	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PLACED_NETLIST)
+
+# the routed netlist against the RTL
+equiv-routed: final
+	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PNR_DIR)/final/final.v
 
 # clock tree, with timing repaired against the tree's own arrivals
 cts: place
