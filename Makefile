@@ -23,8 +23,7 @@ ci: model-test signoff-quick
 # the slice through the whole flow against its RTL, and release 1.2 rebuilt
 # from its commit and held to its checksums
 layout-check:
-	$(MAKE) --no-print-directory final LEVEL=acl_slice
-	$(MAKE) --no-print-directory eqcheck LEVEL=acl_slice EQCHECK_NETLIST=$(abspath $(BUILD))/acl_slice/final/final.v
+	$(MAKE) --no-print-directory equiv-routed LEVEL=acl_slice
 	$(MAKE) --no-print-directory release-compare
 
 test: ci
