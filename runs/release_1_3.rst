@@ -240,11 +240,12 @@ own::
 both levels. The top's Liberty matched a timing run of the routed top within
 0.6 ps at each corner, and the slice budgets report found no negative margin
 in its 24 port groups (Slice port budgets, Flat timing of the hand-off,
-Sensor drop and interface timing of the hand-off). CI (``.ci/run``, which runs ``make ci``)
-passed on a clean clone of commit e6c820d with an empty HOME in 14 minutes,
-with the slice built through the whole flow, its routed netlist proved equal
-to the RTL, and release 1.2 rebuilt and equal to its checksums among its
-steps. The release commit is tagged ``v1.3``.
+CI (``.ci/run``, which runs ``make ci``) passed on a clean clone of commit
+e6c820d with an empty HOME in 14 minutes, with the slice built through the
+whole flow, its routed netlist proved equal to the RTL, and release 1.2
+rebuilt and equal to its checksums among its steps. It passed again in 13
+minutes on commit 2ba5a48, which calls the routed slice's equivalence
+through a target of its own. The release commit is tagged ``v1.3``.
 
 Not checked
 -----------
