@@ -30,13 +30,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "clk_axi",
-      "period_ns": 2.0,
-      "target_ns": 2.0
+      "period_ns": 1.6,
+      "target_ns": 1.6
     },
     {
       "port": "clk_sensor",

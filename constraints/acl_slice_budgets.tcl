@@ -6,21 +6,21 @@
 # report both read this table.
 #
 # Each budget is set from flat timing of the top (the worst of the four
-# slice copies, SS for -max and FF for -min) with a margin of 100 ps in func
+# slice copies, SS for -max and FF for -min) with a margin of 80 ps in func
 # and 500 ps in shift for setup, and 30 ps for hold. An output keeps its
 # -max where the top's setup margin is larger than that.
 set acl_slice_budgets {
-  func  rst_core_n  input   690    0
-  func  req_valid   input   550    0
-  func  req_write   input   550  -10
-  func  req_half    input   530  -10
-  func  req_macro*  input   580  -10
-  func  req_group*  input   650    0
-  func  req_data*   input   570  -30
-  func  scan_in*    input   350  -10
-  func  rsp_hit     output  500  -30
-  func  rsp_index*  output  500  -70
-  func  scan_out*   output  500    0
+  func  rst_core_n  input   660  140
+  func  req_valid   input   460   10
+  func  req_write   input   450   20
+  func  req_half    input   460   20
+  func  req_macro*  input   530   20
+  func  req_group*  input   580   40
+  func  req_data*   input   510   10
+  func  scan_in*    input   280  -10
+  func  rsp_hit     output  430  -50
+  func  rsp_index*  output  430  -70
+  func  scan_out*   output  400    0
 
   shift rst_core_n  input  4600    0
   shift req_valid   input  3000    0

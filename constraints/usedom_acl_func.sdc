@@ -1,8 +1,8 @@
 # core and bus clocks
 # clk_axi comes from the source of clk_core and rises with every other core
 # edge, so both start at time zero and paths between them are timed as usual
-create_clock -name clk_core -period 1000 -waveform {0 500} [get_ports clk_core]
-create_clock -name clk_axi -period 2000 -waveform {0 1000} [get_ports clk_axi]
+create_clock -name clk_core -period 800 -waveform {0 400} [get_ports clk_core]
+create_clock -name clk_axi -period 1600 -waveform {0 800} [get_ports clk_axi]
 
 # sensor clock
 create_clock -name clk_sensor -period 8000 -waveform {0 4000} [get_ports clk_sensor]
@@ -38,19 +38,19 @@ set axi_outside [at_mean_arrival clk_axi]
 set sensor_outside [at_mean_arrival clk_sensor]
 
 # key interface
-set_input_delay {*}$core_outside -max 400 [get_ports key_*]
+set_input_delay {*}$core_outside -max 320 [get_ports key_*]
 set_input_delay {*}$core_outside -min 0 [get_ports key_*]
 
 # result interface
-set_output_delay {*}$core_outside -max 450 [get_ports res_*]
+set_output_delay {*}$core_outside -max 360 [get_ports res_*]
 set_output_delay {*}$core_outside -min 0 [get_ports res_*]
 
 # AXI4-Lite
 set axi_inputs [get_ports -filter {direction == input} s_axi_*]
 set axi_outputs [get_ports -filter {direction == output} s_axi_*]
-set_input_delay {*}$axi_outside -max 1000 $axi_inputs
+set_input_delay {*}$axi_outside -max 800 $axi_inputs
 set_input_delay {*}$axi_outside -min 0 $axi_inputs
-set_output_delay {*}$axi_outside -max 1000 $axi_outputs
+set_output_delay {*}$axi_outside -max 800 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # alarm
@@ -62,7 +62,7 @@ set_output_delay {*}$sensor_outside -min 0 [get_ports sensor_alarm]
 # the pin has no clock. The wire to the synchronizer is held to one core period
 # and its hold check is dropped, since the second stage removes metastability.
 foreach reset {rst_core_n rst_axi_n rst_sensor_n} {
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports $reset] -to [all_registers -async_pins]
+  set_max_delay 800 -ignore_clock_latency -from [get_ports $reset] -to [all_registers -async_pins]
   set_false_path -hold -from [get_ports $reset] -to [all_registers -async_pins]
 }
 
@@ -71,21 +71,21 @@ foreach reset {rst_core_n rst_axi_n rst_sensor_n} {
 # handshakes with two-flop synchronizers, and the clocks are asynchronous. Each
 # direction is held to one core period, so that held data settles well within
 # the two sensor cycles of the synchronizer, and hold is not checked.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sensor]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_sensor]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sensor]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_sensor] -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_sensor] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_sensor] -to [get_clocks clk_core]
 
 # scan chains: 0 to 13 on the core clock, 14 on the bus clock, 15 on the sensor clock
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$core_outside -max 400 $core_scan_in
+set_input_delay {*}$core_outside -max 320 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
-set_output_delay {*}$core_outside -max 450 $core_scan_out
+set_output_delay {*}$core_outside -max 360 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[14]}]
+set_input_delay {*}$axi_outside -max 800 [get_ports {scan_in[14]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[14]}]
-set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[14]}]
+set_output_delay {*}$axi_outside -max 800 [get_ports {scan_out[14]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[14]}]
 set_input_delay {*}$sensor_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$sensor_outside -min 0 [get_ports {scan_in[15]}]
