@@ -16,10 +16,11 @@ module acl_action_store
   input  logic                                         read_a1,
   input  logic [1:0]                                   slice,
 
-  // words and hits (A2)
-  output logic [SLICES-1:0]                            hit_a2,
-  output logic [SLICES-1:0][SLICE_INDEX_BITS-1:0]      index_a2,
-  output logic [SLICES-1:0][ACTION_WORD_BITS-1:0]      word_a2,
+  // lowest slice with a hit, its index and its word (A2)
+  output logic                                         hit_a2,
+  output logic [1:0]                                   winner_a2,
+  output logic [SLICE_INDEX_BITS-1:0]                  index_a2,
+  output logic [ACTION_WORD_BITS-1:0]                  word_a2,
   output logic [ACTION_WORD_BITS-1:0]                  action_read
 );
 
@@ -78,24 +79,39 @@ module acl_action_store
   // hit and index beside the read (A1)
   logic [SLICES-1:0]                       hit_a1;
   logic [SLICES-1:0][SLICE_INDEX_BITS-1:0] index_a1;
+  logic [1:0]                              winner_a1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hit_a1 <= '0;
-      hit_a2 <= '0;
+      hit_a2 <= 1'b0;
     end else begin
       hit_a1 <= hit_r2;
-      hit_a2 <= hit_a1;
+      hit_a2 <= |hit_a1;
+    end
+  end
+
+  always_comb begin
+    winner_a1 = 2'd3;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (hit_a1[s]) begin
+        winner_a1 = 2'(s);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     index_a1 <= address_r2;
-    index_a2 <= index_a1;
+    winner_a2 <= winner_a1;
+    index_a2 <= index_a1[winner_a1];
   end
 
-  // words, taken only from a memory that was read
-  logic [SLICES-1:0] enable_a1;
+  // The word of the memory that was read is chosen before A2, so that the
+  // resolve stage carries only SEC-DED. At most one memory is read in a
+  // slot: the lowest slice with a hit, or the target of an action operation.
+  logic [SLICES-1:0]           enable_a1;
+  logic [ACTION_WORD_BITS-1:0] word_a1;
+  logic                        word_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,19 +121,22 @@ module acl_action_store
     end
   end
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_word
-    logic word_clk;
-
-    acl_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (enable_a1[s]),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      word_a2[s] <= read_data[s];
+  always_comb begin
+    word_a1 = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      word_a1 = word_a1 | (read_data[s] & {ACTION_WORD_BITS{enable_a1[s]}});
     end
+  end
+
+  acl_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (|enable_a1),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_a2 <= word_a1;
   end
 
   // ACTION_READ and ACTION_READ_CHECK

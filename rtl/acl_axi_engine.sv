@@ -28,7 +28,7 @@ module acl_axi_engine
   // access to the core register file
   output logic                request,
   output logic                request_write,
-  output logic [13:0]         request_address,
+  output logic [REGISTER_SLOTS-1:0] request_select,
   output logic [31:0]         request_data,
   output logic [3:0]          request_strobe,
   input  logic                ack,
@@ -66,8 +66,8 @@ module acl_axi_engine
   logic        write_valid;
   logic        read_valid;
   logic        response_slverr;
-  logic [13:0] write_address;
-  logic [13:0] read_address;
+  logic [REGISTER_SLOTS-1:0] write_select;
+  logic [REGISTER_SLOTS-1:0] read_select;
   logic [31:0] read_data;
 
   // handshakes, closed while a transfer is served
@@ -152,16 +152,18 @@ module acl_axi_engine
   assign s_axi_rvalid = shown & read_valid;
 
   // held address, data and response
+  // The address is decoded to its register slot when it is taken, so that
+  // the core side only ANDs and ORs registers inside its own cycle.
   always_ff @(posedge clk) begin
     if (address_take) begin
-      write_address <= s_axi_awaddr[15:2];
+      write_select <= register_select(s_axi_awaddr[15:2]);
     end
     if (data_take) begin
       request_data <= s_axi_wdata;
       request_strobe <= s_axi_wstrb;
     end
     if (read_take) begin
-      read_address <= s_axi_araddr[15:2];
+      read_select <= register_select(s_axi_araddr[15:2]);
     end
     if (start_write || start_read) begin
       request_write <= start_write;
@@ -171,7 +173,7 @@ module acl_axi_engine
     end
   end
 
-  assign request_address = request_write ? write_address : read_address;
+  assign request_select = request_write ? write_select : read_select;
   // responses read as zero while their valid is low
   assign s_axi_bresp = {response_slverr & s_axi_bvalid, 1'b0};
   assign s_axi_rresp = {response_slverr & s_axi_rvalid, 1'b0};
@@ -183,8 +185,7 @@ module acl_axi_engine
     logic        load;
     logic [31:0] value;
 
-    assign load = active & done & request_write & response_staging
-                & ({~write_address[2], write_address[1:0]} == 3'(k));
+    assign load = active & done & request_write & response_staging & write_select[4 + k];
 
     acl_clock_gate u_gate (
       .clk         (clk),

@@ -54,6 +54,23 @@ module acl_key_broadcast
                  : half_t1 ? staging[ROW_BITS-1:KEY_BITS]
                  : staging[KEY_BITS-1:0];
 
+  // group extraction at the centre (T1 to B1), from the key alone, since a
+  // row slot takes its row as the group instead
+  logic [SLICES-1:0][GROUP_BITS-1:0] group_t1;
+  logic [SLICES-1:0][GROUP_BITS-1:0] group_b1;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_extract
+    acl_group_extract u_extract (
+      .key     (key_t1),
+      .selects (selects[s]),
+      .group   (group_t1[s])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    group_b1 <= group_t1;
+  end
+
   // first hop (B1), one copy for each half of the strip
   logic [SIDES-1:0]                  lookup_b1;
   logic [SIDES-1:0]                  write_b1;
@@ -83,20 +100,13 @@ module acl_key_broadcast
     end
   end
 
-  // second hop (B2) with group extraction
+  // second hop (B2)
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int SIDE = s / SIDES;
 
-    logic                  target;
-    logic [GROUP_BITS-1:0] group;
+    logic target;
 
     assign target = write_b1[SIDE] & (target_b1[SIDE] == 1'(s % SIDES));
-
-    acl_group_extract u_extract (
-      .key     (data_b1[SIDE]),
-      .selects (selects[s]),
-      .group   (group)
-    );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -111,7 +121,7 @@ module acl_key_broadcast
     always_ff @(posedge clk) begin
       req_half[s] <= half_b1[SIDE];
       req_macro[s] <= macro_b1[SIDE];
-      req_group[s] <= write_b1[SIDE] ? row_b1[SIDE] : group;
+      req_group[s] <= write_b1[SIDE] ? row_b1[SIDE] : group_b1[s];
       req_data[s] <= data_b1[SIDE];
     end
   end

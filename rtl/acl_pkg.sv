@@ -35,4 +35,16 @@ package acl_pkg;
   localparam logic [1:0] OP_ACTION_WRITE = 2'd2;
   localparam logic [1:0] OP_ACTION_READ = 2'd3;
 
+  // register slots, one for each mapped word: words 0x00 to 0x0B, then 0x10 to 0x23
+  localparam int REGISTER_SLOTS = 32;
+
+  function automatic logic [REGISTER_SLOTS-1:0] register_select(input logic [13:0] address);
+    register_select = '0;
+    if (address < 14'h00C) begin
+      register_select[address[4:0]] = 1'b1;
+    end else if ((address >= 14'h010) && (address <= 14'h023)) begin
+      register_select[address[5:0] - 6'd4] = 1'b1;
+    end
+  endfunction
+
 endpackage

@@ -9,7 +9,7 @@ module acl_regfile
   input  logic                                               axi_rst_n,
   input  logic                                               request,
   input  logic                                               request_write,
-  input  logic [13:0]                                        request_address,
+  input  logic [REGISTER_SLOTS-1:0]                          request_select,
   input  logic [31:0]                                        request_data,
   input  logic [3:0]                                         request_strobe,
   output logic                                               ack,
@@ -49,26 +49,29 @@ module acl_regfile
   input  logic [31:0]                                        sensor_status
 );
 
-  // word addresses
-  localparam logic [5:0] CONTROL = 6'h00;
-  localparam logic [5:0] STATUS = 6'h01;
-  localparam logic [5:0] COMMIT = 6'h02;
-  localparam logic [5:0] INFO = 6'h03;
-  localparam logic [5:0] STAGING_FIRST = 6'h04;
-  localparam logic [5:0] STAGING_LAST = 6'h0B;
-  localparam logic [5:0] EXTRACT_FIRST = 6'h10;
-  localparam logic [5:0] DEFAULT_ACTION = 6'h18;
-  localparam logic [5:0] ERROR_ACTION = 6'h19;
-  localparam logic [5:0] ACTION_READ = 6'h1A;
-  localparam logic [5:0] ACTION_READ_CHECK = 6'h1B;
-  localparam logic [5:0] ECC_CORRECTED = 6'h1C;
-  localparam logic [5:0] ECC_UNCORRECTABLE = 6'h1D;
-  localparam logic [5:0] ECC_LAST_INDEX = 6'h1E;
-  localparam logic [5:0] ECC_INJECT = 6'h1F;
-  localparam logic [5:0] SENSOR_CONTROL = 6'h20;
-  localparam logic [5:0] SENSOR_THRESHOLD = 6'h21;
-  localparam logic [5:0] SENSOR_CODES = 6'h22;
-  localparam logic [5:0] SENSOR_STATUS = 6'h23;
+  // register slots (word address, less 4 from EXTRACT on)
+  localparam int CONTROL = 0;
+  localparam int STATUS = 1;
+  localparam int COMMIT = 2;
+  localparam int INFO = 3;
+  localparam int STAGING_FIRST = 4;
+  localparam int STAGING_LAST = 11;
+  localparam int EXTRACT_FIRST = 12;
+  localparam int DEFAULT_ACTION = 20;
+  localparam int ERROR_ACTION = 21;
+  localparam int ACTION_READ = 22;
+  localparam int ACTION_READ_CHECK = 23;
+  localparam int ECC_CORRECTED = 24;
+  localparam int ECC_UNCORRECTABLE = 25;
+  localparam int ECC_LAST_INDEX = 26;
+  localparam int ECC_INJECT = 27;
+  localparam int SENSOR_CONTROL = 28;
+  localparam int SENSOR_THRESHOLD = 29;
+  localparam int SENSOR_CODES = 30;
+  localparam int SENSOR_STATUS = 31;
+
+  localparam logic [REGISTER_SLOTS-1:0] WRITABLE = 32'hBF3F_FFF5;
+  localparam logic [REGISTER_SLOTS-1:0] SENSOR = 32'hF000_0000;
 
   localparam logic [31:0] INFO_VALUE = {20'd0, 4'(SLICES), 4'd0, 4'(ENTRIES)};
   localparam int EXTRACT_WORDS = 2 * SLICES;
@@ -82,118 +85,63 @@ module acl_regfile
   logic [EXTRACT_WORDS-1:0][31:0]             extract_word;
 
   // access decode
-  logic                         access;
-  logic [5:0]                   word;
-  logic                         mapped;
-  logic                         writable;
-  logic                         refused;
-  logic                         staging_access;
-  logic                         error;
-  logic [31:0]                  read_value;
-  logic [1:0]                   commit_operation;
-  logic [3:0]                   commit_macro;
-  logic [ROW_BITS/32-1:0][31:0] staging_words;
+  logic                                   access;
+  logic                                   mapped;
+  logic                                   writable;
+  logic                                   refused;
+  logic                                   staging_access;
+  logic                                   commit_refused;
+  logic                                   error;
+  logic [REGISTER_SLOTS-1:0][31:0]        slot_value;
+  logic [31:0]                            read_value;
+  logic [1:0]                             commit_operation;
+  logic [3:0]                             commit_macro;
 
   assign access = rst_n & request & axi_rst_n & ~ack;
-  assign word = request_address[5:0];
   assign commit_operation = request_data[1:0];
   assign commit_macro = request_data[7:4];
-  assign staging_access = (word >= STAGING_FIRST) && (word <= STAGING_LAST);
-  assign staging_words = staging;
+  assign staging_access = |request_select[STAGING_LAST:STAGING_FIRST];
+  assign mapped = |request_select;
+  assign writable = |(request_select & WRITABLE);
+  assign commit_refused = pending | (commit_operation == 2'd0)
+                        | ((commit_operation == OP_ROW_LOAD) & (commit_macro > 4'(MACROS - 1)));
+  assign refused = (request_write & staging_access & pending)
+                 | (request_write & request_select[COMMIT] & commit_refused)
+                 | (sensor_down & |(request_select & SENSOR));
+
+  // read values by slot
+  assign slot_value[CONTROL] = {31'd0, enable};
+  assign slot_value[STATUS] = {30'd0, sensor_down, pending};
+  assign slot_value[COMMIT] = '0;
+  assign slot_value[INFO] = INFO_VALUE;
+  assign slot_value[STAGING_LAST:STAGING_FIRST] = staging;
+  assign slot_value[EXTRACT_FIRST+EXTRACT_WORDS-1:EXTRACT_FIRST] = extract_word;
+  assign slot_value[DEFAULT_ACTION] = default_action;
+  assign slot_value[ERROR_ACTION] = error_action;
+  assign slot_value[ACTION_READ] = action_read[ACTION_BITS-1:0];
+  assign slot_value[ACTION_READ_CHECK] = {25'd0, action_read[ACTION_WORD_BITS-1:ACTION_BITS]};
+  assign slot_value[ECC_CORRECTED] = {16'd0, corrected_count};
+  assign slot_value[ECC_UNCORRECTABLE] = {16'd0, uncorrectable_count};
+  assign slot_value[ECC_LAST_INDEX] = {last_valid, 14'd0, last_uncorrectable, 3'd0, last_index};
+  assign slot_value[ECC_INJECT] = {16'd0, inject_enable_b, 1'b0, inject_position_b, inject_enable_a, 1'b0, inject_position_a};
+  assign slot_value[SENSOR_CONTROL] = sensor_control;
+  assign slot_value[SENSOR_THRESHOLD] = sensor_threshold;
+  assign slot_value[SENSOR_CODES] = sensor_codes;
+  assign slot_value[SENSOR_STATUS] = sensor_status;
 
   always_comb begin
-    mapped = 1'b1;
-    writable = 1'b0;
-    refused = 1'b0;
     read_value = '0;
-    if (request_address[13:6] != '0) begin
-      mapped = 1'b0;
-    end else if (staging_access) begin
-      writable = 1'b1;
-      refused = request_write & pending;
-      read_value = staging_words[{~word[2], word[1:0]}];
-    end else if (word[5:3] == EXTRACT_FIRST[5:3]) begin
-      writable = 1'b1;
-      read_value = extract_word[word[2:0]];
-    end else begin
-      case (word)
-        CONTROL: begin
-          writable = 1'b1;
-          read_value = {31'd0, enable};
-        end
-        STATUS: begin
-          read_value = {30'd0, sensor_down, pending};
-        end
-        COMMIT: begin
-          writable = 1'b1;
-          refused = request_write & (pending | (commit_operation == 2'd0)
-                                     | ((commit_operation == OP_ROW_LOAD) & (commit_macro > 4'(MACROS - 1))));
-        end
-        INFO: begin
-          read_value = INFO_VALUE;
-        end
-        DEFAULT_ACTION: begin
-          writable = 1'b1;
-          read_value = default_action;
-        end
-        ERROR_ACTION: begin
-          writable = 1'b1;
-          read_value = error_action;
-        end
-        ACTION_READ: begin
-          read_value = action_read[ACTION_BITS-1:0];
-        end
-        ACTION_READ_CHECK: begin
-          read_value = {25'd0, action_read[ACTION_WORD_BITS-1:ACTION_BITS]};
-        end
-        ECC_CORRECTED: begin
-          writable = 1'b1;
-          read_value = {16'd0, corrected_count};
-        end
-        ECC_UNCORRECTABLE: begin
-          writable = 1'b1;
-          read_value = {16'd0, uncorrectable_count};
-        end
-        ECC_LAST_INDEX: begin
-          writable = 1'b1;
-          read_value = {last_valid, 14'd0, last_uncorrectable, 3'd0, last_index};
-        end
-        ECC_INJECT: begin
-          writable = 1'b1;
-          read_value = {16'd0, inject_enable_b, 1'b0, inject_position_b, inject_enable_a, 1'b0, inject_position_a};
-        end
-        SENSOR_CONTROL: begin
-          writable = 1'b1;
-          refused = sensor_down;
-          read_value = sensor_control;
-        end
-        SENSOR_THRESHOLD: begin
-          writable = 1'b1;
-          refused = sensor_down;
-          read_value = sensor_threshold;
-        end
-        SENSOR_CODES: begin
-          refused = sensor_down;
-          read_value = sensor_codes;
-        end
-        SENSOR_STATUS: begin
-          writable = 1'b1;
-          refused = sensor_down;
-          read_value = sensor_status;
-        end
-        default: begin
-          mapped = 1'b0;
-        end
-      endcase
+    for (int slot = 0; slot < REGISTER_SLOTS; slot++) begin
+      read_value = read_value | (slot_value[slot] & {32{request_select[slot]}});
     end
   end
 
   assign error = ~mapped | refused | (request_write & (~writable | (request_strobe != 4'hF)));
 
-  // write strobes, one for each mapped word
-  logic [63:0] write_to;
+  // write strobes, one for each slot
+  logic [REGISTER_SLOTS-1:0] write_to;
 
-  assign write_to = (access & request_write & ~error) ? (64'd1 << word) : '0;
+  assign write_to = (access & request_write & ~error) ? request_select : '0;
   assign commit = write_to[COMMIT];
   assign sensor_control_write = write_to[SENSOR_CONTROL];
   assign sensor_threshold_write = write_to[SENSOR_THRESHOLD];
@@ -247,7 +195,7 @@ module acl_regfile
 
     acl_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write_to[EXTRACT_FIRST + 6'(k)] | ~rst_n),
+      .enable      (write_to[EXTRACT_FIRST + k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (extract_clk)
     );

@@ -7,9 +7,10 @@ module acl_resolve
   // key, hits and words (A2)
   input  logic                                         valid_a2,
   input  logic [TAG_BITS-1:0]                          tag_a2,
-  input  logic [SLICES-1:0]                            hit_a2,
-  input  logic [SLICES-1:0][SLICE_INDEX_BITS-1:0]      index_a2,
-  input  logic [SLICES-1:0][ACTION_WORD_BITS-1:0]      word_a2,
+  input  logic                                         hit_a2,
+  input  logic [1:0]                                   winner_a2,
+  input  logic [SLICE_INDEX_BITS-1:0]                  index_a2,
+  input  logic [ACTION_WORD_BITS-1:0]                  word_a2,
 
   // actions for a miss and an uncorrectable word
   input  logic [ACTION_BITS-1:0]                       default_action,
@@ -28,28 +29,13 @@ module acl_resolve
   output logic [TAG_BITS-1:0]                          res_tag
 );
 
-  // lowest slice with a hit
-  logic       hit;
-  logic [1:0] winner;
-
-  always_comb begin
-    winner = 2'd3;
-    for (int s = SLICES - 1; s >= 0; s--) begin
-      if (hit_a2[s]) begin
-        winner = 2'(s);
-      end
-    end
-  end
-
-  assign hit = |hit_a2;
-
-  // sec-ded on the winning word
+  // sec-ded on the word of the lowest slice with a hit
   logic [ACTION_BITS-1:0] data;
   logic                   corrected;
   logic                   uncorrectable;
 
   acl_secded_decode u_decode (
-    .word          (word_a2[winner]),
+    .word          (word_a2),
     .data          (data),
     .corrected     (corrected),
     .uncorrectable (uncorrectable)
@@ -58,13 +44,13 @@ module acl_resolve
   // action choice
   logic [ACTION_BITS-1:0] action;
 
-  assign action = !hit ? default_action
+  assign action = !hit_a2 ? default_action
                 : uncorrectable ? error_action
                 : data;
 
-  assign error_index = {winner, index_a2[winner]};
-  assign count_corrected = hit & corrected;
-  assign count_uncorrectable = hit & uncorrectable;
+  assign error_index = {winner_a2, index_a2};
+  assign count_corrected = hit_a2 & corrected;
+  assign count_uncorrectable = hit_a2 & uncorrectable;
 
   // output registers, zero while no result
   logic present;
@@ -82,8 +68,8 @@ module acl_resolve
   end
 
   always_ff @(posedge clk) begin
-    res_hit <= present & hit;
-    res_rule <= (present & hit) ? error_index : '0;
+    res_hit <= present & hit_a2;
+    res_rule <= (present & hit_a2) ? error_index : '0;
     res_action <= present ? action : '0;
     res_tag <= present ? tag_a2 : '0;
   end

@@ -81,8 +81,12 @@ module acl_write_sequencer
   end
 
   // slot claims
+  // A row slot is claimed into T1 by the key pins, so whether a row half is
+  // waiting is held in a register of its own and the claim is one gate.
+  logic row_waiting;
+
   assign claim = (slots != 2'd0) & ~key_valid;
-  assign claim_row = claim & (operation == OP_ROW_LOAD);
+  assign claim_row = row_waiting & ~key_valid;
   assign claim_action = claim & (operation != OP_ROW_LOAD);
   assign claim_write = operation == OP_ACTION_WRITE;
   assign claim_half = slots == 2'd1;
@@ -102,6 +106,16 @@ module acl_write_sequencer
       if (claim) begin
         slots <= slots - 2'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_waiting <= 1'b0;
+    end else if (commit) begin
+      row_waiting <= commit_operation == OP_ROW_LOAD;
+    end else if (claim && (slots == 2'd1)) begin
+      row_waiting <= 1'b0;
     end
   end
 

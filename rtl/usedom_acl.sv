@@ -83,7 +83,7 @@ module usedom_acl
   // bus engine and staging (AXI domain)
   logic                request;
   logic                request_write;
-  logic [13:0]         request_address;
+  logic [REGISTER_SLOTS-1:0] request_select;
   logic [31:0]         request_data;
   logic [3:0]          request_strobe;
   logic                ack;
@@ -116,7 +116,7 @@ module usedom_acl
     .s_axi_rready     (s_axi_rready),
     .request          (request),
     .request_write    (request_write),
-    .request_address  (request_address),
+    .request_select   (request_select),
     .request_data     (request_data),
     .request_strobe   (request_strobe),
     .ack              (ack),
@@ -157,7 +157,7 @@ module usedom_acl
     .axi_rst_n              (axi_rst_n),
     .request                (request),
     .request_write          (request_write),
-    .request_address        (request_address),
+    .request_select         (request_select),
     .request_data           (request_data),
     .request_strobe         (request_strobe),
     .ack                    (ack),
@@ -379,9 +379,10 @@ module usedom_acl
   );
 
   // action memories (A1, A2)
-  logic [SLICES-1:0]                       hit_a2;
-  logic [SLICES-1:0][SLICE_INDEX_BITS-1:0] index_a2;
-  logic [SLICES-1:0][ACTION_WORD_BITS-1:0] word_a2;
+  logic                        hit_a2;
+  logic [1:0]                  winner_a2;
+  logic [SLICE_INDEX_BITS-1:0] index_a2;
+  logic [ACTION_WORD_BITS-1:0] word_a2;
 
   acl_action_store u_actions (
     .clk         (clk_core),
@@ -395,6 +396,7 @@ module usedom_acl
     .read_a1     (read_a1),
     .slice       (operation_slice),
     .hit_a2      (hit_a2),
+    .winner_a2   (winner_a2),
     .index_a2    (index_a2),
     .word_a2     (word_a2),
     .action_read (action_read)
@@ -407,6 +409,7 @@ module usedom_acl
     .valid_a2            (valid_a2),
     .tag_a2              (tag_a2),
     .hit_a2              (hit_a2),
+    .winner_a2           (winner_a2),
     .index_a2            (index_a2),
     .word_a2             (word_a2),
     .default_action      (default_action),
