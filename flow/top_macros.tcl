@@ -89,7 +89,9 @@ while {[llength $queue]} {
 }
 
 # The first stage (T1) and the extract selects keep to the south band at
-# the centre, by the key pins and the extractors' spine. The bus engine,
+# the centre, by the key pins and the extractors' spine. The claimed row slot
+# (row_t1, half_t1) stays with the write sequencer, because the claim is
+# decided there from key_valid and the south band only reads it a cycle later. The bus engine,
 # staging, register file, sequencer, tag line, action store, resolve and
 # sensor logic keep to the north half of the centre, by the result pins.
 # The B1 stage keeps to the column between the pairs, between the two.
@@ -106,7 +108,7 @@ proc sequential {inst} {
 proc area_of {inst} {
   set name [plain_name $inst]
   set unit [lindex [split $name .] 0]
-  if {[string match *_t1* $name] || [string match u_registers.g_extract* $name]} {
+  if {([string match *_t1* $name] && $unit ne "u_tag_line") || [string match u_registers.g_extract* $name]} {
     return first
   }
   if {[string match u_broadcast.*_b1* $name]} {
