@@ -13,6 +13,15 @@ RELEASE_1_1_COMMIT = 1be12e67b2fb09d186eb4deda7c525243dd1d9f3
 RELEASE_1_2_COMMIT = 718da8a4bc5678c8afac1e1717722d2c9182420e
 RELEASE_1_2_DIR = $(PNR_BUILD)/release_1_2
 
+# release 1.3, the 1.0 GHz grade
+RELEASE_1_3_COMMIT = e6c820d5665f45ceb9a32822fc2021906df679f0
+RELEASE_1_3_DIR = $(PNR_BUILD)/release_1_3
+
+# The release 1.3 rebuild runs at the 8 threads that its checksums were
+# taken at, because the router's threaded stages need not repeat a layout
+# exactly at another count.
+RELEASE_THREADS = 8
+
 # The stock flow reruns synthesis on every call unless its outputs are
 # declared old with -o, so the netlist and SDC are copied in by hand.
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -86,7 +95,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed equiv-routed cts route release-1-2 finish final views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed equiv-routed cts route release-1-2 release-1-3 finish final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -161,12 +170,12 @@ route: cts
 
 # A release's tree, built in an environment of its own so that no setting
 # of this tree leaks in.
-# $(call release_build,COMMIT,FOLDER OF THE TREE,BUILD FOLDER)
+# $(call release_build,COMMIT,FOLDER OF THE TREE,BUILD FOLDER[,THREADS])
 define release_build
 	mkdir -p $(2)/tree && git -C $(CURDIR) archive $(1) | tar -x -C $(2)/tree && \
 	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
 		PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
-		make -C $(2)/tree final LEVEL=usedom_acl BUILD=$(3) PNR_THREADS=$(PNR_THREADS) \
+		make -C $(2)/tree final LEVEL=usedom_acl BUILD=$(3) PNR_THREADS=$(or $(4),$(PNR_THREADS)) \
 		> $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }; \
 	echo $(1) > $(2)/commit
 endef
@@ -179,6 +188,15 @@ release-1-2:
 		rm -rf $(RELEASE_1_2_DIR) && \
 		$(call release_build,$(RELEASE_1_1_COMMIT),$(RELEASE_1_2_DIR)/build/release_1_1,$(RELEASE_1_2_DIR)/build/release_1_1/build) && \
 		$(call release_build,$(RELEASE_1_2_COMMIT),$(RELEASE_1_2_DIR),$(RELEASE_1_2_DIR)/build); \
+	fi
+
+# Both levels of release 1.3. Its pins come from committed tables, so it
+# needs no earlier release.
+release-1-3:
+	if [ "$$(cat $(RELEASE_1_3_DIR)/commit 2>/dev/null)" != $(RELEASE_1_3_COMMIT) ] || \
+			! test -f $(RELEASE_1_3_DIR)/build/usedom_acl/final/final.def; then \
+		rm -rf $(RELEASE_1_3_DIR) && \
+		$(call release_build,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEASE_1_3_DIR)/build,$(RELEASE_THREADS)); \
 	fi
 
 # fill, the final report and the stream of the routed level
