@@ -20,7 +20,7 @@ ci: model-test signoff-quick
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
 
-# the slice through the whole flow against its RTL, and release 1.2 rebuilt
+# the slice through the whole flow against its RTL, and release 1.3 rebuilt
 # from its commit and held to its checksums
 layout-check:
 	$(MAKE) --no-print-directory equiv-routed LEVEL=acl_slice

@@ -8,31 +8,34 @@
 # Each budget is set from flat timing of the top (the worst of the four
 # slice copies, SS for -max and FF for -min) with a margin of 80 ps in func
 # and 500 ps in shift for setup, and 30 ps for hold. An output keeps its
-# -max where the top's setup margin is larger than that.
+# -max where the top's setup margin is larger than that. An input's minimum
+# is the same in both modes, since its earliest arrival does not depend on
+# the period, and it is positive where the top delivers late enough, so the
+# slice is not padded for hold that the flat design does not need.
 set acl_slice_budgets {
-  func  rst_core_n  input   660  140
-  func  req_valid   input   460   10
-  func  req_write   input   450   20
-  func  req_half    input   460   20
-  func  req_macro*  input   530   20
-  func  req_group*  input   580   40
-  func  req_data*   input   510   10
+  func  rst_core_n  input   580  120
+  func  req_valid   input   430   10
+  func  req_write   input   430   20
+  func  req_half    input   450   20
+  func  req_macro*  input   510   10
+  func  req_group*  input   520   30
+  func  req_data*   input   540   10
   func  scan_in*    input   280  -10
-  func  rsp_hit     output  430  -50
-  func  rsp_index*  output  430  -70
+  func  rsp_hit     output  490  -70
+  func  rsp_index*  output  430  -90
   func  scan_out*   output  400    0
 
   shift rst_core_n  input  4600    0
-  shift req_valid   input  3000    0
-  shift req_write   input  3000  -10
-  shift req_half    input  3000  -10
-  shift req_macro*  input  3000  -10
-  shift req_group*  input  3000    0
-  shift req_data*   input  3000  -30
+  shift req_valid   input  3000   10
+  shift req_write   input  3000   20
+  shift req_half    input  3000   20
+  shift req_macro*  input  3000   10
+  shift req_group*  input  3000   30
+  shift req_data*   input  3000   10
   shift scan_en     input  5200    0
   shift scan_in*    input  4500  -10
-  shift rsp_hit     output 3000  -30
-  shift rsp_index*  output 3000  -70
+  shift rsp_hit     output 3000  -70
+  shift rsp_index*  output 3000  -90
   shift scan_out*   output 4500    0
 
   flow  scan_en     input   350    0

@@ -13,7 +13,7 @@ OWN_STAGE ?= final
 
 # Every level is judged even when an earlier step failed, so that one run
 # shows all the work left. The slice goes first because the top's run reads its verdict.
-signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def) release-1-2
+signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def) release-1-3
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff:$$level"; \
@@ -132,7 +132,7 @@ memory-timing: export MEMORY_TOP = usedom_acl
 memory-timing: export MEMORY_CLOCK = clk_core
 memory-timing: export MEMORY_MACROS = $(foreach slice,0 1 2 3,u_actions.u_action$(slice).u_macro)
 memory-timing: export MEMORY_CLOCK_GATES = $(foreach slice,0 1 2 3,u_actions.g_memory_clock[$(slice)].u_gate.u_cell)
-memory-timing: export MEMORY_WORD_GATES = $(foreach slice,0 1 2 3,u_actions.g_word[$(slice)].u_gate.u_cell)
+memory-timing: export MEMORY_WORD_GATES = u_actions.u_word_gate.u_cell
 memory-timing: export MEMORY_NETLIST = $(call netlist_routed,usedom_acl)
 memory-timing: export MEMORY_SPEF = $(call spef_routed,usedom_acl)
 memory-timing: export MEMORY_SDC = constraints/usedom_acl_func.sdc
@@ -153,12 +153,12 @@ sensor-ir:
 	python3 scripts/sensor_ir.py --vdd $(SIGNOFF_OUT)/usedom_acl/ir/VDD.voltage.csv \
 		--vss $(SIGNOFF_OUT)/usedom_acl/ir/VSS.voltage.csv --instance u_sensor
 
-# the rebuilt release 1.2 layouts against the release's checksums
-release-compare: release-1-2
-	python3 scripts/base_compare.py --build $(BUILD)/release_1_2/build --reference runs/release_1_2_checksums.txt
+# the rebuilt release 1.3 layouts against the release's checksums
+release-compare: release-1-3
+	python3 scripts/base_compare.py --build $(BUILD)/release_1_3/build --reference runs/release_1_3_checksums.txt
 
 # The top places the slice by its LEF, whose size, pins and pin shapes must
-# stay those of release 1.2. A difference in the blockages is listed.
-slice-lef: release-1-2
-	python3 scripts/lef_compare.py --before $(BUILD)/release_1_2/build/acl_slice/views/acl_slice.lef \
+# stay those of release 1.3. A difference in the blockages is listed.
+slice-lef: release-1-3
+	python3 scripts/lef_compare.py --before $(BUILD)/release_1_3/build/acl_slice/views/acl_slice.lef \
 		--after $(BUILD)/acl_slice/views/acl_slice.lef --macro acl_slice

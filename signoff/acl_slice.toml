@@ -6,16 +6,15 @@ synth = "build/acl_slice/synth/synth.v"
 def = "build/acl_slice/final/final.def"
 gds = "build/acl_slice/final/final.gds"
 
-# release 1.3 is built anew from RTL and keeps release 1.2's abstract
+# release 2.0 is built anew from RTL and keeps release 1.3's outline and ports
 [frozen]
-start = "build/release_1_2/build/acl_slice/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release_1_3/build/acl_slice/final/final.def"
+keep = ["ports", "outline"]
 
-# release 1.3 target on the workload: not above release 1.2's 69.746 mW,
-# which the target table gives as 69.7
+# release 2.0 target on the workload at 0.8 ns
 [[goal]]
 figure = "power_mw"
-max = 69.75
+max = 90
 
 [[mode]]
 name = "func"
@@ -45,18 +44,20 @@ lef = "views/tvsensor.lef"
 lib = { slow = "views/tvsensor_slow.lib", typical = "views/tvsensor_typ.lib", fast = "views/tvsensor_fast.lib" }
 model = ["tb/tvsensor_env_pkg.sv", "tb/tvsensor_model.sv"]
 
+# The minimum input delays are the earliest arrivals that flat timing
+# measures at FF less 30 ps, so they are positive (Slice port budgets).
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.5]
+input_ns = [0.12, 0.35]
+output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.03, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10

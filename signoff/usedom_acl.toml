@@ -8,15 +8,15 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl/final/final.def"
 gds = "build/usedom_acl/final/final.gds"
 
-# release 1.3 is built anew from RTL and keeps release 1.2's abstract
+# release 2.0 is built anew from RTL and keeps release 1.3's abstract
 [frozen]
-start = "build/release_1_2/build/usedom_acl/final/final.def"
+start = "build/release_1_3/build/usedom_acl/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# release 1.3 target on the workload
+# release 2.0 target on the workload at 0.8 ns
 [[goal]]
 figure = "power_mw"
-max = 305
+max = 390
 
 [[mode]]
 name = "func"
@@ -55,8 +55,8 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.36]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
