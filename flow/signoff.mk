@@ -111,7 +111,7 @@ flat-timing: export FLAT_ESTIMATED = $(if $(filter placed,$(OWN_STAGE)),1,0)
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(LIBERTY_$(1))" \
 	FLAT_SDC=constraints/usedom_acl_$(2).sdc FLAT_BLOCK_SDC=constraints/acl_slice_$(2).sdc \
 	FLAT_TOP_SPEF=$(call own_spef,usedom_acl,$(1)) FLAT_BLOCK_SPEF=$(call own_spef,acl_slice,$(1)) \
-	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt \
+	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt FLAT_CLASS_REPORT=$(FLAT_DIR)/$(2)_$(1).classes \
 	$(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 || failed=1; \
 	grep -h -e '^flat timing' -e '^Error' $(FLAT_DIR)/$(2)_$(1).log;
 

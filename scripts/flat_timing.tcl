@@ -393,6 +393,11 @@ if {[info exists ::env(FLAT_BOUNDARY_REPORT)] && $::env(FLAT_BOUNDARY_REPORT) ne
   }
 }
 
+# worst path of each pipeline class, where asked for
+if {[info exists ::env(FLAT_CLASS_REPORT)] && $::env(FLAT_CLASS_REPORT) ne ""} {
+  source [file join [file dirname [info script]] path_classes.tcl]
+}
+
 if {$estimated} {
   puts "flat timing $label: dry run on placed data with estimated parasitics and ideal clocks"
 }
