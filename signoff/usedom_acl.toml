@@ -112,3 +112,9 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only scan inputs, which scan_en deselects in functional mode"
+
+[[extra_bench]]
+top = "usedom_acl_grade_tb"
+files = ["tb/acl_model_pkg.sv", "tb/usedom_acl_grade_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=decode", "+test=winner", "+test=slots"]
