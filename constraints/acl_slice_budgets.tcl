@@ -20,7 +20,7 @@ set acl_slice_budgets {
   func  req_macro*  input   510   10
   func  req_group*  input   520   30
   func  req_data*   input   540   10
-  func  scan_in*    input   280  -10
+  func  scan_in*    input   350  -10
   func  rsp_hit     output  490  -70
   func  rsp_index*  output  430  -90
   func  scan_out*   output  400    0
