@@ -25,7 +25,7 @@ set acl_slice_budgets {
   func  rsp_index*  output  430  -90
   func  scan_out*   output  400    0
 
-  shift rst_core_n  input  4600    0
+  shift rst_core_n  input  4600  120
   shift req_valid   input  3000   10
   shift req_write   input  3000   20
   shift req_half    input  3000   20
