@@ -109,9 +109,12 @@ netlist:
 	fi
 	mv $(PNR_STAMPS)/netlist.new $(PNR_STAMPS)/netlist
 
+# The generator sizes the slice from the top's outline, so both levels'
+# netlists must exist, or the slice is sized from the planned top and comes
+# out wider in a clean build.
 floorplan: $(PNR_BLOCKS_$(LEVEL)) $(if $(filter usedom_acl,$(LEVEL)),slice-views)
-	$(MAKE) --no-print-directory netlist LEVEL=$(LEVEL)
-	$(if $(filter usedom_acl,$(LEVEL)),$(MAKE) --no-print-directory netlist LEVEL=acl_slice)
+	$(MAKE) --no-print-directory netlist LEVEL=acl_slice
+	$(MAKE) --no-print-directory netlist LEVEL=usedom_acl
 	python3 floorplan/floorplan.py --level $(LEVEL) --out $(PNR_DIR)/floorplan \
 		--slice-netlist $(PNR_BUILD)/acl_slice/synth/synth.v --top-netlist $(PNR_BUILD)/usedom_acl/synth/synth.v
 	mkdir -p $(PNR_RESULTS)
