@@ -17,6 +17,7 @@ PHYSICAL_NAME = re.compile(r"^(TAP_|PHY_|FILLER_|spare_)")
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkinv_|clkload|cts_)|^clk_\w+_match")
 CLOCK_GATE = re.compile(r"^ICG")
 HOLD_NAME = re.compile(r"^hold\d+$")
+FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 REPAIR_NAME = re.compile(r"^(load_slew|rebuffer|split|wire|max_[a-z_]*?)\d+$")
 PORT_NAME = re.compile(r"^(input|output)\d+$")
 SEQUENTIAL_CELL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
@@ -180,8 +181,17 @@ def classify(run, config_path, blocks):
         classes.setdefault(name, 0.0)
         counts.setdefault(name, 0)
 
+    # leakage of the logic cells by threshold flavour, for the SLVT record
+    flavours = defaultdict(lambda: [0, 0.0])
+    for instance, cell, values in rows:
+        match = STANDARD_CELL.search(cell)
+        if match and cell_class(instance, cell) != PHYSICAL:
+            flavour = FLAVOURS.get(match.group(0)[len("_ASAP7_75t_"):], "other")
+            flavours[flavour][0] += 1
+            flavours[flavour][1] += 1e3 * values[2]
+
     run_text = next((item.get("text", "") for item in section["items"] if item.get("name") == "total"), "")
-    return report, total_mw, classes, counts, run_text
+    return report, total_mw, classes, counts, run_text, flavours
 
 
 def main():
@@ -204,7 +214,7 @@ def main():
         if config_path is None:
             name = read_json(args.run / "report.json").get("name", args.run.name)
             config_path = args.run.resolve().parents[2] / "signoff" / f"{name}.toml"
-        report, total_mw, classes, counts, run_text = classify(args.run, config_path, blocks)
+        report, total_mw, classes, counts, run_text, flavours = classify(args.run, config_path, blocks)
         sum_mw = sum(classes.values())
         if abs(sum_mw - total_mw) > TOLERANCE_MW:
             raise PowerError(f"the classes add up to {sum_mw:.3f} mW, the report's total is {total_mw:.3f} mW")
@@ -225,6 +235,12 @@ def main():
     cells = sum(count for count in counts.values() if count is not None)
     print(f"{'total':<{width}}  {cells:>7}  {sum_mw:>9.3f}  {100.0:>5.1f}%")
     print(f"report: power_mw {total_mw:.3f}; groups {groups} mW")
+    leakage_mw = sum(value for _, value in flavours.values())
+    for flavour in ("RVT", "LVT", "SLVT", "other"):
+        if flavour in flavours:
+            count, value = flavours[flavour]
+            share = 100.0 * value / leakage_mw if leakage_mw else 0.0
+            print(f"leakage {flavour}: {count} cells, {value:.3f} mW, {share:.1f}% of logic cell leakage")
     print("power classes: PASS")
     return 0
 
