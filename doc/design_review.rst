@@ -5,9 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Cases that
 came up later, while the design was built and verified, were settled in the
 same way and are listed after them. Rows 43 to 47 come from the review of
-the plan for release 1.3. Each row gives a failing case, its severity, the
-fix now in the design or the reason for none, and the testbench run or flow
-run that covers it. Bench runs are named as in
+the plan for release 1.3, and rows 48 to 51 from that of the plan for
+release 2.0, the 1.25 GHz grade. Each row gives a failing case, its
+severity, the fix now in the design or the reason for none, and the
+testbench run or flow run that covers it. Bench runs are named as in
 Usedom-ACL design specification, Verification, and flow runs by the title of
 their run record. Sign-off of acl_slice is the slice's whole sign-off run,
 and Sign-off of usedom_acl and flat timing is the top's.
@@ -523,11 +524,76 @@ and Sign-off of usedom_acl and flat timing is the top's.
        slice repairs setup only, since hold repair on the route's estimate
        added some 240 buffers.
      - Slice port budgets, the hold buffer counts (Release 1.3 record)
+   * - 48
+     - The plan bounded the top's insertion by the result budget, so that a
+       result register would launch within about 440 ps of the ideal edge.
+       Port budgets count from the mean clock arrival at the port
+       registers, so insertion cancels, and what remains is the derate
+       between that reference and the launching register, which get no
+       common path credit (about 50 ps at SS). Release 1.3's layout breaks
+       the bound and still passes the real check with about 250 ps to
+       spare. Meeting the bound would run T1 and O1 about 195 ps ahead of
+       their neighbours, leaving 510 ps from A2 to O1 for 648 ps of placed
+       logic and costing about 135 ps of hold from T1 to B1 at FF.
+     - serious
+     - The bound is struck. T1 and O1 stay balanced with the top's other
+       registers and the slices, within the window of the clocks check, and
+       the insertion is recorded. The plan states the derate on port paths,
+       about 50 ps of setup at SS and 37 ps of hold at FF
+       (Usedom-ACL design specification, Release 2.0).
+     - sign-off slack and the clocks check (port register skew) of the top,
+       flat timing
+   * - 49
+     - clk_axi has a port and a tree of its own, so every crossing to
+       clk_core carries the derate of both trees, about 50 ps at SS, inside
+       one 0.8 ns core period. The placed top's worst functional path at
+       1.0 GHz, an AXI read of a core register through the decode of the
+       whole register map, had +53 ps with ideal clocks and fails at
+       0.8 ns. A stage added on the crossing would delay the read response
+       and change the bus timing at the ports.
+     - serious
+     - The bus engine decodes each address that it takes into a one-hot
+       register slot in the clk_axi domain, and the register file only ANDs
+       and ORs its registers with that select, so the crossing carries the
+       AND-OR alone. The access timing at the ports and at the register
+       file does not change. No multicycle path or other exception is set
+       on the crossings, which stay ordinary timed paths.
+     - sign-off slack in func at SS on the crossings, the flat timing class
+       bus to core (Speed grade trial at 0.8 ns), the locked bench's bus
+       runs, and run decode of the grade bench
+   * - 50
+     - The plan stated the slice's minimum input budgets against the
+       slice's clock pin, but the budgets count from the mean clock arrival
+       at the slice's port registers, one slice tree later (136.7 ps at
+       FF). On ``req_data`` the plan's rule gave about +125 ps where flat
+       timing delivers +41 ps, so the budgets report would show about
+       -84 ps of hold margin and the slice would be signed off on hold
+       margin that does not exist.
+     - serious
+     - Each minimum input delay is the earliest arrival that flat timing
+       measures at FF against the slice's own reference, less 30 ps, the
+       same in both modes. It is positive where the top delivers late
+       enough (+10 ps on ``req_data``, where release 1.3 had -30 ps and hold
+       chains).
+     - Slice port budgets (every margin positive), flat timing hold at FF
+   * - 51
+     - The plan said that every bar of the grade is at least as hard as at
+       1.0 GHz. That holds for the locked bars but not for release 1.3's own
+       targets: 390 mW at 1.25 GHz is 312 mW per 1.0 GHz cycle against
+       release 1.3's 305 mW, the drop target rose, and hold buffers are only
+       recorded.
+     - medium
+     - The claim is limited to the locked bars. Release 1.3 stays the
+       1.0 GHz grade with its own figures, and the grade's drop target is
+       release 1.3's scaled by the memory power (1.25%).
+     - Release 2.0 record (before-and-after table)
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37
 and bf60006, in the release 1.1 build of commit 362d4a9, in the release
-1.2 build of commit 4a0b7c1 and in the release 1.3 build of commit e6c820d
-(Sign-off of acl_slice, Sign-off of usedom_acl and flat timing). The four-state simulation with keys after reset
+1.2 build of commit 4a0b7c1, in the release 1.3 build of commit e6c820d
+and in the release 2.0 build of commit 388227e (Sign-off of acl_slice,
+Sign-off of usedom_acl and flat timing, Release 2.0 record). The four-state simulation with keys after reset
 (``make xcheck``) passed on the RTL of commit 9f34bab, where its broken
-variant was seen to fail, and on the release 1.2 and release 1.3 RTL.
+variant was seen to fail, and on the release 1.2, release 1.3 and release
+2.0 RTL.

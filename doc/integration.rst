@@ -14,7 +14,10 @@ usedom_acl and flat timing), and flat timing across them closes. It changes
 the routing layers only, on the base layers of release 1.1 (Release 1.2
 masks). Release 1.3 builds both levels again from RTL on a new base and
 keeps the abstract of release 1.2 (Release 1.3). Its sign-off and figures
-are in the Release 1.3 record.
+are in the Release 1.3 record. Release 2.0 is the 1.25 GHz speed grade,
+built again from RTL with the ports, pins and outline of release 1.3
+(Release 2.0), while release 1.3 remains the 1.0 GHz grade. The clocks and
+budgets below are those of release 2.0.
 
 Outline and pins
 ----------------
@@ -23,8 +26,8 @@ The block's origin is its south-west corner. Its signal pins are 0.084 x
 0.024 um on M4 along the west and east edges and 0.024 x 0.084 um on M5 along
 the south and north edges, the platform's layers for horizontal and vertical
 pins. The positions below are those of the release 1.2 layout, which
-release 1.3 keeps pin for pin. The top's own LEF in the hand-off package
-states its obstructions.
+releases 1.3 and 2.0 keep pin for pin. The top's own LEF in the hand-off
+package states its obstructions.
 
 .. list-table::
    :header-rows: 1
@@ -88,11 +91,13 @@ The static drop limit of 2.5% per rail at SS is shared as 1.5% in the top's
 grid, measured from the M9 pins, and 1.0% in each slice, measured from its
 M6 pins. The sensor's pins are held to 1% from the M9 pins. The chip's own
 drop to the M9 pins, with the spread from the bumps along the straps, comes
-on top of these figures. For IR analysis the memories and the sensor draw
-117.5 mW at full load (2 mW for each of the 52 64x256 memories, 3 mW for each
-of the four 2048x39 memories and 1.5 mW for the sensor). The power and drop
-of release 1.3 on the workload run are in the Release 1.3 record, and those
-of release 1.2 in the sign-off records of both levels. All are estimates.
+on top of these figures. For IR analysis at 1.25 GHz the memories and the
+sensor draw 146.5 mW at full load (2.5 mW for each of the 52 64x256
+memories, 3.75 mW for each of the four 2048x39 memories and 1.5 mW for the
+sensor), where release 1.3 took 2 mW and 3 mW at 1.0 GHz. The power and drop
+of release 2.0 on the workload run are in the Release 2.0 record, those of
+release 1.3 in the Release 1.3 record, and those of release 1.2 in the
+sign-off records of both levels. All are estimates.
 
 Clocks
 ------
@@ -107,12 +112,12 @@ Clocks
      - Delivery
    * - ``clk_core``
      - west
-     - 1.0 GHz
+     - 1.25 GHz
      - 100 MHz
      - from the chip's core clock tree
    * - ``clk_axi``
      - west
-     - 500 MHz
+     - 625 MHz
      - 100 MHz
      - derived from the source of clk_core and synchronous to it, rising
        with every other rising edge of clk_core
@@ -125,7 +130,7 @@ Clocks
 clk_axi is an input port of its own and is not divided inside the block.
 The block's constraints define clk_core and clk_axi at their ports with
 their first rising edge at time zero, and time the paths between the two
-domains as synchronous paths of 1.0 ns at worst. clk_axi is not declared as a
+domains as synchronous paths of 0.8 ns at worst. clk_axi is not declared as a
 clock generated from clk_core, and chip timing must define the two clocks in
 the same way and time them together.
 
@@ -217,13 +222,14 @@ each domain reset follows its pin, and the clock gates are enabled by
      - the sensor domain
      - 90
 
-The lengths are those of the placed designs of release 1.3, as the
-floorplan check traces them. The top's eight chains hold 2,620 flops (2,615
-in release 1.2, whose chains 8 to 13 held 360 each) and the slices' 5,092,
-so a full load takes 637 shift cycles. The scan shift simulation of release
-1.2 passed through all sixteen chains on its routed netlists (Sign-off of
-usedom_acl and flat timing, Own checks), and that of release 1.3 is in the
-Release 1.3 record.
+The lengths are those of the placed designs of release 1.3, as the floorplan
+check traces them. The top's eight chains hold 2,620 flops (2,615 in release
+1.2, whose chains 8 to 13 held 360 each) and the slices' 5,092, so a full load
+takes 637 shift cycles. The RTL of release 2.0 changes the number of flops in
+the top's core and AXI domains, and the lengths of its chains are given in the
+Release 2.0 record. The scan shift simulation of release 1.2 passed through
+all sixteen chains on its routed netlists (Sign-off of usedom_acl and flat
+timing, Own checks), and that of release 1.3 is in the Release 1.3 record.
 
 Port budgets
 ------------
@@ -244,18 +250,18 @@ insertion, and must balance its own tree against them.
    * - key
      - ``key_*``
      - ``clk_core``
-     - 400 ps
+     - 320 ps
      -
    * - result
      - ``res_*``
      - ``clk_core``
      -
-     - 450 ps
+     - 360 ps
    * - AXI4-Lite
      - ``s_axi_*``
      - ``clk_axi``
-     - 1.0 ns
-     - 1.0 ns
+     - 0.8 ns
+     - 0.8 ns
    * - alarm
      - ``sensor_alarm``
      - ``clk_sensor``
@@ -268,18 +274,26 @@ block's inputs is closed for data that changes no earlier than the mean
 clock arrival at the port registers, and the chip must keep its own hold
 margin at each input. Inputs are driven through the kit's BUFx4 (RVT), and
 each output is loaded with 10 fF. Faster edges or larger loads at the pins
-must be checked at the chip.
+must be checked at the chip. Inside the block the reference and the port
+register are derated apart with no common path credit, about 50 ps of setup
+at SS and 37 ps of hold at FF, and the block's own timing closes against
+that. The budgets of release 1.3 at 1.0 GHz were 400 ps, 450 ps and 1.0 ns.
 
 The slice's own ports are timed against clk_core from the clock arrival at
 the slice register nearest the mean of all its registers, read late for
 setup and early for hold. Its budgets stand in one table that the slice's
 constraints and the slice budgets report both read. Each is set from what
 flat timing of the top measures at the slice pins, the worst of the four
-copies, with 100 ps of setup margin in functional mode, 500 ps in shift mode
-and 30 ps of hold margin. The functional input budgets run from 0.53 ns
-(``req_half``) to 0.69 ns (``rst_core_n``), and the output budgets stay at
-0.50 ns, where the top has more than that margin. The hand-off package holds
-the budgets beside the margins seen at every slice pin (Slice port budgets),
+copies, from the routed 0.8 ns layouts. An input's maximum delay is its
+latest arrival at SS plus 80 ps in functional mode, and 3.0 ns in shift
+mode. An output's budget leaves 80 ps of the top's setup margin. An input's
+minimum delay is its earliest arrival at FF less 30 ps, the same in both
+modes, so it is positive where the top delivers late enough. The functional
+budgets of the request inputs and ``rst_core_n`` run from 0.43 ns
+(``req_valid`` and ``req_write``) to 0.58 ns (``rst_core_n``), with minimum
+delays of +10 to +120 ps, and the output budgets are 0.43 ns
+(``rsp_index``) and 0.49 ns (``rsp_hit``). The hand-off package holds the
+budgets beside the margins seen at every slice pin (Slice port budgets),
 and no margin there is negative in either mode.
 
 Spare cells
@@ -392,6 +406,54 @@ are in the Release 1.3 record, and the power by class of cell in Power
 recovery of release 1.3. Release 1.2 can still be
 rebuilt from its commit (Usedom-ACL design specification, Release 1.3).
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade. Both levels are built again from
+RTL, so their base and routing layers change, and a chip that takes it needs
+new masks for the whole block. The chip delivers clk_core at 1.25 GHz and
+clk_axi at 625 MHz (Clocks) and meets the port budgets of the grade (Port
+budgets). Function, latency, the bus cycles at the ports and the register
+map do not change, and drivers of release 1.3 run unchanged. The EXTRACT
+selects are sampled one cycle earlier, which a driver that keeps the
+interface's 12 cycles after a register write does not see (Usedom-ACL
+interface, Changes in release 2.0). Release 1.3 remains the 1.0 GHz grade,
+and sign-off's frozen checks of release 2.0 start from its rebuilt layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.0
+   * - GDS of both levels
+     - new
+   * - netlists of both levels, with and without physical cells
+     - new
+   * - Liberty views of both levels at the slow, typical and fast corners
+     - new, written from the new layouts at the grade's periods
+   * - parasitics of both levels
+     - new
+   * - functional and shift constraints, and the slice's budget table
+     - new, with the grade's clocks and budgets
+   * - LEF of the top
+     - ports, pins, pin order and outline as in release 1.3, written from
+       the new layout
+   * - LEF of the slice
+     - outline and ports as in release 1.3, compared with release 1.3's LEF
+   * - sensor LEF and Liberty views
+     - unchanged
+
+The top's frozen check holds its ports, pins, pin order and outline to the
+rebuilt release 1.3 layout, so the chip's placement of the block stands.
+The slice's frozen check holds only its outline and ports, so that a slice
+pin may move where a path needs it. The slice LEF check compares the slice's
+LEF with release 1.3's, and each pin that moves is listed here with the path
+that moved it. No slice pin has moved, since the pins of both levels are
+placed from the committed tables (Outline and pins).
+
+The power and static drop of release 2.0 on the workload run, at the memory
+loads of the grade (Power), are in the Release 2.0 record.
+
 Views and estimates
 -------------------
 
@@ -475,8 +537,9 @@ Timing summary
      - 1.47% of 1.5%
 
 The figures come from the release 1.2 build of commit 4a0b7c1 (Sign-off of
-acl_slice, Sign-off of usedom_acl and flat timing), and those of release 1.3
-are in the Release 1.3 record. All rest on the typical-only memory views and
+acl_slice, Sign-off of usedom_acl and flat timing), those of release 1.3
+are in the Release 1.3 record, and those of release 2.0 in the Release 2.0
+record. All rest on the typical-only memory views and
 are estimates.
 
 Open items
@@ -486,8 +549,8 @@ Open items
   about 340 ps and whose own tree adds about 200 ps. In release 1.2 it
   reached a mean arrival of 532 ps at the top's registers at SS against
   834 ps in the first pass, with 1,151 hold buffers against 5,545. The trees
-  are the tree builder's, not a designed trunk, and release 1.3 records
-  their insertion and hold buffers without a target for them.
+  are the tree builder's, not a designed trunk, and releases 1.3 and 2.0
+  record their insertion and hold buffers without a target for them.
 * The top's static drop was 1.47% in release 1.2 against its 1.5% share,
   because two clock leaf buffers stood on the end of a rail that the
   sensor's halo cuts 5 um past its last via stack (Static drop of the top at

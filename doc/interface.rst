@@ -21,10 +21,10 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - core clock, 1.0 GHz
+     - core clock, 1.25 GHz
    * - ``clk_axi``
      - in
-     - AXI4-Lite clock, 500 MHz, from the same source as ``clk_core`` and
+     - AXI4-Lite clock, 625 MHz, from the same source as ``clk_core`` and
        rising with every other ``clk_core`` rising edge
    * - ``clk_sensor``
      - in
@@ -223,10 +223,10 @@ Lookups are enabled by CONTROL.ENABLE, which resets to 0 because the
 memories hold no defined content after power-up. The bit is sampled with the
 key at its T1 edge. A key sampled while it is 0 gives a miss with
 DEFAULT_ACTION, whatever the memories hold, and does not touch the ECC
-counters. A key sampled at or after the edge at which a CONTROL write takes
-effect uses the new value.
+counters. A key sampled after the edge at which a CONTROL write takes effect
+uses the new value, and a key sampled at that edge the old one.
 
-The EXTRACT selects are sampled at the key's B2 edge (n+2), and
+The EXTRACT selects are sampled at the key's B1 edge (n+1), and
 DEFAULT_ACTION and ERROR_ACTION at its O1 edge (n+11). A register write takes
 effect no later than the edge at which BVALID of that write is first driven.
 Software that needs a defined outcome for the keys in flight must leave 12
@@ -358,7 +358,8 @@ An idle engine hands a transfer to the register file three ``clk_core``
 edges after the ``clk_axi`` edge at which the transfer is taken (its last
 handshake). Since both clocks rise together at that edge, call it core edge
 h. A write takes effect at core edge h+3, and a read takes the register's
-word at that edge. This holds whenever neither domain is in reset.
+word at that edge. This holds whenever neither domain is in reset. Release
+2.0 does not change this access timing, nor any other bus cycle at the port.
 
 Responses are OKAY (0) or SLVERR (2). A transfer answered with SLVERR changes
 nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
@@ -727,3 +728,44 @@ CR-1 is a change that drivers see. Release 1.1 left bits 255:168 of macro
 E+2 unused, and STAGING is never reset, so a driver of release 1.1 that
 loads a rule row of macro E+2 after an entry row with STAGING7 bit 31 at 1
 turns the group off. Drivers must write bits 255:168 of every such load.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is the 1.25 GHz speed grade. Release 1.3 remains the 1.0 GHz
+grade, and the two differ at the ports only in the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 2.0
+   * - ``clk_core``
+     - 1.0 GHz (1.0 ns)
+     - 1.25 GHz (0.8 ns)
+   * - ``clk_axi``
+     - 500 MHz (2.0 ns)
+     - 625 MHz (1.6 ns), still rising with every other ``clk_core`` edge
+   * - key input delay
+     - 400 ps
+     - 320 ps
+   * - result output delay
+     - 450 ps
+     - 360 ps
+   * - AXI4-Lite input and output delay
+     - 1.0 ns
+     - 0.8 ns
+   * - EXTRACT selects sampled
+     - at the key's B2 edge (n+2)
+     - at the key's B1 edge (n+1)
+
+Port budgets are given in Usedom-ACL integration notes, Port budgets. The
+sensor clock, the alarm's 4 ns output delay and the shift clocks do not
+change. Every figure given in cycles stays as it was: the 12-cycle latency,
+one result per cycle, the bus access timing, the minimum reset lengths and
+the sensor latencies. The reset lengths are therefore shorter in time. The
+ports, the pins, the register map and every function described above are
+unchanged, so drivers of release 1.3 run unchanged. Software that leaves 12
+cycles between an EXTRACT write and the keys that depend on it, as Lookup
+requires, sees no difference from the earlier sampling edge.

@@ -2,8 +2,9 @@ Usedom-ACL design specification
 ===============================
 
 Usedom-ACL is the ingress ACL classifier of one pipeline of a 6.4 Tb/s
-switch, built on ASAP7 at 1.0 GHz. It classifies one 128-bit key in each
-core cycle and returns the result 12 cycles later. The design has two levels.
+switch, built on ASAP7 at 1.25 GHz (release 2.0). Release 1.3 remains its
+1.0 GHz grade. It classifies one 128-bit key in each core cycle and returns
+the result 12 cycles later. The design has two levels.
 The classifier slice ``acl_slice`` holds 64 rule groups with their entry and
 rule memories. It is hardened once and placed four times (``u_slice0`` to
 ``u_slice3``). The top ``usedom_acl`` holds the key broadcast and group
@@ -46,9 +47,10 @@ ports and registers is specified in Usedom-ACL interface.
 Lookup
 ------
 
-A lookup reads one group in each slice. The top forms the group index at B2
-with six 128-to-1 multiplexers per slice, one for each EXTRACT select, and
-sends the key and the group to the slice.
+A lookup reads one group in each slice. The top forms the group index with
+six 128-to-1 multiplexers per slice, one for each EXTRACT select, from the
+key at T1 at the centre, and registers it at B1 (``group_b1``). B2 carries
+the key and the group to the slice as wire and registers alone.
 
 In the slice, S1 registers the request and drives the group as the row
 address of all 13 macros. The macros are read at S2, while a copy of the key
@@ -64,14 +66,15 @@ rules.
 At the top, R2 turns the result of slice s into an address of action memory
 s, and registers the enable of that memory. Of the four hit bits that return
 at R1, only the lowest slice with a hit enables its memory, so at most one
-memory is read at A1, and no other resolve is needed before the read. At O1
-the lowest slice with a hit is chosen again from the hit bits, its word is
-checked and corrected, and the action, DEFAULT_ACTION or ERROR_ACTION is
-registered at the result pins.
+memory is read at A1, and no other resolve is needed before the read. The
+word of the memory that was read is chosen before A2 by the A1 copy of the
+memory enables, and the lowest slice with a hit and its index are registered
+beside it. At O1 the word is checked and corrected, and the action,
+DEFAULT_ACTION or ERROR_ACTION is registered at the result pins.
 
 CONTROL.ENABLE is captured with the key at T1 and travels with the tag to
 O1, where a cleared bit forces the miss result and holds the ECC counters.
-Applying the bit at O1 instead would let keys that had passed B2 with an old
+Applying the bit at O1 instead would let keys that had passed B1 with an old
 EXTRACT give hits before configuration was complete.
 
 Memories
@@ -115,12 +118,14 @@ wrapper), because only a stopped clock saves the power of its clock pin (see
 Power). The gate's enable is the R2 register ``enable_r2[s]``, which also
 drives the memory's ``ce_in``. It is set for the lowest slice with a hit
 (``hit_r1 & ~(hit_r1 - 1)``) or for the target of an action operation's
-slot, so memory s is clocked at A1 only when it is read or written. The A2
-word register of each memory is gated in the same way (``u_actions.g_word[s]``)
-by ``enable_a1[s]``, a copy of the enable taken at A1 and reset to 0, so it
-loads only the word of a memory that was read. The A2 index and hit registers
-are not gated. A word register that did not load holds an older word, which
-O1 never uses. Every gate is open while ``scan_en`` is high.
+slot, so memory s is clocked at A1 only when it is read or written. At most
+one memory is read in a slot, so a single 39-bit A2 word register serves all
+four. ``enable_a1``, a copy of the enables taken at A1 and reset to 0,
+selects the word of the memory that was read, and the register's own gate
+(``u_actions.u_word_gate``) is open when any of its bits is set. The A2
+index, slice number and hit registers are not gated. A word register that
+did not load holds an older word, which O1 never uses. Every gate is open
+while ``scan_en`` is high.
 
 Loads
 -----
@@ -165,11 +170,12 @@ One stage is one core cycle, and all four slices see a key in the same cycle.
    * - B1
      - 2
      - top, south band
-     - first broadcast hop (the outer slices register at the midpoint)
+     - group extraction, first broadcast hop (the outer slices register at
+       the midpoint)
    * - B2
      - 3
      - top, south band at each slice
-     - group extraction, second hop
+     - second hop
    * - S1
      - 4
      - slice
@@ -202,11 +208,12 @@ One stage is one core cycle, and all four slices see a key in the same cycle.
    * - A2
      - 11
      - top, centre
-     - the read word, indexes and hits registered
+     - the word of the memory read, the lowest slice with a hit, its index
+       and the hit registered
    * - O1
      - 12
      - top, centre of the north band
-     - resolve, SEC-DED, output registers
+     - SEC-DED, action choice, output registers
 
 The tag runs through a 12-stage line at the centre. The latency is 12 cycles
 against the 16 allowed, which leaves four stages spare for timing closure.
@@ -458,8 +465,8 @@ y = 10.80 um.
      - Contents
    * - south band
      - 10.80
-     - key spine, extractors, B2 registers, T1 and the extract selects at the
-       centre, core reset synchronizer
+     - key spine, B2 registers, T1 and the extract selects at the centre,
+       core reset synchronizer
    * - slices and centre
      - 194.40
      - as above
@@ -513,32 +520,37 @@ y = 15.12 um, off the pitch, the top's M6 straps ran inside each slice's
 edge band and their vias struck the cuts that the slice's view closes there,
 which gave 649 cut violations on V5 and V6 (Top floorplan at 4:1).
 
-The top's logic is kept in three areas. The centre units (bus engine,
-staging, register file, sequencer, tag line, action store, resolve and
-sensor logic) are fenced to the north half of the centre, by the result
-pins. The first stage (the T1 registers) and the extract selects are fenced
-to the south band at the centre and 21.6 um past its edges, by the key pins:
-held to the centre alone, their cells piled up at the area's edges, where
-the key spine leaves the centre, and global routing overflowed there. The
-B1 stage, which takes a row half from the staging register in the north
-half or the key from T1 in the south band, is fenced to the south half of
-the column between the pairs, so that the nets between the bands cross
-through rows; left free, its select gates went north by the staging
-register, and their nets to the south band ran 200 um beside the memories
-with no row for a buffer, which sign-off read at up to 355 ps of slew
-against 320 ps (Top floorplan at 4:1). The core reset
-synchronizer and the inverters on its output sit in a 20 um box at the
-middle of the south band. Synthesis names only the registers by unit, so a
-gate is assigned by what it feeds, and it joins an area when every register,
-memory or port that it feeds lies there. Without the fences the placer
-spread the centre units over the west half of the strip, with paths of 1,000
-to 1,700 um between them (Top floorplan at 4:1). The areas steer global
-placement only, and they are released before the placement is legalized.
-Kept, they closed their rows to every clock, repair and hold buffer, since
-these belong to no area: the leaves of the centre's registers stood 60 to
-75 um away from them on the rows just outside, which gave 94.9 ps of clock
-slew at the typical corner, and the displaced buffers filled the north band
-at the centre's west corner (Top floorplan at 4:1, Clock slew).
+The top's logic is kept in three areas. The centre units (bus engine, staging,
+register file, sequencer, tag line, action store, resolve and sensor logic)
+are fenced to the north half of the centre, by the result pins. The first
+stage (the T1 registers) and the extract selects are fenced to the south band
+at the centre and 21.6 um past its edges, by the key pins: held to the centre
+alone, their cells piled up at the area's edges, where the key spine leaves
+the centre, and global routing overflowed there. The B1 stage, which takes a
+row half from the staging register in the north half or the key from T1 in the
+south band, is fenced to the south half of the column between the pairs, so
+that the nets between the bands cross through rows; left free, its select
+gates went north by the staging register, and their nets to the south band ran
+200 um beside the memories with no row for a buffer, which sign-off read at up
+to 355 ps of slew against 320 ps (Top floorplan at 4:1). The group extraction
+feeds only the B1 group registers and so joins the B1 stage's area. The
+claimed row slot (``row_t1`` and ``half_t1``) is the exception among the T1
+registers and is fenced with the write sequencer in the north of the centre,
+because the claim is decided there from ``key_valid`` and the south band reads
+it only a cycle later. Held to the south band, it sent ``key_valid`` north and
+back, 665 um of wire for 17 um between pin and register (Speed grade trial at
+0.8 ns). The core reset synchronizer and the inverters on its output sit in a
+20 um box at the middle of the south band. Synthesis names only the registers
+by unit, so a gate is assigned by what it feeds, and it joins an area when
+every register, memory or port that it feeds lies there. Without the fences
+the placer spread the centre units over the west half of the strip, with paths
+of 1,000 to 1,700 um between them (Top floorplan at 4:1). The areas steer
+global placement only, and they are released before the placement is
+legalized. Kept, they closed their rows to every clock, repair and hold
+buffer, since these belong to no area: the leaves of the centre's registers
+stood 60 to 75 um away from them on the rows just outside, which gave 94.9 ps
+of clock slew at the typical corner, and the displaced buffers filled the
+north band at the centre's west corner (Top floorplan at 4:1, Clock slew).
 
 Counted flat, the design fills 51.9% of the 194,162 um\ :sup:`2` outline at
 the cell areas above, and 53.1% as the floorplan check measures it on the
@@ -586,7 +598,10 @@ of each level's signal pins, generated from its release 1.2 layout, places
 every pin fixed at its release 1.2 place together with the floorplan, and the
 pin placer moves none of them. Left to the pin placer, a rebuilt level got
 many of its pins in other places, which would change the abstract that the
-chip has placed.
+chip has placed. Release 2.0 places its pins from the same tables. Its
+sign-off holds the top's ports, pins, pin order and outline to release 1.3,
+and the slice's ports and outline only, so that a slice pin may move where a
+path needs it (see Release 2.0).
 
 Sensor
 ~~~~~~
@@ -619,12 +634,12 @@ Clocks
      - Relation
    * - ``clk_core``
      - west
-     - 1.0 ns
+     - 0.8 ns
      - 10 ns
      -
    * - ``clk_axi``
      - west
-     - 2.0 ns
+     - 1.6 ns
      - 10 ns
      - from the source of clk_core, rising with every other clk_core edge
    * - ``clk_sensor``
@@ -637,15 +652,18 @@ clk_core and clk_axi arrive on ports of their own. The constraints define
 both at their ports with their first rising edge at time zero, not clk_axi
 as a clock generated from clk_core, because the chip delivers them from one
 source with aligned edges. Paths between the two domains are ordinary timed
-paths of 1.0 ns at worst. In shift mode both run at 10 ns from one source.
+paths of 0.8 ns at worst. In shift mode both run at 10 ns from one source.
 
 Each clock tree is built after placement by the tree builder, from SLVT
 buffers (BUFx4f to BUFx16f). Negative latencies set on the memory and
 sensor clock pins beforehand are built into the tree as skew, and the
 constraints are then read again against the built tree before setup and
 hold are repaired. Port budgets count from the mean clock arrival at the
-port registers and are not charged with the insertion delay. Sign-off checks
-the spread of the port registers around that mean (port skew).
+port registers and are not charged with the insertion delay. The reference
+and the launching or capturing register are derated apart, with no common
+path credit, which costs a port path about 50 ps of setup at SS and 37 ps of
+hold at FF (see Release 2.0). Sign-off checks the spread of the port
+registers around that mean (port skew).
 
 Inside the slice the tree runs from the clock pin on the south edge, and the
 memories are clocked 40 ps before the registers. A first tree that clocked
@@ -778,12 +796,12 @@ Timing exceptions
    * - Exception
      - Level and mode
      - Reason
-   * - maximum delay of one period (1 ns in func, 10 ns in shift) from each
+   * - maximum delay of one period (0.8 ns in func, 10 ns in shift) from each
        reset pin to the asynchronous pins, no hold check
      - top, both modes
      - the pin has no clock, and the second asynchronous stage removes
        metastability
-   * - maximum delay of one period (1 ns in func, 10 ns in shift) each way
+   * - maximum delay of one period (0.8 ns in func, 10 ns in shift) each way
        between clk_core and clk_sensor, no hold check
      - top, both modes
      - the crossings are four-phase handshakes with two-flop synchronizers,
@@ -829,7 +847,7 @@ passes the pin, and each domain reset follows its pin during test.
 The AXI engine registers the core domain reset on clk_axi before it gates
 the readies and valids of the port. The core reset can change on a clk_core
 edge between two clk_axi edges, which would leave one core cycle to reach the
-AXI outputs against their 1.0 ns output delay. The engine therefore registers
+AXI outputs against their 0.8 ns output delay. The engine therefore registers
 an early view of the core reset, the AND of the synchronizer's third and
 fourth stages, which falls two core edges before the domain reset takes
 effect and rises one edge before it ends. The port so closes before the
@@ -854,11 +872,11 @@ alone. A sensor reset clears the loaded flag, and the core side then sends
 the held settings again.
 
 After a core reset the first settings transfer waits 31 clk_core cycles,
-about four sensor cycles. A request cut by the core reset can still be high
-in the sensor side's synchronizer, and a new request raised at once could
-merge with it, so that the sensor side keeps settings other than those that
-the core side believes it has sent. The wait lets the cut request leave the
-synchronizer first.
+about three sensor cycles at 0.8 ns (four at release 1.3's 1.0 ns). A
+request cut by the core reset can still be high in the sensor side's
+synchronizer, and a new request raised at once could merge with it, so that
+the sensor side keeps settings other than those that the core side believes
+it has sent. The wait lets the cut request leave the synchronizer first.
 
 The sensor's behavioural model, a module ``tvsensor`` among the testbench
 files, stands in for the black box in every simulation, and no port stub of
@@ -910,8 +928,8 @@ flops and one of 360, then 365 on clk_axi and 90 on clk_sensor). Flops are
 replaced by their scan versions after the floorplan, and chains are stitched
 by location after the first global placement. Each chain of the top starts
 and ends by the west-edge scan pins. ``scan_en`` is buffered as a tree, and
-it opens every clock gate in shift, so the gated word registers of the
-action store shift like any other.
+it opens every clock gate in shift, so the gated word register of the
+action store shifts like any other.
 
 .. list-table::
    :header-rows: 1
@@ -937,7 +955,10 @@ the chains, is an ordinary scan flop (SDFHx1) on a chain of the top's core
 domain since release 1.3. The scan check exempts only the synchronizer
 stages and the spare flops. The top's core domain gains that flop and the
 four A1 enables of the word gates, so its six chains hold 2,165 flops where
-release 1.2 had 2,160. The slice's chains are those of release 1.1.
+release 1.2 had 2,160. The slice's chains are those of release 1.1. The
+RTL of release 2.0 changes the number of flops in the top's core and AXI
+domains (see Release 2.0), and the lengths of the top's chains are given in
+the Release 2.0 record.
 
 Power
 -----
@@ -982,13 +1003,13 @@ held to 1% (6.3 mV) from the M9 pins. The sensor draws 1.5 mW, or 2.4 mA at
      - Count at E = 10
      - Total
    * - 64x256 memory at full load
-     - 2 mW
+     - 2.5 mW
      - 52
-     - 104 mW
+     - 130 mW
    * - 2048x39 memory at full load
-     - 3 mW
+     - 3.75 mW
      - 4
-     - 12 mW
+     - 15 mW
    * - sensor
      - 1.5 mW
      - 1
@@ -998,10 +1019,11 @@ held to 1% (6.3 mV) from the M9 pins. The sensor draws 1.5 mW, or 2.4 mA at
      -
      -
 
-The memories and the sensor draw 117.5 mW, or 187 mA at 0.63 V, of which
-26 mW are in each slice. The chip is taken to feed the M9 mesh from a bump
-array at a pitch of 100 um for each rail, and the IR analysis feeds the grid
-at the M9 pins.
+The memories and the sensor draw 146.5 mW, or 233 mA at 0.63 V, of which
+32.5 mW are in each slice. These loads are those of the 1.25 GHz grade, and
+release 1.3 took 2 mW and 3 mW at 1.0 GHz. The chip is taken to feed the M9
+mesh from a bump array at a pitch of 100 um for each rail, and the IR
+analysis feeds the grid at the M9 pins.
 
 A halo ends the rows, and with them the M1 and M2 rails, wherever it lies,
 often some microns past a rail's last via stack. In release 1.2 two clock
@@ -1025,12 +1047,14 @@ On the top bench's workload run (3,014 lookups in 14,033 core cycles, or
 0.215 a cycle, every one a hit and 75.3% of them in several slices, and 51
 action writes) this is estimated to save 10.2 mW. Most of the saving comes
 from the cycles without a key, and reading the lowest slice alone adds about
-0.6 mW to what gating on every hitting slice would give. The 3.0 mW that the
-limits add to each action memory and the 2.0 mW for each slice memory do not
-depend on activity and stay. The estimate and each level's power by class
-of cell are in Power recovery of release 1.3. The measured power and drop
+0.6 mW to what gating on every hitting slice would give. The power that the
+limits add to each memory (3.0 mW for an action memory and 2.0 mW for a
+slice memory at 1.0 GHz, 3.75 and 2.5 mW at 1.25 GHz) does not depend on
+activity and stays. The estimate and each level's power by class of cell
+are in Power recovery of release 1.3. The measured power and drop
 of release 1.2 are in Sign-off of acl_slice and Sign-off of usedom_acl and
-flat timing, and those of release 1.3 in the Release 1.3 record.
+flat timing, those of release 1.3 in the Release 1.3 record, and those of
+release 2.0 in the Release 2.0 record.
 
 Spare cells
 -----------
@@ -1189,11 +1213,201 @@ the hold buffers are recorded and not targeted, and the slice budgets keep
 the margins of release 1.1. The measured figures of release 1.3 are in the
 Release 1.3 record.
 
-Release 1.2 stays buildable. ``make release-1-2`` takes the release 1.2 tree
-from its commit (718da8a), with release 1.1 built from its commit (1be12e6)
-beneath it, and builds it by its own rules in a folder and environment of
-its own. Its ten layout and view files are held to the release's checksums,
-and sign-off's frozen checks of release 1.3 start from that build.
+Release 1.3 is now the rebuilt base. ``make release-1-3`` takes the release
+1.3 tree from its commit (e6c820d) and builds both levels by its own rules in
+a folder and environment of its own, at the thread count at which its
+checksums were taken. Its pins come from the committed tables, so it needs
+no earlier release. CI holds its ten layout and view files to the release's
+checksums, and sign-off's frozen checks of release 2.0 start from that
+build. Release 1.2 stays buildable with ``make release-1-2``, which takes
+its tree from its commit (718da8a) with release 1.1 (1be12e6) beneath it,
+and nothing in CI or sign-off depends on it.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.25 GHz speed grade, with clk_core at 0.8 ns and clk_axi
+at 1.6 ns in functional mode. The port budgets of the key, the result and
+the AXI4-Lite port and the one-period bounds of the timing exceptions scale
+with the period (see Targets and Clocks). The sensor clock, the alarm's
+budget, the shift clocks, the clock uncertainty, the 5% OCV, the corners and
+the routing layers stay. Function, ports, the 12-cycle latency, one result
+per cycle and the bus cycles at the ports do not change, and the locked
+testbench runs unchanged at the new periods. Both levels are built again
+from RTL through the whole flow, as in release 1.3. The top keeps release
+1.3's ports, pins, pin order and outline, with its bands, slice columns,
+action pairs and sensor site, and the slice keeps its outline and ports.
+Release 1.3 remains the 1.0 GHz grade with its own figures.
+
+The release 1.3 RTL placed at 0.8 ns with ideal clocks read -64 ps at the
+top and -27 ps in the slice (Speed grade trial at 0.8 ns). The top's failing
+paths fell into four classes, and each was mended in the RTL inside the same
+cycles (commit bb9f305), so the pipeline table stands. The slice's RTL does
+not change. Its worst path, from the match bits through the rule terms and
+the priority tree to ``rsp_index``, was within 5% of the period before
+timing repair, which the clock tree and the routed ECO close.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Class of path at placement
+     - Release 1.3 RTL
+     - Release 2.0
+   * - register select decoded in the bus engine
+     - bus to core (an AXI read of a core register)
+     - -0.004 ns
+     - +0.058 ns
+   * - group extraction between T1 and B1
+     - broadcast B2 (extraction to the outer slices)
+     - -0.064 ns
+     - +0.149 ns
+   * - action word chosen before A2
+     - resolve and SEC-DED, and the ECC counters
+     - -0.024 and -0.062 ns
+     - +0.048 and +0.035 ns
+   * - ``row_waiting`` in the write sequencer, row slot placed with it
+     - key input (``key_valid`` to ``row_t1``)
+     - -0.049 ns
+     - +0.078 ns
+
+The figures are the worst setup slack of each class at SS on the placed
+top, before and after all four changes and the slice budgets below (Speed
+grade trial at 0.8 ns, Paths by class).
+
+The bus engine decodes each address that it takes (AWADDR at the write
+address handshake, ARADDR at the read address handshake) in the clk_axi
+domain into a one-hot register slot. There are 32 slots, one for each mapped
+word (word addresses 0x00 to 0x0B and 0x10 to 0x23, function
+``register_select`` of ``acl_pkg``), and an unmapped address selects none.
+The register file in the core domain only ANDs and ORs its registers with
+the select, and its write strobes are the select bits, so the crossing
+carries the AND-OR alone. clk_axi has a port and a tree of its own, so every
+crossing to clk_core carries the derate of both trees, about 50 ps at SS,
+inside one 0.8 ns core period, and a stage added on the crossing would have
+delayed the read response at the port. No access timing changes. A transfer
+taken at core edge h still reaches the register file at edge h+3, where a
+write takes effect and a read takes the register's word (Usedom-ACL
+interface, AXI4-Lite port). No multicycle path or other exception is set on
+the crossings, which stay ordinary timed paths.
+
+The six group bits of each slice are extracted from the key between T1 and
+B1 and registered at B1 (``group_b1``), so B2 carries only wire to the
+slices. In release 1.3 the extraction spanned B1 to B2 over the whole way
+from the centre to the outer slices, 207 um between the registers and
+676 um of wire. At the ports the EXTRACT selects are now sampled at the
+key's B1 edge instead of its B2 edge, which software that leaves 12 cycles
+after a register write does not see (Usedom-ACL interface, Changes in
+release 2.0).
+
+At most one action memory is read in a slot, the lowest slice with a hit or
+the target of an action operation. Its word is chosen before A2 by the A1
+copy of the memory enables, with the winner's slice number and index beside
+it, and one gated 39-bit A2 word register replaces the four of release 1.3
+(see Memories). O1 then does only SEC-DED and the action choice. ECC
+counting and ECC_LAST_INDEX do not change in function.
+
+The write sequencer keeps a ``row_waiting`` register that holds whether a
+row half waits for a slot, so the row claim into T1 is one gate behind
+``key_valid``. ``row_t1`` and ``half_t1`` are placed with the sequencer in
+the north of the centre (see Top, commit 0106011).
+
+Port budgets count from the mean clock arrival at the port registers, so the
+top's insertion cancels on a port path. What does not cancel is the derate
+between that reference and the launching or capturing register, since the
+two get no common path credit. It comes to about 50 ps of setup at SS and
+37 ps of hold at FF. The insertion is not bounded, because a bound from the
+result budget would run T1 and O1 ahead of their neighbours and cost the A2
+to O1 stage and the hold from T1 to B1 more than it gains (Usedom-ACL design
+review, row 48). T1 and O1 stay balanced with the top's other registers and
+the slices, within the window of sign-off's clocks check (5% of the period,
+or 30 ps on ASAP7). The insertion and the clock arrivals at the port
+registers are recorded in the Release 2.0 record.
+
+The slice's budgets are set from flat timing of the routed 0.8 ns layouts.
+They count from the slice's own reference, the mean clock arrival at its
+port registers, which lies one slice tree after its clock pin. An input's
+maximum delay is its latest arrival at SS plus 80 ps in functional mode, and
+3.0 ns in shift mode. An output's budget leaves 80 ps of the top's setup
+margin. An input's minimum delay is its earliest arrival at FF less 30 ps,
+the same in both modes, since hold does not depend on the period. It is
+therefore positive where the top delivers late enough (+10 ps on
+``req_data``, where release 1.3 had -30 ps and hold chains in front of the
+S1 key register). The functional setup margin of 80 ps is release 1.1's
+100 ps at 1.0 ns, the same share of the period, and the 500 ps of shift and
+30 ps of hold stay. Every margin in the slice budgets report is positive
+(Slice port budgets).
+
+SLVT cells are used where a path needs them, and their share is held to at
+most 32% of the cells at each level and flat. Placement repair gives an
+input port its buffer back where setup repair has hung a gate on the port's
+net, because every switching port needs a buffer between it and its logic
+(``key_valid`` failed sign-off's port buffer check without it). The routed
+ECO works on the level's own extraction as in release 1.3, in at most five
+rounds with 60 ps of setup and 5 ps of hold margin. Global routing ends with
+no overflow at both levels. The limits charge 2.5 mW for each 64x256 memory
+and 3.75 mW for each 2048x39 memory in the power and drop figures, release
+1.3's loads scaled with the clock (see Power).
+
+Each level's frozen check starts from the rebuilt release 1.3 layout (see
+Release 1.3). At the top it holds the ports, pins, pin order and outline. In
+the slice it holds the ports and outline only, so that a slice pin may move
+where a path needs it, and the slice LEF check compares the slice's LEF with
+release 1.3's. The pins of both levels are still placed from the committed
+tables (see Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.0
+     - Value
+     - Release 1.3
+   * - setup slack at SS, slice, top and flat
+     - at least +20 ps
+     - +56.7, +83.0 and +80 ps
+   * - hold slack at FF, slice, top and flat
+     - not negative
+     - +5.7, +4.6 and +5 ps
+   * - latency and throughput on the workload run
+     - 12 cycles and 1.0 result per cycle
+     - 12 cycles and one result per cycle at 1.0 GHz
+   * - top power on the workload run
+     - at most 390 mW
+     - 302.7 mW
+   * - slice power on the workload run
+     - at most 90 mW
+     - 69.72 mW
+   * - top static drop
+     - at most 1.25%
+     - 0.77%
+   * - slice static drop, sensor pins VDD and VSS
+     - within 1.0% and 1%
+     - 0.33%, 0.29 and 0.40%
+   * - clock slew at the register pins, typical, slice and top
+     - at most 60 ps
+     - 23.8 and 27.0 ps
+   * - SLVT share, slice, top and flat
+     - at most 32%
+     - 1.5, 14.0 and 4.3%
+   * - top placed cells
+     - at most 15,500
+     - 14,447
+   * - hold buffers, top and slice
+     - recorded
+     - 734 and 776
+   * - insertion at SS and clock arrivals at the port registers, top
+     - recorded
+     - 509 ps insertion
+
+The top's drop target is release 1.3's 1.0% scaled by the memory power.
+Each bar that the locked limits set is at least as hard as at 1.0 GHz,
+since the period is shorter and the uncertainty, derates, slew and drop
+limits stay. That claim covers the locked bars only. Release 1.3's own
+targets are not all scaled: 390 mW at 1.25 GHz is 312 mW per 1.0 GHz cycle
+against release 1.3's 305 mW, the drop target rose, the setup target is
++20 ps where release 1.3 asked +50 ps, and hold buffers and insertion are
+only recorded. The measured figures of release 2.0 are in the Release 2.0
+record.
 
 Targets
 -------
@@ -1207,9 +1421,10 @@ the repository's README and in the run records.
    * - Target
      - Value
    * - clk_core
-     - 1.0 GHz
+     - 1.25 GHz (release 1.3: 1.0 GHz)
    * - clk_axi
-     - 500 MHz, from the source of clk_core and synchronous to it
+     - 625 MHz, from the source of clk_core and synchronous to it (release
+       1.3: 500 MHz)
    * - clk_sensor
      - 125 MHz, asynchronous
    * - scan shift
@@ -1219,11 +1434,11 @@ the repository's README and in the run records.
    * - clock uncertainty
      - setup 30 ps, hold 8 ps
    * - key input delay
-     - 400 ps
+     - 320 ps (release 1.3: 400 ps)
    * - result output delay
-     - 450 ps
+     - 360 ps (release 1.3: 450 ps)
    * - AXI4-Lite input and output delay
-     - 1.0 ns
+     - 0.8 ns (release 1.3: 1.0 ns)
    * - alarm output delay
      - 4 ns
    * - latency
@@ -1259,9 +1474,11 @@ RTL again (commit 6fd199f), and reached the layouts as a metal-only patch
 (Release 1.2 patch), which equivalence proved against the resynthesised
 RTL. Release 1.3 changed the RTL for the action memories' clock gates
 (commit efd8877) and rebuilds both levels from it (Release 1.3). Function at
-the ports does not change, and sign-off proves the mutant that holds
-``enable_a1`` at 1 equivalent, since a word register that loads in every
-cycle changes no output.
+the ports does not change, and on that RTL sign-off proved the mutant that
+holds ``enable_a1`` at 1 equivalent, since a word register that loads in
+every cycle changes no output. Release 2.0 changes the RTL for the speed
+grade inside the same cycles (commit bb9f305, see Release 2.0), and function
+at the ports does not change either.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
 ECC_INJECT, the enable, the counters, GROUP_OFF, ALARM_SEEN and the register
@@ -1373,6 +1590,36 @@ mutants but not at a release.
    * - group_off
      - GROUP_OFF set and cleared in groups 0, 63 and one between, around
        lookups and row loads
+
+Release 2.0 adds an extra bench of the top, the grade bench
+(``usedom_acl_grade_tb``), for the logic that its RTL changes, written from
+the interface and the same model. It checks at the ports, and it runs at the grade's periods like the
+locked benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - decode
+     - reset values, every word of the map and the holes and space above
+       it, read and written, a value of its own in every writable word read
+       back after all are written, refused writes that change nothing, and
+       the counters cleared by a write
+   * - winner
+     - every pattern of hitting slices back to back and random groups with
+       gaps, the lowest hitting slice winning with its own index and word,
+       and an error in the word of a winner above slice 0 counted under its
+       own index
+   * - slots
+     - operations in exactly the free slots that the key stream leaves:
+       keys before and between the halves of a row load see the old row,
+       the slot after an action write sees the new word, and a row load
+       after an action read is held until a free slot
+
+With it, the top's mutant check catches 30 of 30 mutants and 19 of 20 in
+control logic on the release 2.0 RTL, as in release 1.3, and the slice's
+bench 30 of 30 and 20 of 20.
 
 Every load of rule macro E+2 writes bits 255:168 in both benches, with
 GROUP_OFF set in a few random rows. The twelve runs of the top's bench pass
