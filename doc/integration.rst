@@ -451,8 +451,13 @@ LEF with release 1.3's, and each pin that moves is listed here with the path
 that moved it. No slice pin has moved, since the pins of both levels are
 placed from the committed tables (Outline and pins).
 
-The power and static drop of release 2.0 on the workload run, at the memory
-loads of the grade (Power), are in the Release 2.0 record.
+On the workload run at 0.8 ns, with the memory loads of the grade (Power),
+the top draws 376.2 mW, of which each slice copy draws 86.84 mW (release
+1.3: 302.7 and 69.72 mW at 1.0 GHz). The top's static drop is 0.85% on VDD
+and 0.96% on VSS within its 1.5% share, the slice's own drop is 0.39%
+within its 1.0%, and the sensor's pins see 0.29% (VDD) and 0.40% (VSS)
+against their 1%. These figures come from the sign-off runs of the release
+2.0 build (Release 2.0 record) and rest on the typical-only memory views.
 
 Views and estimates
 -------------------
