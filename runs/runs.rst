@@ -435,3 +435,59 @@ rests on the typical-only memory views and is an estimate.
      - 2 edges (cleared in detailed routing); ECO clean in round 0
      - 0
      - 194,164
+   * - slice placement at 0.8 ns, release 1.3 RTL (Speed grade trial at
+       0.8 ns)
+     - ea6a187
+     - detailed placement
+     - -0.027
+     - -0.259
+     - +0.001
+     - routable, tightest place noted
+     - not routed
+     - 21,670
+   * - top placement at 0.8 ns, release 1.3 RTL, slice as placed views
+     - ea6a187
+     - detailed placement
+     - -0.064
+     - -2.089
+     - -0.255 (ideal clocks against the slices' views)
+     - routable
+     - not routed
+     - 160,721
+   * - top placement, RTL fixes for the grade
+     - bb9f305
+     - detailed placement
+     - -0.060
+     - not recorded
+     - not recorded
+     - routable
+     - not routed
+     - 160,579
+   * - top placement, row slot placed with the write sequencer
+     - 0106011
+     - detailed placement
+     - +0.042
+     - 0
+     - not recorded
+     - routable
+     - not routed
+     - 160,578
+   * - release 2.0 whole build, slice: from RTL at 0.8 ns, outline and ports of
+       release 1.3 (make signoff on a clean clone, --record)
+     - 388227e
+     - GDS, SIGNOFF PASS (29 checks, frozen among them); own checks pass
+     - +0.051
+     - 0
+     - +0.005
+     - 0 edges; ECO kept round 3 of 6
+     - 0
+     - 36,112
+   * - release 2.0 whole build, top (make signoff on a clean clone, --record)
+     - 388227e
+     - GDS, SIGNOFF PASS (30 checks, frozen among them); own checks pass
+     - +0.064
+     - 0
+     - +0.006
+     - 0 edges; ECO clean in round 1
+     - 0
+     - 194,164

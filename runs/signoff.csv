@@ -1,30 +1,30 @@
 name,figure,value
-acl_slice,cell_area_um2,1479.52
+acl_slice,cell_area_um2,1466.14
 acl_slice,core_area_um2,36111.7
 acl_slice,die_area_um2,36111.7
 acl_slice,excepted_endpoints,0
 acl_slice,exceptions,1
-acl_slice,hold_slack_ns,0.005681
-acl_slice,period_ns,1
-acl_slice,power_mw,69.7216
-acl_slice,setup_slack_ns,0.056696
-acl_slice,synth_cells,7762
+acl_slice,hold_slack_ns,0.005427
+acl_slice,period_ns,0.8
+acl_slice,power_mw,86.8392
+acl_slice,setup_slack_ns,0.050776
+acl_slice,synth_cells,8225
 acl_slice,timed_endpoints,13263
-acl_slice,wire_length_um,377610
+acl_slice,wire_length_um,380105
 usedom_acl,bench_clear_against_set,2
 usedom_acl,bench_latency_cycles,12
 usedom_acl,bench_results_per_cycle,1
-usedom_acl,cell_area_um2,2153.87
+usedom_acl,cell_area_um2,2056.26
 usedom_acl,core_area_um2,194164
 usedom_acl,die_area_um2,194164
-usedom_acl,excepted_endpoints,4876
+usedom_acl,excepted_endpoints,4618
 usedom_acl,exceptions,17
-usedom_acl,hold_slack_ns,0.004576
-usedom_acl,max_delays_ns,11
+usedom_acl,hold_slack_ns,0.006028
+usedom_acl,max_delays_ns,10.8
 usedom_acl,outline_aspect,4
-usedom_acl,period_ns,1
-usedom_acl,power_mw,302.657
-usedom_acl,setup_slack_ns,0.083005
-usedom_acl,synth_cells,8636
-usedom_acl,timed_endpoints,15019
-usedom_acl,wire_length_um,502908
+usedom_acl,period_ns,0.8
+usedom_acl,power_mw,376.229
+usedom_acl,setup_slack_ns,0.063866
+usedom_acl,synth_cells,8627
+usedom_acl,timed_endpoints,14560
+usedom_acl,wire_length_um,454407
