@@ -424,7 +424,8 @@ built on the new budgets (Slice port budgets). CI (``.ci/run``, which runs
 ``make ci``) passed on a clean clone of commit 388227e with an empty HOME in
 14 minutes (815 s), with the slice built through the whole flow, its routed
 netlist proved equal to the RTL, and release 1.3 rebuilt and equal to its
-checksums among its steps. The release commit is tagged ``v2.0``.
+checksums among its steps. It passed again in 12 minutes (718 s) on commit
+4e5676a, which adds these records. The release commit is tagged ``v2.0``.
 
 Not checked
 -----------
