@@ -37,15 +37,21 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # strip, has its skew bounded to 40 ps.
 PNR_CTS_OPTIONS_acl_slice = -latency_as_skew
 PNR_CTS_OPTIONS_usedom_acl = -latency_as_skew -max_skew 40
+PNR_CTS_OPTIONS_usedom_acl_2x2 = -latency_as_skew -max_skew 40
 
-PNR_NETLIST = $(PNR_BUILD)/$(LEVEL)/synth/synth.v
-PNR_SDC = $(CURDIR)/constraints/$(LEVEL)_flow.sdc
-PNR_BUDGETS = $(wildcard constraints/$(LEVEL)_budgets.tcl)
+# the derivative places the strip's netlist and constraints in its own outline
+PNR_TOPS = usedom_acl usedom_acl_2x2
+PNR_DESIGN = $(if $(filter usedom_acl_2x2,$(LEVEL)),usedom_acl,$(LEVEL))
+
+PNR_NETLIST = $(PNR_BUILD)/$(PNR_DESIGN)/synth/synth.v
+PNR_SDC = $(CURDIR)/constraints/$(PNR_DESIGN)_flow.sdc
+PNR_BUDGETS = $(wildcard constraints/$(PNR_DESIGN)_budgets.tcl)
 
 # the top reads the slice as a block, from its routed views unless told otherwise
 SLICE_VIEWS ?= $(PNR_BUILD)/acl_slice/views
 export SLICE_VIEWS
 PNR_BLOCKS_usedom_acl = $(SLICE_VIEWS)/acl_slice.lef $(foreach corner,slow typ fast,$(SLICE_VIEWS)/acl_slice_$(corner).lib)
+PNR_BLOCKS_usedom_acl_2x2 = $(PNR_BLOCKS_usedom_acl)
 PNR_BLOCKS_acl_slice =
 
 # files each stage reads besides the stage before it
@@ -55,12 +61,13 @@ PNR_INPUTS_floorplan = $(PNR_DIR)/floorplan/floorplan.tcl flow/tapcell.tcl flow/
 	$(PNR_HOOKS_$(LEVEL))
 PNR_HOOKS_acl_slice = flow/acl_slice/pins.tcl flow/slice_macros.tcl flow/slice_pdn.tcl
 PNR_HOOKS_usedom_acl = flow/usedom_acl/pins.tcl flow/top_macros.tcl flow/top_pdn.tcl
-PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/top_release_areas.tcl)
+PNR_HOOKS_usedom_acl_2x2 = $(PNR_DIR)/floorplan/pins.tcl flow/derivative_macros.tcl flow/top_pdn.tcl
+PNR_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl flow/spares.tcl $(if $(filter $(PNR_TOPS),$(LEVEL)),flow/top_release_areas.tcl)
 PNR_INPUTS_checks = flow/place_checks.tcl tools/place_reports.tcl $(PNR_SDC) $(PNR_BUDGETS)
-PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/rail_ends.tcl $(if $(filter usedom_acl,$(LEVEL)),flow/cts_match.tcl)
+PNR_INPUTS_cts = $(PNR_STAMPS)/cts.options flow/cts_sinks.tcl flow/cts_repair.tcl flow/clock_report.tcl flow/rail_ends.tcl $(if $(filter $(PNR_TOPS),$(LEVEL)),flow/cts_match.tcl)
 PNR_INPUTS_route = $(if $(filter acl_slice,$(LEVEL)),flow/grt_hold.tcl)
 PNR_INPUTS_eco = tools/eco.mk tools/eco_repair.tcl flow/routed_eco.tcl flow/extraction.tcl
-PNR_INPUTS_finish = $(if $(filter usedom_acl,$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
+PNR_INPUTS_finish = $(if $(filter $(PNR_TOPS),$(LEVEL)),flow/top_layer_rc.tcl $(PNR_BUILD)/acl_slice/final/final.gds)
 
 # results that each stage writes, by name prefix
 PNR_OUTPUTS_synth = 1_synth
@@ -101,6 +108,10 @@ endef
 # synthesis reruns only when its sources change in content
 PNR_SYNTH_INPUTS = $(SYNTH_FILES_$(LEVEL)) tools/synth.tcl constraints/$(LEVEL)_func.sdc $(PNR_BUDGETS) $(SYNTH_MACROS_$(LEVEL))
 
+ifeq ($(LEVEL),usedom_acl_2x2)
+netlist:
+	$(MAKE) --no-print-directory netlist LEVEL=usedom_acl
+else
 netlist:
 	mkdir -p $(PNR_STAMPS)
 	cat $(PNR_SYNTH_INPUTS) | sha256sum > $(PNR_STAMPS)/netlist.new
@@ -108,14 +119,17 @@ netlist:
 		rm -f $(PNR_NETLIST) && $(MAKE) --no-print-directory synth LEVEL=$(LEVEL); \
 	fi
 	mv $(PNR_STAMPS)/netlist.new $(PNR_STAMPS)/netlist
+endif
 
 # The generator sizes the slice from the top's outline, so both levels'
 # netlists must exist, or the slice is sized from the planned top and comes
 # out wider in a clean build.
-floorplan: $(PNR_BLOCKS_$(LEVEL)) $(if $(filter usedom_acl,$(LEVEL)),slice-views)
+floorplan: $(PNR_BLOCKS_$(LEVEL)) $(if $(filter $(PNR_TOPS),$(LEVEL)),slice-views)
 	$(MAKE) --no-print-directory netlist LEVEL=acl_slice
 	$(MAKE) --no-print-directory netlist LEVEL=usedom_acl
-	python3 floorplan/floorplan.py --level $(LEVEL) --out $(PNR_DIR)/floorplan \
+	$(if $(filter usedom_acl_2x2,$(LEVEL)),python3 floorplan/derivative.py --out $(PNR_DIR)/floorplan \
+		--slice-lef $(SLICE_VIEWS)/acl_slice.lef --strip-pins flow/usedom_acl/pins.tcl,python3 floorplan/floorplan.py \
+		--level $(LEVEL) --out $(PNR_DIR)/floorplan) \
 		--slice-netlist $(PNR_BUILD)/acl_slice/synth/synth.v --top-netlist $(PNR_BUILD)/usedom_acl/synth/synth.v
 	mkdir -p $(PNR_RESULTS)
 	cmp -s $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v || cp $(PNR_NETLIST) $(PNR_RESULTS)/1_2_yosys.v
@@ -260,6 +274,7 @@ $(foreach corner,slow typ fast,$(PNR_BUILD)/acl_slice/abstract/acl_slice_$(corne
 # the router cannot draw, so the picture comes from openroad
 PICTURE_WIDTH_acl_slice = 1000
 PICTURE_WIDTH_usedom_acl = 1800
+PICTURE_WIDTH_usedom_acl_2x2 = 1000
 PICTURE_STAGE ?= final/final.def
 
 layout-picture:
