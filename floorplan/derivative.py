@@ -15,12 +15,23 @@ SLOT_AREA = 200000.0
 
 # Every band is a whole number of the straps' pitch, so that both slice
 # rows stand on the pitch of the slices' own straps.
-SOUTH_BAND_LEAST = 10.8
+# At 10.8 um the south band's horizontal wires over-filled global routing by
+# up to two tracks a cell where the first stage's key reaches the south-west
+# slice's requests, so it gets a third pitch.
+SOUTH_BAND_LEAST = 16.2
 MIDDLE_BAND_LEAST = 10.8
 NORTH_BAND_LEAST = 12.96
 
 # the row column beside the pairs holds 8.96 um of rows between the halos
 ROW_COLUMN_LEAST = 12.96
+
+# Rails that the pairs' halo cuts are carried on to the next M5 strap pair
+# of the grid (offset 0.3 um, two straps over 0.312 um). With the pairs' west
+# edge 20 nm past the strap that the rails reached, the via stack's M4 pad
+# stood too close to the memory, so that edge keeps clear of every pair.
+STRAP_OFFSET = 0.3
+STRAP_PAIR = 0.312
+STRAP_CLEARANCE = 0.3
 WEST_COLUMN = 6.48
 EAST_COLUMN = 4.32
 
@@ -81,6 +92,12 @@ def size(slice_width, slice_height):
                                  + 2 * strip.MACRO_HALO, strip.X_GRID)
     pair_width = 2 * action_width + pair_channel
     centre_width = strip.snap_up(ROW_COLUMN_LEAST + pair_width, strip.X_GRID)
+    centre_x = WEST_COLUMN + slice_width
+    while True:
+        edge = (centre_x + centre_width - pair_width - STRAP_OFFSET) % strip.STRAP_PITCH
+        if STRAP_PAIR + STRAP_CLEARANCE <= edge <= strip.STRAP_PITCH - STRAP_CLEARANCE:
+            break
+        centre_width += strip.X_GRID
     width = WEST_COLUMN + 2 * slice_width + centre_width + EAST_COLUMN
     return dict(south_band=south, middle_band=middle, north_band=north, die_width=width, die_height=height,
                 pair_channel=pair_channel, pair_width=pair_width, centre_width=centre_width)
