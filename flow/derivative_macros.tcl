@@ -86,10 +86,22 @@ while {[llength $queue]} {
   }
 }
 
-# Areas that steer global placement. The first stage, the extract selects
-# and the south row's first hop keep to the south band by the key pins. The
+# Areas that steer global placement. The first stage with the claimed row
+# slot, which selects between key and row for 128 bits, the write sequencer
+# that claims the slot from key_valid, the extract selects and the south
+# row's first hop keep to the south band by the key pins. The sequencer's
+# action word and index, which feed the action memories, are left free. The
 # north row's first hop stands in the row column between the south and
-# middle bands, halving the hop from the key pins to the north row. The
+# middle bands, halving the hop from the key pins to the north row. Every
+# slice's group is extracted in the south band: with the north row's groups
+# registered in the row column, their 128-bit multiplexers followed them there
+# and over-filled the column's routing. The bus engine and the register
+# file's response stand in the row column by the middle band, halfway between
+# the extract selects in the south band and the counters at the north end,
+# which its reads and writes reach. The staging register stands in the south
+# band east of the key pins, by the first stage's multiplexer that reads it:
+# west of them, its 256 bits crossed the band's key and request wires where
+# they leave for the south-west slice, and global routing overflowed there. The
 # resolve, the action word and ECC registers and the output registers keep
 # to the north end, by the result pins. A gate joins an area when every
 # register, memory or port that it feeds lies there.
@@ -101,8 +113,7 @@ proc sequential {inst} {
   expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]}
 }
 # The first hop's registers are flattened by synthesis: lookup, write, half
-# and target have one bit a side, macro four, row six and data 128, and the
-# group copies six bits a slice.
+# and target have one bit a side, macro four, row six and data 128.
 proc b1_side {name} {
   if {[regexp {^u_broadcast\.(lookup|write|half|target)_b1\[([0-9]+)\]} $name -> field bit]} {
     return $bit
@@ -111,9 +122,6 @@ proc b1_side {name} {
     if {[regexp "^u_broadcast\\.${field}_b1\\\[(\[0-9\]+)\\\]" $name -> bit]} {
       return [expr {$bit / $width}]
     }
-  }
-  if {[regexp {^u_broadcast\.group_b1\[([0-9]+)\]} $name -> bit]} {
-    return [expr {$bit / 12}]
   }
   return ""
 }
@@ -124,12 +132,21 @@ proc area_of {inst} {
   if {$side eq "1"} {
     return column
   }
-  if {$side eq "0" || ([string match *_t1* $name] && $unit ni {u_tag_line u_sequencer})
-      || [string match u_registers.g_extract* $name]} {
+  if {$side eq "0" || [string match *_t1* $name]
+      || [string match u_registers.g_extract* $name] || [string match u_broadcast.group_b1* $name]} {
     return first
   }
+  if {[string match u_axi.g_staging* $name]} {
+    return staging
+  }
+  if {$unit eq "u_sequencer" && ![regexp {^u_sequencer\.(action_word|index)} $name]} {
+    return first
+  }
+  if {$unit eq "u_axi" || [string match u_registers.response_* $name] || [string match u_registers.ack* $name]} {
+    return bus
+  }
   if {$unit eq "u_resolve" || [string match u_actions.word_a2* $name] || [string match u_actions.index_a2* $name]
-      || [string match u_registers.*_count* $name] || [string match u_registers.last_index* $name]} {
+      || [string match u_registers.*_count* $name] || [string match u_registers.last_* $name]} {
     return north
   }
   return ""
@@ -191,7 +208,10 @@ set boxes(first) [list [list [expr {$column_left - $reach}] 0 [expr {[micron $::
 set boxes(column) [list [list $column_left $south $column_right $middle]]
 set boxes(north) [list [list $column_left [micron $::floorplan(action_y_2)] $column_right $north_band] \
   [list [expr {$column_left - 2 * $reach}] $north_band $column_right $top]]
-foreach area {first column north} {
+set boxes(staging) [list [list [micron $::floorplan(lane_x)] 0 [expr {[micron $::floorplan(slice_x_1)] + $reach}] $south]]
+set boxes(bus) [list [list $column_left [micron [expr {$::floorplan(middle_band_y) - 60}]] $column_right \
+  [micron [expr {$::floorplan(north_row_y) + 60}]]]]
+foreach area {first staging column bus north} {
   set regions($area) [odb::dbRegion_create $block area_$area]
   $regions($area) setRegionType INCLUSIVE
   foreach box $boxes($area) {
@@ -199,7 +219,7 @@ foreach area {first column north} {
   }
 }
 
-set counts {first 0 column 0 north 0}
+set counts {first 0 staging 0 column 0 bus 0 north 0}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [$inst getRegion] ne "NULL"} {
     continue
@@ -212,10 +232,11 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  if {$area in {first column north}} {
+  if {$area in {first staging column bus north}} {
     $regions($area) addInst $inst
     dict incr counts $area
   }
 }
 utl::report "areas hold [dict get $counts first] cells of the first stage and the south first hop,\
-  [dict get $counts column] of the north first hop and [dict get $counts north] at the north end"
+  [dict get $counts staging] of the staging register, [dict get $counts column] of the north first hop, [dict get $counts bus] of the bus engine\
+  and [dict get $counts north] at the north end"
