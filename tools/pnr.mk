@@ -102,7 +102,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed equiv-routed cts route release-1-2 release-1-3 finish final views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed equiv-routed cts grt route release-1-2 release-1-3 finish final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -215,6 +215,10 @@ release-1-3:
 		rm -rf $(RELEASE_1_3_DIR) && \
 		$(call release_build,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEASE_1_3_DIR)/build,$(RELEASE_THREADS)); \
 	fi
+
+# global routing alone, to judge a layout before detailed routing
+grt: cts
+	$(PNR_FLOW) grt
 
 # fill, the final report and the stream of the routed level
 finish: route
