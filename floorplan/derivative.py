@@ -15,10 +15,13 @@ SLOT_AREA = 200000.0
 
 # Every band is a whole number of the straps' pitch, so that both slice
 # rows stand on the pitch of the slices' own straps.
-# At 10.8 um the south band's horizontal wires over-filled global routing by
-# up to two tracks a cell where the first stage's key reaches the south-west
-# slice's requests, so it gets a third pitch.
-SOUTH_BAND_LEAST = 16.2
+# The south band holds the first stage, the extractors, the staging
+# register and both copies of the first hop. At 10.8 um its horizontal wires
+# over-filled global routing by up to two tracks a cell where the key reaches
+# the south-west slice's requests, and at 16.2 um 12 cells were still one
+# track over, by those requests and by the staging register, so it is four
+# pitches high.
+SOUTH_BAND_LEAST = 21.6
 MIDDLE_BAND_LEAST = 10.8
 NORTH_BAND_LEAST = 12.96
 
