@@ -9,6 +9,8 @@ floorplan-table:
 FLOORPLAN_BUILD = $(abspath $(BUILD))
 CHECK_INPUTS_usedom_acl = --lef $(SLICE_VIEWS)/acl_slice.lef --lef views/tvsensor.lef \
 	--slice-def $(FLOORPLAN_BUILD)/acl_slice/place/placed.def
+# the derivative keeps the strip's pin order along each edge
+CHECK_INPUTS_usedom_acl_2x2 = $(CHECK_INPUTS_usedom_acl) --strip-pins flow/usedom_acl/pins.tcl
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(FLOORPLAN_BUILD)/$(LEVEL)/place/placed.def \

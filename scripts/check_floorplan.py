@@ -11,6 +11,12 @@ from collections import defaultdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
+TOP_SIDES = [
+    (r"key_.*", "south"),
+    (r"res_.*", "north"),
+    (r"s_axi_.*|clk_core|clk_axi|rst_core_n|rst_axi_n|scan_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]", "west"),
+    (r"clk_sensor|rst_sensor_n|sensor_alarm", "east"),
+]
 LEVELS = {
     "acl_slice": {
         "utilization": 53.0,
@@ -27,15 +33,18 @@ LEVELS = {
         "spare_islands": 6,
         "top_layer": "M7",
         "supply_layers": {"M9"},
-        "sides": [
-            (r"key_.*", "south"),
-            (r"res_.*", "north"),
-            (r"s_axi_.*|clk_core|clk_axi|rst_core_n|rst_axi_n|scan_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\]",
-             "west"),
-            (r"clk_sensor|rst_sensor_n|sensor_alarm", "east"),
-        ],
+        "sides": TOP_SIDES,
+    },
+    # the derivative's flat utilization is recorded, with no bar
+    "usedom_acl_2x2": {
+        "utilization": None,
+        "spare_islands": 6,
+        "top_layer": "M7",
+        "supply_layers": {"M9"},
+        "sides": TOP_SIDES,
     },
 }
+TOPS = ("usedom_acl", "usedom_acl_2x2")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 SLVT_SHARE = 32.0
 PLAIN_CHANNEL_MAX = 12.0
@@ -50,6 +59,19 @@ SPARE = re.compile(r"^spare_(\w+)_(dff|nand2|nor2|aoi21|oai21|inv|buf|tiehi|tiel
 SPARE_KINDS = ["DFFHQN", "NAND2", "NOR2", "AOI", "OAI", "INV", "BUF", "TIEHI", "TIELO"]
 SPARE_SHARE = (1.0, 2.0)
 SPARE_RADIUS = 20.0
+
+# derivative slot and bands
+SLOT_WIDTH = 480.0
+SLOT_HEIGHT = 440.0
+SLOT_AREA = 200000.0
+STRAP_PITCH = 5.4
+MIDDLE_BAND_LEAST = 10.8
+ROW_COLUMN_LEAST = 12.96
+SOUTH_ROW = (0, 1)
+NORTH_ROW = (2, 3)
+ACTION_PAIRS = ((0, 1), (2, 3))
+TOLERANCE = 0.001
+ROW_HEIGHT = 0.27
 
 
 def unescape(name):
@@ -96,6 +118,7 @@ class Def:
         self.pins = {}
         self.nets = {}
         self.wires = []
+        self.rows = []
         section = None
         record = ""
         with open(path) as handle:
@@ -108,6 +131,14 @@ class Def:
                 elif words[0] == "DIEAREA":
                     numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                     self.die = tuple(value / self.units for value in numbers[:4])
+                elif words[0] == "ROW" and not section:
+                    found = re.match(r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                                     line.strip())
+                    if found:
+                        x, y, across, up, step_x, step_y = (int(value) for value in found.groups())
+                        self.rows.append((x / self.units, y / self.units,
+                                          (x + across * step_x) / self.units,
+                                          (y + max(up - 1, 0) * step_y) / self.units + ROW_HEIGHT))
                 elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                 elif words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -144,8 +175,9 @@ class Def:
 
 
 class Checker:
-    def __init__(self, level, design, lef, numbers, settings, pending):
+    def __init__(self, level, design, lef, numbers, settings, pending, strip_pins=None):
         self.level = level
+        self.strip_pins = strip_pins
         self.target = LEVELS[level]
         self.design = design
         self.lef = lef
@@ -191,7 +223,7 @@ class Checker:
         x0, y0, x1, y1 = self.design.die
         core = (x1 - x0) * (y1 - y0)
         cells, macros = self.content()
-        if self.level == "usedom_acl":
+        if self.level in TOPS:
             if slice_design is None:
                 self.verdict("utilization", True, "no placed slice to count flat")
                 return
@@ -202,6 +234,9 @@ class Checker:
             macros += copies * (slice_cells + slice_macros - width * height)
         measured = 100 * (cells + macros) / core
         target = self.target["utilization"]
+        if target is None:
+            self.verdict("utilization", False, f"{measured:.1f}% flat (recorded)")
+            return
         if self.level == "usedom_acl":
             failed = measured < target
             bound = f"at least {target:.0f}%, flat"
@@ -224,6 +259,133 @@ class Checker:
         low, high = ASPECT
         self.verdict("aspect", not (low <= aspect <= high),
                      f"{x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1 (planned {low} to {high})")
+
+    def check_outline(self):
+        if self.level != "usedom_acl_2x2":
+            return
+        x0, y0, x1, y1 = self.design.die
+        width, height = x1 - x0, y1 - y0
+        area = width * height
+        failed = width > SLOT_WIDTH or height > SLOT_HEIGHT or area > SLOT_AREA
+        self.verdict("outline", failed, f"{width:.3f} x {height:.3f} um, {area:,.0f} um2 "
+                     f"(slot {SLOT_WIDTH:.0f} x {SLOT_HEIGHT:.0f} um, {SLOT_AREA:,.0f} um2)")
+
+    def slice_boxes(self):
+        boxes = {}
+        for index in range(4):
+            name = f"u_slice{index}"
+            if name in self.design.components and self.design.components[name][1] is not None:
+                boxes[index] = self.box(name)
+        return boxes
+
+    def action_boxes(self):
+        boxes = {}
+        for index in range(4):
+            name = f"u_actions.u_action{index}.u_macro"
+            if name in self.design.components and self.design.components[name][1] is not None:
+                boxes[index] = self.box(name)
+        return boxes
+
+    def check_bands(self):
+        if self.level != "usedom_acl_2x2":
+            return
+        slices = self.slice_boxes()
+        if len(slices) != 4:
+            self.verdict("bands", True, f"{len(slices)} placed slices, planned 4")
+            return
+        x0, y0, x1, y1 = self.design.die
+        problems = []
+        for row in (SOUTH_ROW, NORTH_ROW):
+            if len({round(slices[index][1], 3) for index in row}) != 1:
+                problems.append(f"slices {row[0]} and {row[1]} stand at different heights")
+        bands = {
+            "south": min(slices[index][1] for index in SOUTH_ROW) - y0,
+            "middle": min(slices[index][1] for index in NORTH_ROW) - max(slices[index][3] for index in SOUTH_ROW),
+            "north": y1 - max(slices[index][3] for index in NORTH_ROW),
+        }
+        for band, height in bands.items():
+            steps = height / STRAP_PITCH
+            if height <= 0 or abs(steps - round(steps)) * STRAP_PITCH > TOLERANCE:
+                problems.append(f"{band} band {height:.3f} um is not a whole number of {STRAP_PITCH} um")
+        if bands["middle"] < MIDDLE_BAND_LEAST - TOLERANCE:
+            problems.append(f"middle band under {MIDDLE_BAND_LEAST} um")
+        detail = ", ".join(f"{band} {height:.3f}" for band, height in bands.items()) + " um"
+        planned = [self.numbers.get(f"{band}_band") for band in bands]
+        if all(isinstance(value, float) for value in planned):
+            detail += " (planned " + ", ".join(f"{value:.3f}" for value in planned) + ")"
+        self.verdict("bands", bool(problems), detail + " " + "; ".join(problems))
+
+    def check_row_column(self):
+        if self.level != "usedom_acl_2x2":
+            return
+        slices = self.slice_boxes()
+        actions = self.action_boxes()
+        if len(slices) != 4 or len(actions) != 4:
+            self.verdict("row_column", True, f"{len(slices)} slices and {len(actions)} action memories placed")
+            return
+        west = max(slices[index][2] for index in (SOUTH_ROW[0], NORTH_ROW[0]))
+        east = min(box[0] for box in actions.values())
+        width = east - west
+        planned = self.numbers.get("row_column_width")
+        plan = f", planned {planned:.3f}" if isinstance(planned, float) else ""
+        self.verdict("row_column", width < ROW_COLUMN_LEAST - TOLERANCE,
+                     f"{width:.3f} um from x {west:.3f} (at least {ROW_COLUMN_LEAST} um{plan})")
+
+    def check_gaps(self):
+        if self.level != "usedom_acl_2x2":
+            return
+        slices = self.slice_boxes()
+        if len(slices) != 4:
+            self.verdict("plain_gaps", True, f"{len(slices)} placed slices, planned 4")
+            return
+
+        # A plain gap holds neither rows nor macros: it runs from a slice's
+        # edge to the nearest row or macro of the centre column.
+        macros = [self.box(name) for name, entry in self.design.components.items()
+                  if entry[1] is not None and entry[0] in self.lef.size and "_ASAP7_" not in entry[0]
+                  and not name.startswith("u_slice")]
+        others = macros + self.design.rows
+        gaps = []
+        areas = []
+        for west, east in (SOUTH_ROW, NORTH_ROW):
+            for index, facing in ((west, "east"), (east, "west")):
+                left, bottom, right, top = slices[index]
+                beside = [box for box in others if box[1] < top - TOLERANCE and box[3] > bottom + TOLERANCE]
+                if facing == "east":
+                    edges = [box[0] for box in beside if right - TOLERANCE < box[0] < right + 2 * PLAIN_CHANNEL_MAX]
+                    width = min(edges) - right if edges else None
+                    area = (right, bottom, right + (width or 0), top)
+                else:
+                    edges = [box[2] for box in beside if left - 2 * PLAIN_CHANNEL_MAX < box[2] < left + TOLERANCE]
+                    width = left - max(edges) if edges else None
+                    area = (left - (width or 0), bottom, left, top)
+                gaps.append((f"slice {index} {facing}", width))
+                areas.append(area)
+
+        problems = [f"{name}: no row or macro within {2 * PLAIN_CHANNEL_MAX:.0f} um"
+                    for name, width in gaps if width is None]
+        problems += [f"{name} {width:.3f} um" for name, width in gaps
+                     if width is not None and (width < -TOLERANCE or width > PLAIN_CHANNEL_MAX)]
+
+        for index, (left, bottom, right, top) in slices.items():
+            for box in macros:
+                if box[0] < right - TOLERANCE and box[2] > left + TOLERANCE and box[1] < top - TOLERANCE \
+                        and box[3] > bottom + TOLERANCE:
+                    problems.append(f"slice {index} overlaps a macro at x {box[0]:.3f}")
+
+        # no cell in a plain gap
+        inside = []
+        for left, bottom, right, top in areas:
+            for name, master in self.std_cells():
+                _, x, y, _ = self.design.components[name]
+                if x is not None and left < x < right and bottom < y < top:
+                    inside.append(name)
+        if inside:
+            problems.append(f"{len(inside)} cells in a gap " + " ".join(inside[:5]))
+        measured = [width for name, width in gaps if width is not None]
+        widest = f", the widest {max(measured):.3f} um" if measured else ""
+        self.verdict("plain_gaps", bool(problems),
+                     f"{len(gaps)} gaps{widest} (at most {PLAIN_CHANNEL_MAX:.0f} um) " + "; ".join(problems[:8]))
 
     def check_slvt(self):
         counts = defaultdict(int)
@@ -258,6 +420,9 @@ class Checker:
                 wrong.append(f"{name} has no side in the plan")
         self.verdict("pin_sides", bool(wrong or unplaced),
                      f"{len(wrong)} misplaced, {len(unplaced)} unplaced " + "; ".join((wrong + unplaced)[:8]))
+        if self.level == "usedom_acl_2x2":
+            self.check_pin_order()
+            self.check_clock_pin()
         if self.level == "usedom_acl":
             x0, y0, x1, y1 = self.design.die
             middle = self.numbers.get("middle_x", (x0 + x1) / 2)
@@ -266,6 +431,43 @@ class Checker:
                    if re.fullmatch(r"key_.*|res_.*", name) and x is not None and abs(x - middle) > span]
             self.verdict("pins_at_middle", bool(far),
                          f"{len(far)} key or result pins beyond {span:.0f} um of the middle " + " ".join(far[:5]))
+
+    def check_pin_order(self):
+        if not self.strip_pins:
+            self.verdict("pin_order", True, "no pin table of the strip to compare with")
+            return
+        expected = edge_order(self.strip_pins)
+        placed = {name: (x, y) for name, (layer, x, y, special) in self.design.pins.items()
+                  if not special and x is not None}
+        found = {"west": [], "east": [], "south": [], "north": []}
+        for name, (x, y) in placed.items():
+            found[self.side(x, y)].append((name, x, y))
+        problems = []
+        for side, names in expected.items():
+            axis = 2 if side in ("west", "east") else 1
+            order = [pin[0] for pin in sorted(found[side], key=lambda pin: pin[axis])]
+            if order == names:
+                continue
+            first = next((index for index, (one, other) in enumerate(zip(order, names)) if one != other),
+                         min(len(order), len(names)))
+            seen = order[first] if first < len(order) else "nothing"
+            planned = names[first] if first < len(names) else "nothing"
+            problems.append(f"{side} edge: {len(order)} pins, the strip {len(names)}; "
+                            f"place {first + 1} holds {seen}, the strip {planned}")
+        count = sum(len(names) for names in expected.values())
+        self.verdict("pin_order", bool(problems), f"{count} pins in the strip's order along each edge "
+                     if not problems else "; ".join(problems))
+
+    def check_clock_pin(self):
+        low = self.numbers.get("middle_band_y")
+        high = self.numbers.get("north_row_y")
+        layer, x, y, special = self.design.pins.get("clk_core", (None, None, None, False))
+        if x is None or not isinstance(low, float) or not isinstance(high, float):
+            self.verdict("clock_pin", True, "clk_core or the middle band is missing")
+            return
+        side = self.side(x, y)
+        self.verdict("clock_pin", side != "west" or not low <= y <= high,
+                     f"clk_core on the {side} edge at y {y:.3f} um (middle band {low:.3f} to {high:.3f})")
 
     def check_orientations(self):
         expected = {}
@@ -307,6 +509,29 @@ class Checker:
                     crossed.append(f"{west} lies east of {east}")
         self.verdict("facing_pairs", bool(crossed), "; ".join(crossed))
 
+        # Slices stand at R0 or MY so that requests enter from the south and
+        # results leave to the north, and each action pair faces its channel.
+        if self.level == "usedom_acl_2x2":
+            flipped = []
+            for index in range(4):
+                entry = self.design.components.get(f"u_slice{index}")
+                found = names.get(entry[3], entry[3]) if entry else "missing"
+                if found not in ("R0", "MY"):
+                    flipped.append(f"u_slice{index} is {found}")
+            self.verdict("slice_orientations", bool(flipped), "R0 or MY " + "; ".join(flipped))
+            facing = []
+            for west, east in ACTION_PAIRS:
+                pair = [f"u_actions.u_action{west}.u_macro", f"u_actions.u_action{east}.u_macro"]
+                if not all(name in self.design.components for name in pair):
+                    facing.append(f"pair {west} {east} missing")
+                    continue
+                pair.sort(key=lambda name: self.box(name)[0])
+                for name, orientation in zip(pair, ("MY", "R0")):
+                    found = names.get(self.design.components[name][3], self.design.components[name][3])
+                    if found != orientation:
+                        facing.append(f"{name} is {found}, planned {orientation}")
+            self.verdict("memory_pairs", bool(facing), "MY west, R0 east " + "; ".join(facing))
+
     def check_channels(self):
         if self.level != "usedom_acl":
             return
@@ -333,7 +558,7 @@ class Checker:
         self.verdict("plain_channels_empty", bool(inside), f"{len(inside)} cells " + " ".join(inside[:5]))
 
     def check_sensor(self):
-        if self.level != "usedom_acl":
+        if self.level not in TOPS:
             return
         sensors = self.macros("tvsensor")
         if len(sensors) != 1:
@@ -353,6 +578,8 @@ class Checker:
         missing = blocked - self.lef.obstructions["tvsensor"]
         self.verdict("sensor_keepout", bool(missing),
                      "view obstructs M1 to M5" if not missing else "view leaves open " + " ".join(sorted(missing)))
+        if self.level != "usedom_acl":
+            return
 
         die_x0, die_y0, die_x1, die_y1 = self.design.die
         middle = (die_x0 + die_x1) / 2
@@ -467,7 +694,7 @@ class Checker:
             clock, numbers = entry.split("=")
             for number in numbers.split(","):
                 expected[int(number)] = clock
-        if self.level == "usedom_acl":
+        if self.level in TOPS:
             for number in range(8):
                 expected.setdefault(number, "acl_slice")
 
@@ -575,6 +802,10 @@ class Checker:
     def run(self, slice_design):
         self.check_utilization(slice_design)
         self.check_aspect()
+        self.check_outline()
+        self.check_bands()
+        self.check_row_column()
+        self.check_gaps()
         self.check_slvt()
         self.check_pins()
         self.check_orientations()
@@ -584,6 +815,33 @@ class Checker:
         self.check_chains()
         self.check_spares()
         return self.results
+
+
+def read_pin_table(path):
+    pattern = re.compile(r"-pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}")
+    pins = []
+    with open(path) as handle:
+        for line in handle:
+            found = pattern.search(line)
+            if found:
+                pins.append((found.group(1), float(found.group(2)), float(found.group(3))))
+    if not pins:
+        raise SystemExit(f"check_floorplan: no pins in {path}")
+    return pins
+
+
+def edge_order(pins):
+    """Pin names along each edge of a pin table, west to east and south to north."""
+    west = min(x for name, x, y in pins)
+    east = max(x for name, x, y in pins)
+    south = min(y for name, x, y in pins)
+    north = max(y for name, x, y in pins)
+    edges = {"west": [], "east": [], "south": [], "north": []}
+    for name, x, y in pins:
+        gaps = {"west": x - west, "east": east - x, "south": y - south, "north": north - y}
+        edges[min(gaps, key=gaps.get)].append((name, x, y))
+    return {side: [pin[0] for pin in sorted(found, key=lambda pin: pin[2] if side in ("west", "east") else pin[1])]
+            for side, found in edges.items()}
 
 
 def read_numbers(path):
@@ -628,6 +886,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings")
     parser.add_argument("--slice-def", help="the placed slice, for the top's flat utilization")
     parser.add_argument("--lef", action="append", default=[], help="more LEF files (blocks and black boxes)")
+    parser.add_argument("--strip-pins", help="the strip's pin table, whose order along each edge the derivative keeps")
     parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
     arguments = parser.parse_args()
 
@@ -636,8 +895,9 @@ def main():
     lef = Lef(lefs + arguments.lef)
     design = Def(arguments.def_file)
     slice_design = Def(arguments.slice_def) if arguments.slice_def else None
+    strip_pins = read_pin_table(arguments.strip_pins) if arguments.strip_pins else None
     checker = Checker(arguments.level, design, lef, read_numbers(arguments.numbers),
-                      read_settings(arguments.config), read_pending(arguments.pending))
+                      read_settings(arguments.config), read_pending(arguments.pending), strip_pins)
     results = checker.run(slice_design)
     for state, name, detail in results:
         print(f"{state:4} {name}: {detail}".rstrip())

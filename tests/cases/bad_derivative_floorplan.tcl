@@ -1,0 +1,14 @@
+set ::floorplan(action_orientation_0) {MY}
+set ::floorplan(action_orientation_1) {R0}
+set ::floorplan(action_orientation_2) {MY}
+set ::floorplan(action_orientation_3) {R0}
+set ::floorplan(middle_band) {10.800}
+set ::floorplan(middle_band_y) {205.200}
+set ::floorplan(north_band) {16.200}
+set ::floorplan(north_row_y) {216.000}
+set ::floorplan(row_column_width) {13.340}
+set ::floorplan(slice_orientation_0) {MY}
+set ::floorplan(slice_orientation_1) {R0}
+set ::floorplan(slice_orientation_2) {MY}
+set ::floorplan(slice_orientation_3) {R0}
+set ::floorplan(south_band) {10.800}
