@@ -17,26 +17,33 @@ ci: model-test signoff-quick
 	$(MAKE) --no-print-directory check-floorplan LEVEL=acl_slice
 	$(MAKE) --no-print-directory equiv-placed LEVEL=acl_slice
 	$(MAKE) --no-print-directory synth LEVEL=usedom_acl
+	$(MAKE) --no-print-directory place LEVEL=usedom_acl_2x2
+	$(MAKE) --no-print-directory check-floorplan LEVEL=usedom_acl_2x2
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory layout-check
 
-# the slice through the whole flow against its RTL, and release 1.3 rebuilt
-# from its commit and held to its checksums
+# the slice through the whole flow against its RTL, release 1.3 rebuilt
+# from its commit and held to its checksums, and the slice and strip held to
+# release 2.0's
 layout-check:
 	$(MAKE) --no-print-directory equiv-routed LEVEL=acl_slice
 	$(MAKE) --no-print-directory release-compare
+	$(MAKE) --no-print-directory release-2-0-compare
 
 test: ci
 
 model-test:
 	python3 -m pytest -q tests
 
-# bench, coverage and mutants on both levels; the slice is tested where it stands
+# bench, coverage and mutants on every level; the slice is tested where it stands
 signoff-quick:
 	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick_acl_slice
 	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick_usedom_acl
+	$(SIGNOFF) run signoff/usedom_acl_2x2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/quick_usedom_acl_2x2
 
-# constraints and taps before routing: the slice as placed, the top as synthesized
+# constraints and taps before routing: the slice and the derivative as placed,
+# the strip as synthesized
 early:
 	$(SIGNOFF) run signoff/acl_slice.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/acl_slice/place/placed.def --out $(BUILD)/signoff/early_acl_slice
 	$(SIGNOFF) run signoff/usedom_acl.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/usedom_acl/synth/synth.v --out $(BUILD)/signoff/early_usedom_acl
+	$(SIGNOFF) run signoff/usedom_acl_2x2.toml -j $(SIGNOFF_JOBS) --early $(BUILD)/usedom_acl_2x2/place/placed.def --out $(BUILD)/signoff/early_usedom_acl_2x2

@@ -1,7 +1,7 @@
-# sign-off of both levels, with the project's own checks after each run
+# sign-off of every level, with the project's own checks after each run
 OWN_BUILD = $(BUILD)/own
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_LEVELS = acl_slice usedom_acl
+SIGNOFF_LEVELS = acl_slice usedom_acl usedom_acl_2x2
 # more options for each run, such as --record or --release
 SIGNOFF_ARGS ?=
 
@@ -9,10 +9,17 @@ SIGNOFF_ARGS ?=
 # the placed databases with estimated parasitics
 OWN_STAGE ?= final
 
-.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views release-compare slice-lef
+.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views release-compare slice-lef \
+	release-2-0-compare
+
+# The derivative places the strip's netlist, so its checks name the module
+# usedom_acl. The checks of a top alone judge the derivative when it is the
+# level, and the strip otherwise.
+own_module = $(if $(filter usedom_acl_2x2,$(1)),usedom_acl,$(1))
+OWN_TOP = $(if $(filter usedom_acl_2x2,$(LEVEL)),usedom_acl_2x2,usedom_acl)
 
 # Every level is judged even when an earlier step failed, so that one run
-# shows all the work left. The slice goes first because the top's run reads its verdict.
+# shows all the work left. The slice goes first because the tops' runs read its verdict.
 signoff: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/final/final.def) release-1-3
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -29,6 +36,8 @@ $(BUILD)/%/final/final.def:
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
 	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends release-compare)
+OWN_CHECKS_usedom_acl_2x2 = scan-shift vt-share flat-timing \
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends release-2-0-compare)
 
 own-checks:
 	@failed=""; \
@@ -74,6 +83,9 @@ $(foreach level,$(SIGNOFF_LEVELS),$(eval $(call placed_views,$(level))))
 
 placed-views: $(foreach level,$(SIGNOFF_LEVELS),$(call netlist_placed,$(level)))
 
+# the placed views that a check of LEVEL reads: its own and the slice's
+own_placed = $(if $(filter placed,$(OWN_STAGE)),$(foreach level,$(sort acl_slice $(1)),$(call netlist_placed,$(level))))
+
 # scan shift through every chain, with scan_mode and scan_en held at 1
 SCAN_MODELS_acl_slice = models/fakeram7_64x256.sv
 # spare flops are not stitched: their data is tied and nothing reads them
@@ -84,38 +96,41 @@ SCAN_ARGS_usedom_acl = --block $(call own_netlist,acl_slice) \
 	--clock clk_core --clock clk_axi --clock clk_sensor \
 	--set scan_mode=1 --set scan_en=1 --set rst_core_n=1 --set rst_axi_n=1 --set rst_sensor_n=1 \
 	--exempt 'u_reset_*.u_stage[12]' $(SCAN_SPARES)
+SCAN_MODELS_usedom_acl_2x2 = $(SCAN_MODELS_usedom_acl)
+SCAN_ARGS_usedom_acl_2x2 = $(SCAN_ARGS_usedom_acl)
 
-scan-shift: $(if $(filter placed,$(OWN_STAGE)),placed-views)
-	python3 scripts/scan_shift.py --netlist $(call own_netlist,$(LEVEL)) --top $(LEVEL) \
+scan-shift: $(call own_placed,$(LEVEL))
+	python3 scripts/scan_shift.py --netlist $(call own_netlist,$(LEVEL)) --top $(call own_module,$(LEVEL)) \
 		$(addprefix --model ,$(SCAN_MODELS_$(LEVEL))) $(SCAN_ARGS_$(LEVEL)) \
 		--simulator '$(SCAN_SIMULATOR)' --out $(OWN_BUILD)/scan/$(OWN_STAGE)/$(LEVEL)
 
 # SLVT share of each level and of the whole
 VT_ARGS_usedom_acl = --block $(call own_netlist,acl_slice)
+VT_ARGS_usedom_acl_2x2 = $(VT_ARGS_usedom_acl)
 
-vt-share: $(if $(filter placed,$(OWN_STAGE)),placed-views)
+vt-share: $(call own_placed,$(LEVEL))
 	python3 scripts/vt_share.py --netlist $(call own_netlist,$(LEVEL)) $(VT_ARGS_$(LEVEL))
 
-# flat timing of the top with its four slices, one session for each corner and mode
+# flat timing of a top with its four slices, one session for each corner and mode
 FLAT_CORNERS = SS FF
-FLAT_DIR = $(OWN_BUILD)/flat/$(OWN_STAGE)
+FLAT_DIR = $(OWN_BUILD)/flat/$(if $(filter usedom_acl_2x2,$(OWN_TOP)),usedom_acl_2x2/)$(OWN_STAGE)
 
 flat-timing: export FLAT_TOP = usedom_acl
 flat-timing: export FLAT_BLOCK = acl_slice
 flat-timing: export FLAT_INSTANCES = u_slice0 u_slice1 u_slice2 u_slice3
-flat-timing: export FLAT_TOP_NETLIST = $(call own_netlist,usedom_acl)
+flat-timing: export FLAT_TOP_NETLIST = $(call own_netlist,$(OWN_TOP))
 flat-timing: export FLAT_BLOCK_NETLIST = $(call own_netlist,acl_slice)
 flat-timing: export FLAT_TYPICAL_ONLY = fakeram7_64x256
 flat-timing: export FLAT_ESTIMATED = $(if $(filter placed,$(OWN_STAGE)),1,0)
 
 flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(LIBERTY_$(1))" \
 	FLAT_SDC=constraints/usedom_acl_$(2).sdc FLAT_BLOCK_SDC=constraints/acl_slice_$(2).sdc \
-	FLAT_TOP_SPEF=$(call own_spef,usedom_acl,$(1)) FLAT_BLOCK_SPEF=$(call own_spef,acl_slice,$(1)) \
+	FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(1)) FLAT_BLOCK_SPEF=$(call own_spef,acl_slice,$(1)) \
 	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt FLAT_CLASS_REPORT=$(FLAT_DIR)/$(2)_$(1).classes \
 	$(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 || failed=1; \
 	grep -h -e '^flat timing' -e '^Error' $(FLAT_DIR)/$(2)_$(1).log;
 
-flat-timing: $(if $(filter placed,$(OWN_STAGE)),placed-views)
+flat-timing: $(call own_placed,$(OWN_TOP))
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) \
@@ -123,7 +138,7 @@ flat-timing: $(if $(filter placed,$(OWN_STAGE)),placed-views)
 
 # clock gates and inputs of the action memories on the routed top and its own
 # extraction, setup at SS and hold at FF in functional mode
-MEMORY_DIR = $(OWN_BUILD)/memory
+MEMORY_DIR = $(OWN_BUILD)/memory$(if $(filter usedom_acl_2x2,$(OWN_TOP)),/usedom_acl_2x2)
 # 0 for a release without the memory clock gates
 MEMORY_GATED ?= 1
 
@@ -133,8 +148,8 @@ memory-timing: export MEMORY_CLOCK = clk_core
 memory-timing: export MEMORY_MACROS = $(foreach slice,0 1 2 3,u_actions.u_action$(slice).u_macro)
 memory-timing: export MEMORY_CLOCK_GATES = $(foreach slice,0 1 2 3,u_actions.g_memory_clock[$(slice)].u_gate.u_cell)
 memory-timing: export MEMORY_WORD_GATES = u_actions.u_word_gate.u_cell
-memory-timing: export MEMORY_NETLIST = $(call netlist_routed,usedom_acl)
-memory-timing: export MEMORY_SPEF = $(call spef_routed,usedom_acl)
+memory-timing: export MEMORY_NETLIST = $(call netlist_routed,$(OWN_TOP))
+memory-timing: export MEMORY_SPEF = $(call spef_routed,$(OWN_TOP))
 memory-timing: export MEMORY_SDC = constraints/usedom_acl_func.sdc
 
 memory_session = MEMORY_CORNER=$(1) MEMORY_GATED=$(MEMORY_GATED) MEMORY_LIBERTY="$(LIBERTY_$(1)) $(SLICE_VIEWS)/acl_slice_$(2).lib" \
@@ -150,12 +165,20 @@ memory-timing:
 
 # static drop at the sensor's supply pins, from the top's sign-off run at the SS supply
 sensor-ir:
-	python3 scripts/sensor_ir.py --vdd $(SIGNOFF_OUT)/usedom_acl/ir/VDD.voltage.csv \
-		--vss $(SIGNOFF_OUT)/usedom_acl/ir/VSS.voltage.csv --instance u_sensor
+	python3 scripts/sensor_ir.py --vdd $(SIGNOFF_OUT)/$(OWN_TOP)/ir/VDD.voltage.csv \
+		--vss $(SIGNOFF_OUT)/$(OWN_TOP)/ir/VSS.voltage.csv --instance u_sensor
 
 # the rebuilt release 1.3 layouts against the release's checksums
 release-compare: release-1-3
 	python3 scripts/base_compare.py --build $(BUILD)/release_1_3/build --reference runs/release_1_3_checksums.txt
+
+# The derivative is built beside release 2.0's slice and strip, whose
+# layouts must stay those of the release. Both are brought up to date first,
+# which does nothing when they are, at the thread count of the checksums.
+release-2-0-compare:
+	$(MAKE) --no-print-directory final LEVEL=acl_slice PNR_THREADS=$(RELEASE_THREADS)
+	$(MAKE) --no-print-directory final LEVEL=usedom_acl PNR_THREADS=$(RELEASE_THREADS)
+	python3 scripts/base_compare.py --build $(BUILD) --reference runs/release_2_0_checksums.txt
 
 # The top places the slice by its LEF, whose size, pins and pin shapes must
 # stay those of release 1.3. A difference in the blockages is listed.

@@ -27,10 +27,40 @@ proc class_ports {patterns} {
   return $ports
 }
 
+# Flattened register bits by index range, {name low high} a group, since the
+# first hop keeps one copy for slices 0 and 1 and one for slices 2 and 3.
+proc class_bits {groups} {
+  set cells {}
+  foreach {name low high} $groups {
+    set count 0
+    foreach cell [get_cells -quiet ${name}*] {
+      set tail [string range [string map {\\ {}} [get_full_name $cell]] [string length $name] end]
+      if {[scan $tail {[%d]} index] == 1 && $index >= $low && $index <= $high} {
+        lappend cells $cell
+        incr count
+      }
+    }
+    if {!$count} {
+      error "no cell matches $name\[$low..$high\]"
+    }
+  }
+  return $cells
+}
+
+set first_hop_south {
+  u_broadcast.data_b1 0 127 u_broadcast.lookup_b1 0 0 u_broadcast.write_b1 0 0 u_broadcast.half_b1 0 0
+  u_broadcast.target_b1 0 0 u_broadcast.macro_b1 0 3 u_broadcast.row_b1 0 5 u_broadcast.group_b1 0 11
+}
+set first_hop_north {
+  u_broadcast.data_b1 128 255 u_broadcast.lookup_b1 1 1 u_broadcast.write_b1 1 1 u_broadcast.half_b1 1 1
+  u_broadcast.target_b1 1 1 u_broadcast.macro_b1 4 7 u_broadcast.row_b1 6 11 u_broadcast.group_b1 12 23
+}
+
 # name, then the arguments that select its paths
 set path_classes {
   {key input}                 {-from [class_ports key_*]}
-  {broadcast B1}              {-to [class_cells {u_broadcast.*_b1*}]}
+  {broadcast B1, slices 0,1}  {-to [class_bits $first_hop_south]}
+  {broadcast B1, slices 2,3}  {-to [class_bits $first_hop_north]}
   {broadcast B2}              {-to [class_cells {u_broadcast.req_*}]}
   {slice input}               {-from [class_cells {u_broadcast.req_*}] -to [class_cells {u_slice*/s1_* u_slice*/write_*}]}
   {slice memory inputs}       {-to [class_cells {u_slice*/g_*u_macro}]}
@@ -40,6 +70,7 @@ set path_classes {
   {return R2}                 {-to [class_cells {u_return.*_r2*}]}
   {action memory inputs}      {-to [class_cells {u_actions.u_action*.u_macro}]}
   {action read}               {-from [class_cells {u_actions.u_action*.u_macro}]}
+  {A2 to output}              {-from [class_cells {u_actions.word_a2*}] -to [class_cells {u_resolve.res_*}]}
   {resolve and SEC-DED}       {-to [class_cells {u_resolve.*}]}
   {ECC counters}              {-to [class_cells {u_registers.*count* u_registers.last_*}]}
   {result output}             {-to [class_ports res_*]}
