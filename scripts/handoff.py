@@ -47,8 +47,12 @@ class Run:
             raise HandoffError(f"cannot read {path}: {error}")
         self.verdict = report.get("verdict")
         self.inputs = report.get("inputs") or {}
-        if report.get("top") != level:
-            raise HandoffError(f"{path} is the run of {report.get('top')}, not of {level}")
+        self.checks = report.get("checks") or {}
+        self.design = report.get("top")
+        # a derivative's run carries its own name and the top module that it places
+        name = report.get("name", self.design)
+        if name != level:
+            raise HandoffError(f"{path} is the run of {name}, not of {level}")
         if self.verdict not in verdicts:
             raise HandoffError(f"the sign-off run of {level} ended in {self.verdict}, and the hand-off takes "
                                f"{' or '.join(verdicts)}")
@@ -122,6 +126,68 @@ def committed(key, run, checkout):
     raise HandoffError(f"neither the checkout nor its history holds the {key} that the sign-off run in {run.folder} read")
 
 
+def equivalence(run, level, reference, reference_level):
+    # the derivative's netlist is the strip's module, from the same RTL and synthesized netlist
+    failed = [check for check in ("equiv", "rtl") if (run.checks.get(check) or {}).get("status") != "pass"]
+    if failed:
+        raise HandoffError(f"the sign-off run of {level} in {run.folder} did not pass {' and '.join(failed)}")
+    if run.design != reference.design:
+        raise HandoffError(f"{level} places module {run.design}, and {reference_level} is module {reference.design}")
+    shared = [key for key in reference.inputs if key.startswith("rtl/") or key == f"build/{run.design}/synth/synth.v"]
+    if f"build/{run.design}/synth/synth.v" not in shared:
+        raise HandoffError(f"the sign-off run of {reference_level} did not read build/{run.design}/synth/synth.v")
+    other = sorted(key for key in set(run.inputs) ^ set(reference.inputs) if key.startswith("rtl/"))
+    changed = sorted(key for key in shared if run.inputs.get(key) != reference.inputs[key])
+    if other or changed:
+        raise HandoffError(f"the sign-off runs of {level} and {reference_level} read other sources: "
+                           f"{', '.join(other + changed)}")
+    return (f"module {run.design} of the RTL that {reference_level} was signed off from ({len(shared) - 1} RTL files "
+            f"and the synthesized netlist equal in both runs), renamed {level}, proved equal to that RTL by the equiv "
+            f"and rtl checks of sign-off run {shown(run.folder)} (both pass, run {run.verdict})")
+
+
+def equivalence_command(argv):
+    parser = argparse.ArgumentParser(description="State the equivalence of a derivative with the top it renames.")
+    parser.add_argument("--run", required=True, help="sign-off run of the derivative")
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reference-run", required=True, help="sign-off run of the top whose module it places")
+    parser.add_argument("--reference-level", required=True)
+    parser.add_argument("--verdicts", nargs="+", default=["PASS"])
+    args = parser.parse_args(argv)
+    try:
+        statement = equivalence(Run(args.run, args.level, args.verdicts), args.level,
+                                Run(args.reference_run, args.reference_level, args.verdicts), args.reference_level)
+    except (OSError, HandoffError) as error:
+        print(f"handoff: FAIL: {error}")
+        return 1
+    print(f"handoff: {args.level} is {statement}")
+    return 0
+
+
+class Renamed:
+    def __init__(self, path):
+        try:
+            with open(existing(path, "the record of the renamed views")) as handle:
+                entries = json.load(handle)
+        except ValueError as error:
+            raise HandoffError(f"cannot read {path}: {error}")
+        fields = {"kind", "source", "source_sha256", "out", "sha256", "renamed"}
+        if not isinstance(entries, list) or not all(isinstance(entry, dict) and fields <= set(entry) for entry in entries):
+            raise HandoffError(f"{path} is no record of renamed views")
+        self.path = path
+        self.entries = {os.path.realpath(entry["source"]): entry for entry in entries}
+
+    def take(self, source, kind):
+        entry = self.entries.get(os.path.realpath(source))
+        if entry is None or entry["kind"] != kind:
+            raise HandoffError(f"{self.path} lists no {kind} renamed from {source}")
+        if digest(existing(source, f"the source of a renamed {kind}")) != entry["source_sha256"]:
+            raise HandoffError(f"{source} changed after it was renamed")
+        if digest(existing(entry["out"], f"the renamed {kind}")) != entry["sha256"]:
+            raise HandoffError(f"{entry['out']} is not the file that the renaming wrote")
+        return entry
+
+
 def source(argv):
     parser = argparse.ArgumentParser(description="Write the signed-off copy of one source file.")
     parser.add_argument("--run", required=True, help="sign-off run of the level")
@@ -145,6 +211,8 @@ def source(argv):
 def main():
     if sys.argv[1:2] == ["source"]:
         return source(sys.argv[2:])
+    if sys.argv[1:2] == ["equivalence"]:
+        return equivalence_command(sys.argv[2:])
     parser = argparse.ArgumentParser(description="Collect the hand-off package from the signed-off levels.")
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", required=True, help="folder of the sign-off runs, one for each level")
@@ -158,9 +226,14 @@ def main():
     parser.add_argument("--reports", required=True)
     parser.add_argument("--budgets", required=True)
     parser.add_argument("--view-layout", required=True, help="DEF of the database that the top's views come from")
+    parser.add_argument("--derivative", help="a top that places the module of --top in another outline")
+    parser.add_argument("--renamed", help="record of the derivative's renamed views")
+    parser.add_argument("--derivative-view-layout", help="DEF of the database that the derivative's views come from")
     parser.add_argument("--verdicts", nargs="+", default=["PASS"])
     parser.add_argument("--checkout", default=".")
     args = parser.parse_args()
+    if args.derivative and not (args.renamed and args.derivative_view_layout):
+        parser.error("--derivative needs --renamed and --derivative-view-layout")
     global BUILD
     BUILD = args.build
 
@@ -223,6 +296,9 @@ def main():
             content, origin = committed(key, top_run, args.checkout)
             package.write(content.decode(), f"{'lef' if name.endswith('.lef') else 'lib'}/{name}", origin)
 
+        if args.derivative:
+            derivative(package, args, runs, build)
+
         # reports and budgets
         reports = sorted(glob.glob(os.path.join(args.reports, "*")))
         if not reports:
@@ -241,6 +317,63 @@ def main():
     for level, run in runs.items():
         print(f"handoff: {level} from the sign-off run in {shown(run.folder)} ({run.verdict})")
     return 0
+
+
+def derivative(package, args, runs, build):
+    level = args.derivative
+    run = Run(os.path.join(args.signoff, level), level, args.verdicts)
+    strip = runs[args.top]
+    design = run.design
+    statement = equivalence(run, level, strip, args.top)
+    renamed = Renamed(args.renamed)
+    runs[level] = run
+
+    # the same slice views as the strip's
+    for key, recorded in strip.inputs.items():
+        if key.startswith(f"build/{args.block}/") and run.inputs.get(key) != recorded:
+            raise HandoffError(f"the sign-off runs of {level} and {args.top} read other copies of {key}")
+
+    key = f"build/{level}/final/final.gds"
+    origin = signed_off(build(level, "final", "final.gds"), key, run)
+    entry = renamed.take(build(level, "final", "final.gds"), "gds")
+    if entry["reference_sha256"] != strip.recorded(f"build/{args.top}/final/final.gds"):
+        raise HandoffError(f"the stream of {level} was checked against another stream than the signed-off {args.top}")
+    cells = [f"{cell} as {name}" for cell, name in entry["renamed"].items() if cell != design]
+    origin += f", top cell renamed {level} by scripts/rename_views.py"
+    if cells:
+        origin += f", with the cells that the stream of {args.top} defines otherwise renamed ({', '.join(cells)})"
+    package.take(entry["out"], f"gds/{level}.gds", origin)
+
+    layout = f"build/{level}/final/final.def"
+    layout_origin = signed_off(build(level, "final", "final.def"), layout, run)
+    entry = renamed.take(existing(os.path.join(run.folder, "layout", "final.v"), f"the netlist of {level}"), "verilog")
+    package.take(entry["out"], f"netlist/{level}.v", f"sign-off run {shown(run.folder)}, netlist of {layout}, {statement}")
+    entry = renamed.take(os.path.join(args.physical, f"{level}_physical.v"), "verilog")
+    with open(entry["out"]) as handle:
+        if not any(f" {kind}" in handle.read() for kind in ("TAPCELL", "FILLER", "DECAP")):
+            raise HandoffError(f"{entry['out']} holds no fill, tap or decap cell")
+    package.take(entry["out"], f"netlist/{level}_physical.v",
+                 f"written from {layout_origin}, module renamed {level} by scripts/rename_views.py")
+    spefs = sorted(glob.glob(os.path.join(run.folder, "parasitics", "*.spef")))
+    if not spefs:
+        raise HandoffError(f"the sign-off run {run.folder} holds no parasitics")
+    for spef in spefs:
+        corner = os.path.splitext(os.path.basename(spef))[0]
+        package.take(spef, f"spef/{level}_{corner}.spef", f"sign-off run {shown(run.folder)}, extraction {corner}")
+
+    # the strip's constraints, as the derivative's run read them
+    for mode in args.modes:
+        key = f"constraints/{design}_{mode}.sdc"
+        content, origin = committed(key, run, args.checkout)
+        package.write(content.decode(), f"sdc/{level}_{mode}.sdc", origin)
+
+    origin = signed_off(args.derivative_view_layout, layout, run)
+    for name, kind in [(f"{design}.lef", "lef")] + [(f"{design}_{corner}.lib", "liberty") for corner in args.corners]:
+        entry = renamed.take(build(level, "views", name), kind)
+        target = name.replace(design, level, 1)
+        package.take(entry["out"], f"{'lef' if kind == 'lef' else 'lib'}/{target}",
+                     f"written from the database of {origin}, with the sign-off parasitics, "
+                     f"renamed {level} by scripts/rename_views.py")
 
 
 if __name__ == "__main__":

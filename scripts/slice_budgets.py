@@ -169,59 +169,97 @@ def ns(value, digits=3):
     return "unconstrained" if value is None else f"{value:+.{digits}f}"
 
 
+def margins(mode, sdc, slow, fast):
+    instances = set()
+    late = read_boundary(slow, instances)
+    early = read_boundary(fast, instances)
+    if set(late) != set(early):
+        raise BudgetError(f"{slow} and {fast} list different ports")
+    ports = {port: figure["direction"] for port, figure in late.items()}
+    budget, clock = read_sdc(sdc, ports)
+    groups = {}
+    for port in sorted(ports):
+        key = (base(port), ports[port], tuple(sorted(budget[port].items())))
+        groups.setdefault(key, []).append(port)
+    rows = []
+    for (name, direction, items), members in sorted(groups.items()):
+        settings = dict(items)
+        setup = worst([copy[0] for port in members for copy in late[port]["copies"]], min)
+        hold = worst([copy[2] for port in members for copy in early[port]["copies"]], min)
+        if direction == "input":
+            share = worst([copy[1] for port in members for copy in late[port]["copies"]], max)
+            early_share = worst([copy[3] for port in members for copy in early[port]["copies"]], min)
+            limit = settings.get("input_delay_max")
+            margin = None if share is None or limit is None else limit / 1000 - share
+            floor = settings.get("input_delay_min")
+            hold_margin = None if early_share is None or floor is None else early_share - floor / 1000
+        else:
+            share = worst([copy[1] for port in members for copy in late[port]["copies"]], min)
+            limit = settings.get("output_delay_max")
+            allowed = None if limit is None else (clock["period"] - clock["uncertainty"] - limit) / 1000
+            margin = None if share is None or allowed is None else share - allowed
+            # the top needs the data to stay until its earliest arrival less the hold slack
+            needs = [copy[3] - copy[2] for port in members for copy in early[port]["copies"]
+                     if copy[2] is not None and copy[3] is not None]
+            early_share = max(needs) if needs else None
+            floor = settings.get("output_delay_min")
+            hold_margin = None if early_share is None or floor is None else -floor / 1000 - early_share
+        rows.append((name, members, direction, mode, settings, setup, share, margin, hold, early_share, hold_margin))
+    return rows
+
+
+def label(name, members):
+    bits = sorted(int(member[len(name) + 1:-1]) for member in members if member != name)
+    return members[0] if len(members) == 1 else f"{name}[{bits[-1]}:{bits[0]}]"
+
+
+def limit_text(direction, settings):
+    if "held" in settings:
+        return f"held at {settings['held']}"
+    kind = "input" if direction == "input" else "output"
+    high, low = settings.get(f"{kind}_delay_max"), settings.get(f"{kind}_delay_min")
+    return "none" if high is None else f"{high / 1000:.2f}, {low / 1000:.2f}"
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Slice port budgets beside the figures of flat timing.")
+    parser = argparse.ArgumentParser(description="Slice port budgets beside the figures of flat timing of each top.")
     parser.add_argument("--block", required=True)
-    parser.add_argument("--mode", action="append", nargs=4, metavar=("MODE", "SDC", "SLOW", "FAST"), required=True,
-                        help="a mode, its signed-off SDC, and the boundary figures of its slow and fast flat runs")
+    parser.add_argument("--constraints", action="append", nargs=2, metavar=("MODE", "SDC"), required=True,
+                        help="a mode and the slice's signed-off SDC of it")
+    parser.add_argument("--top", action="append", nargs=4, metavar=("TOP", "MODE", "SLOW", "FAST"), required=True,
+                        help="a top that places the slice, a mode, and the boundary figures of its slow and fast flat runs")
     parser.add_argument("--out", required=True)
     parser.add_argument("--build", required=True, help="build folder, shown as build/ in the document")
     args = parser.parse_args()
     build = os.path.abspath(args.build) + os.sep
+    constraints = dict(args.constraints)
+    tops = list(dict.fromkeys(top for top, _, _, _ in args.top))
 
-    rows = []
+    rows = {}
     sources = []
     try:
-        for mode, sdc, slow, fast in args.mode:
-            instances = set()
-            late = read_boundary(slow, instances)
-            early = read_boundary(fast, instances)
-            if set(late) != set(early):
-                raise BudgetError(f"{slow} and {fast} list different ports")
-            ports = {port: figure["direction"] for port, figure in late.items()}
-            budget, clock = read_sdc(sdc, ports)
-            sources.append((mode, sdc, slow, fast))
-            groups = {}
-            for port in sorted(ports):
-                key = (base(port), ports[port], tuple(sorted(budget[port].items())))
-                groups.setdefault(key, []).append(port)
-            for (name, direction, items), members in sorted(groups.items()):
-                settings = dict(items)
-                setup = worst([copy[0] for port in members for copy in late[port]["copies"]], min)
-                hold = worst([copy[2] for port in members for copy in early[port]["copies"]], min)
-                if direction == "input":
-                    share = worst([copy[1] for port in members for copy in late[port]["copies"]], max)
-                    early_share = worst([copy[3] for port in members for copy in early[port]["copies"]], min)
-                    limit = settings.get("input_delay_max")
-                    margin = None if share is None or limit is None else limit / 1000 - share
-                    floor = settings.get("input_delay_min")
-                    hold_margin = None if early_share is None or floor is None else early_share - floor / 1000
-                else:
-                    share = worst([copy[1] for port in members for copy in late[port]["copies"]], min)
-                    limit = settings.get("output_delay_max")
-                    allowed = None if limit is None else (clock["period"] - clock["uncertainty"] - limit) / 1000
-                    margin = None if share is None or allowed is None else share - allowed
-                    # the top needs the data to stay until its earliest arrival less the hold slack
-                    needs = [copy[3] - copy[2] for port in members for copy in early[port]["copies"]
-                             if copy[2] is not None and copy[3] is not None]
-                    early_share = max(needs) if needs else None
-                    floor = settings.get("output_delay_min")
-                    hold_margin = None if early_share is None or floor is None else -floor / 1000 - early_share
-                rows.append((name, members, direction, mode, settings, setup, share, margin, hold, early_share, hold_margin))
+        for top, mode, slow, fast in args.top:
+            if mode not in constraints:
+                raise BudgetError(f"no constraints of mode {mode} are given")
+            if (top, mode) in rows:
+                raise BudgetError(f"{top} has two flat runs of mode {mode}")
+            rows[(top, mode)] = margins(mode, constraints[mode], slow, fast)
+            sources.append((top, mode, slow, fast))
+        for mode in constraints:
+            for top in tops:
+                if (top, mode) not in rows:
+                    raise BudgetError(f"{top} has no flat runs of mode {mode}")
+            groups = [[row[:5] for row in rows[(top, mode)]] for top in tops]
+            if any(group != groups[0] for group in groups):
+                raise BudgetError(f"the tops' flat runs of mode {mode} give other slice ports")
     except (OSError, ValueError, BudgetError) as error:
         print(f"slice budgets: FAIL: {error}")
         return 1
 
+    def shown(path):
+        return os.path.abspath(path).replace(build, "build/")
+
+    names = " and ".join(f"``{top}``" for top in tops)
     lines = [
         f".. Generated by scripts/slice_budgets.py from the signed-off constraints of {args.block}, their",
         "   budget table and the boundary figures of flat timing. Rebuild it with make slice-budgets, never by hand.",
@@ -231,8 +269,9 @@ def main():
         "",
         f"Each port of ``{args.block}`` is timed alone against the budget that its own constraints set,",
         "counted from the clock arrival at the slice register nearest the mean of all its registers, read",
-        "late for setup and early for hold. Flat timing of the top with its four slices gives the figures",
-        "beside it from the same register, the worst of the four copies and of the bits of a group.",
+        f"late for setup and early for hold. The budgets are one contract that every top meets ({names}).",
+        "Flat timing of each top with its four slices gives the figures beside it from the same register,",
+        "the worst of the four copies and of the bits of a group.",
         "",
         "For an input, the arrival is the time at which the data reaches the slice pin after the clock",
         "reaches the capturing register, and the setup margin is the budget less that arrival. For an",
@@ -250,56 +289,95 @@ def main():
         "Sources:",
         "",
     ]
-    for mode, sdc, slow, fast in sources:
-        slow, fast, sdc = (os.path.abspath(path).replace(build, "build/") for path in (slow, fast, sdc))
-        lines.append(f"* {mode}: constraints ``{sdc}``, flat runs ``{slow}`` and ``{fast}``")
-    lines += [
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - Ports",
-        "     - Mode",
-        "     - Budget max, min (ns)",
-        "     - Driving cell or load",
-        "     - Setup slack (ns)",
-        "     - Arrival or required (ns)",
-        "     - Setup margin (ns)",
-        "     - Hold slack (ns)",
-        "     - Hold time (ns)",
-        "     - Hold margin (ns)",
-    ]
-    for name, members, direction, mode, settings, setup, share, margin, hold, early_share, hold_margin in rows:
-        bits = sorted(int(member[len(name) + 1:-1]) for member in members if member != name)
-        label = members[0] if len(members) == 1 else f"{name}[{bits[-1]}:{bits[0]}]"
-        if "held" in settings:
-            limit = f"held at {settings['held']}"
-        else:
-            kind = "input" if direction == "input" else "output"
-            high, low = settings.get(f"{kind}_delay_max"), settings.get(f"{kind}_delay_min")
-            limit = "none" if high is None else f"{high / 1000:.2f}, {low / 1000:.2f}"
-        electrical = settings.get("driver") if direction == "input" else f"{settings['load']:g} fF" if "load" in settings else "none"
+    for mode, sdc in args.constraints:
+        lines.append(f"* constraints of mode {mode}: ``{shown(sdc)}``")
+    for top, mode, slow, fast in sources:
+        lines.append(f"* {top}, {mode}: flat runs ``{shown(slow)}`` and ``{shown(fast)}``")
+
+    # margins of every top side by side
+    lines += ["", "Margins of each top", "-------------------", "",
+              "Each margin is the one that the named top delivers at the slice pins.", "",
+              ".. list-table::", "   :header-rows: 1", "", "   * - Ports", "     - Mode", "     - Budget max, min (ns)"]
+    lines += [f"     - Setup margin, {top} (ns)" for top in tops]
+    lines += [f"     - Hold margin, {top} (ns)" for top in tops]
+    for mode in constraints:
+        for index, row in enumerate(rows[(tops[0], mode)]):
+            lines += [f"   * - ``{label(row[0], row[1])}``", f"     - {mode}", f"     - {limit_text(row[2], row[4])}"]
+            lines += [f"     - {ns(rows[(top, mode)][index][7])}" for top in tops]
+            lines += [f"     - {ns(rows[(top, mode)][index][10])}" for top in tops]
+
+    lines += ["", "The smallest margins of each top:", "", ".. list-table::", "   :header-rows: 1", "",
+              "   * - Top", "     - Smallest setup margin (ns)", "     - Ports and mode",
+              "     - Smallest hold margin (ns)", "     - Ports and mode"]
+    smallest = {}
+    for top in tops:
+        figures = [row for mode in constraints for row in rows[(top, mode)]]
+        setup = min((row for row in figures if row[7] is not None), key=lambda row: row[7], default=None)
+        hold = min((row for row in figures if row[10] is not None), key=lambda row: row[10], default=None)
+        smallest[top] = (setup, hold)
+        lines.append(f"   * - ``{top}``")
+        for row, column in ((setup, 7), (hold, 10)):
+            if row is None:
+                lines += ["     - none", "     - none"]
+            else:
+                lines += [f"     - {ns(row[column])}", f"     - ``{label(row[0], row[1])}``, {row[3]}"]
+
+    for top in tops:
+        title = f"Figures of {top}"
         lines += [
-            f"   * - ``{label}``",
-            f"     - {mode}",
-            f"     - {limit}",
-            f"     - {electrical or 'none'}",
-            f"     - {ns(setup)}",
-            f"     - {ns(share)}",
-            f"     - {ns(margin)}",
-            f"     - {ns(hold)}",
-            f"     - {ns(early_share)}",
-            f"     - {ns(hold_margin)}",
+            "",
+            title,
+            "-" * len(title),
+            "",
+            ".. list-table::",
+            "   :header-rows: 1",
+            "",
+            "   * - Ports",
+            "     - Mode",
+            "     - Budget max, min (ns)",
+            "     - Driving cell or load",
+            "     - Setup slack (ns)",
+            "     - Arrival or required (ns)",
+            "     - Setup margin (ns)",
+            "     - Hold slack (ns)",
+            "     - Hold time (ns)",
+            "     - Hold margin (ns)",
         ]
+        for mode in constraints:
+            for name, members, direction, _, settings, setup, share, margin, hold, early_share, hold_margin \
+                    in rows[(top, mode)]:
+                electrical = settings.get("driver") if direction == "input" else \
+                    f"{settings['load']:g} fF" if "load" in settings else "none"
+                lines += [
+                    f"   * - ``{label(name, members)}``",
+                    f"     - {mode}",
+                    f"     - {limit_text(direction, settings)}",
+                    f"     - {electrical or 'none'}",
+                    f"     - {ns(setup)}",
+                    f"     - {ns(share)}",
+                    f"     - {ns(margin)}",
+                    f"     - {ns(hold)}",
+                    f"     - {ns(early_share)}",
+                    f"     - {ns(hold_margin)}",
+                ]
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    setup_short = [row for row in rows if row[7] is not None and row[7] < 0]
-    hold_short = [row for row in rows if row[10] is not None and row[10] < 0]
-    print(f"slice budgets: {len(rows)} port groups in {args.out}, {len(setup_short)} with a negative setup margin, "
-          f"{len(hold_short)} with a negative hold margin")
-    for row in setup_short + hold_short:
-        print(f"slice budgets: FAIL: {row[0]} in {row[3]} misses its budget")
-    return 1 if setup_short or hold_short else 0
+
+    failed = False
+    for top in tops:
+        figures = [row for mode in constraints for row in rows[(top, mode)]]
+        setup_short = [row for row in figures if row[7] is not None and row[7] < 0]
+        hold_short = [row for row in figures if row[10] is not None and row[10] < 0]
+        setup, hold = smallest[top]
+        print(f"slice budgets: {top}: {len(figures)} port groups, {len(setup_short)} with a negative setup margin, "
+              f"{len(hold_short)} with a negative hold margin; smallest setup margin "
+              f"{'none' if setup is None else ns(setup[7]) + ' ns (' + setup[0] + ', ' + setup[3] + ')'}, "
+              f"smallest hold margin {'none' if hold is None else ns(hold[10]) + ' ns (' + hold[0] + ', ' + hold[3] + ')'}")
+        for row in setup_short + hold_short:
+            print(f"slice budgets: FAIL: {row[0]} in {row[3]} misses its budget in {top}")
+        failed |= bool(setup_short or hold_short)
+    print(f"slice budgets: {args.out} written")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
