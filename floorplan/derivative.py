@@ -2,6 +2,7 @@
 """Outline, macro sites and pins of usedom_acl_2x2, the square derivative."""
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -28,12 +29,13 @@ NORTH_BAND_LEAST = 12.96
 # the row column beside the pairs holds 8.96 um of rows between the halos
 ROW_COLUMN_LEAST = 12.96
 
-# Rails that the pairs' halo cuts are carried on to the next M5 strap pair
-# of the grid (offset 0.3 um, two straps over 0.312 um). With the pairs' west
-# edge 20 nm past the strap that the rails reached, the via stack's M4 pad
-# stood too close to the memory, so that edge keeps clear of every pair.
-STRAP_OFFSET = 0.3
-STRAP_PAIR = 0.312
+# Rails that a macro's halo cuts are carried on to the next M5 strap pair of
+# the grid, which covers 0.24 to 0.552 um of every 5.4 um pitch (VSS, then
+# VDD). Where that pair lies inside the macro, the rails end short of a via
+# stack, and 20 nm past a pair the stack's M4 pad stood too close to the
+# memory. So every macro edge that rows face has a whole pair inside its
+# halo, at least 0.3 um from the macro.
+STRAP_PAIR = (0.24, 0.552)
 STRAP_CLEARANCE = 0.3
 WEST_COLUMN = 6.48
 EAST_COLUMN = 4.32
@@ -84,6 +86,41 @@ def strip_edges(pins, width, height):
     return edges
 
 
+def pair_within(low, high):
+    """Whether a whole M5 strap pair lies between low and high."""
+    first = math.floor((low - STRAP_PAIR[1]) / strip.STRAP_PITCH)
+    for pitch in range(first, first + 3):
+        start = pitch * strip.STRAP_PITCH + STRAP_PAIR[0]
+        if start >= low - 1e-6 and start - STRAP_PAIR[0] + STRAP_PAIR[1] <= high + 1e-6:
+            return True
+    return False
+
+
+def columns(slice_width, pair_width):
+    """West column, pairs' west edge and east slices' x, the narrowest whose halos all hold a strap pair."""
+    halo = strip.MACRO_HALO
+    # Mirrored slices have their M5 pins on the tracks only at an odd half track.
+    for west_step in range(40):
+        west = WEST_COLUMN + TRACK_PITCH / 2 + west_step * TRACK_PITCH
+        edge = west + slice_width
+        if not pair_within(edge + STRAP_CLEARANCE, edge + halo):
+            continue
+        for lane_step in range(80):
+            lane = edge + ROW_COLUMN_LEAST + lane_step * TRACK_PITCH
+            if not pair_within(lane - halo, lane - STRAP_CLEARANCE):
+                continue
+            inner = lane + pair_width
+            for gap_step in range(1, 80):
+                east = strip.snap_up(inner, TRACK_PITCH) + gap_step * TRACK_PITCH
+                if east - inner > strip.PLAIN_CHANNEL_MAX:
+                    break
+                if pair_within(inner + STRAP_CLEARANCE, inner + halo) and \
+                        pair_within(east - halo, east - STRAP_CLEARANCE):
+                    return west, lane, east
+            break
+    raise SystemExit("floorplan: no column widths put a strap pair in every halo")
+
+
 def size(slice_width, slice_height):
     south = strip.snap_up(SOUTH_BAND_LEAST, strip.STRAP_PITCH)
     middle = strip.snap_up(MIDDLE_BAND_LEAST, strip.STRAP_PITCH)
@@ -94,16 +131,10 @@ def size(slice_width, slice_height):
     pair_channel = strip.snap_up(2 * strip.ACTION_PINS / (strip.VERTICAL_TRACKS_PER_UM * strip.ROUTING_SHARE)
                                  + 2 * strip.MACRO_HALO, strip.X_GRID)
     pair_width = 2 * action_width + pair_channel
-    centre_width = strip.snap_up(ROW_COLUMN_LEAST + pair_width, strip.X_GRID)
-    centre_x = WEST_COLUMN + slice_width
-    while True:
-        edge = (centre_x + centre_width - pair_width - STRAP_OFFSET) % strip.STRAP_PITCH
-        if STRAP_PAIR + STRAP_CLEARANCE <= edge <= strip.STRAP_PITCH - STRAP_CLEARANCE:
-            break
-        centre_width += strip.X_GRID
-    width = WEST_COLUMN + 2 * slice_width + centre_width + EAST_COLUMN
+    west, lane, east = columns(slice_width, pair_width)
+    width = east + slice_width + EAST_COLUMN
     return dict(south_band=south, middle_band=middle, north_band=north, die_width=width, die_height=height,
-                pair_channel=pair_channel, pair_width=pair_width, centre_width=centre_width)
+                pair_channel=pair_channel, pair_width=pair_width, west_column=west, lane_x=lane, east_x=east)
 
 
 def derivative_numbers(slice_width, slice_height, content, slice_content):
@@ -111,7 +142,6 @@ def derivative_numbers(slice_width, slice_height, content, slice_content):
     numbers.update({
         "slice_width": slice_width,
         "slice_height": slice_height,
-        "west_column": WEST_COLUMN,
         "east_column": EAST_COLUMN,
         "halo": strip.MACRO_HALO,
         "sensor_halo": strip.SENSOR_HALO,
@@ -129,22 +159,22 @@ def derivative_numbers(slice_width, slice_height, content, slice_content):
 
     # The request and clock pins lie in the west third of a slice's south
     # edge, so the west column is mirrored and both columns face the centre.
-    centre_x = WEST_COLUMN + slice_width
-    east_x = centre_x + numbers["centre_width"]
+    west = numbers["west_column"]
+    centre_x = west + slice_width
+    east_x = numbers.pop("east_x")
     numbers["centre_x"] = centre_x
+    numbers["centre_width"] = east_x - centre_x
     for index, (row, column) in SLICE_SITES.items():
-        numbers[f"slice_x_{index}"] = WEST_COLUMN if column == "west" else east_x
+        numbers[f"slice_x_{index}"] = west if column == "west" else east_x
         numbers[f"slice_y_{index}"] = south if row == "south" else north_y
         numbers[f"slice_orientation_{index}"] = "MY" if column == "west" else "R0"
 
-    # The pairs fill the east part of the centre and the row column the
-    # west part, by the bus pins and the clock entry. Memory s serves slice
-    # s, so the south pair stands by the south row's return and the north
-    # pair by the north row's.
-    lane_x = east_x - numbers["pair_width"]
+    # The pairs stand east of the row column, by the bus pins and the clock
+    # entry. Memory s serves slice s, so the south pair stands by the south
+    # row's return and the north pair by the north row's.
+    lane_x = numbers["lane_x"]
     numbers["row_column_x"] = centre_x
     numbers["row_column_width"] = lane_x - centre_x
-    numbers["lane_x"] = lane_x
     action_width = numbers["action_width"]
     action_height = numbers["action_height"]
     south_pair_y = strip.snap_up(south, strip.MACRO_Y_GRID)
@@ -169,7 +199,7 @@ def derivative_numbers(slice_width, slice_height, content, slice_content):
         raise SystemExit("floorplan: the row column is narrower than its least width")
 
     # gaps between a slice and its neighbour or the centre
-    numbers["gap_west"] = centre_x - (WEST_COLUMN + slice_width)
+    numbers["gap_west"] = 0.0
     numbers["gap_east"] = east_x - (numbers["action_x_1"] + action_width)
 
     flat = (content.cell_area + content.macro_area()
