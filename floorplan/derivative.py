@@ -37,6 +37,11 @@ ROW_COLUMN_LEAST = 12.96
 # halo, at least 0.3 um from the macro.
 STRAP_PAIR = (0.24, 0.552)
 STRAP_CLEARANCE = 0.3
+
+# The sensor's halo may reach this far into the middle band.
+SENSOR_BAND_OVERLAP = 1.0
+# least distance from the north pair's halo to the die's north edge
+NORTH_PAIR_TOP_CLEARANCE = 4.9
 WEST_COLUMN = 6.48
 EAST_COLUMN = 4.32
 
@@ -178,23 +183,25 @@ def derivative_numbers(slice_width, slice_height, content, slice_content):
     action_width = numbers["action_width"]
     action_height = numbers["action_height"]
     south_pair_y = strip.snap_up(south, strip.MACRO_Y_GRID)
-    # The north pair reaches into the north band, so that the sensor and its
-    # halo fit between the pair and the middle band.
-    north_pair_y = strip.snap_down(numbers["die_height"] - strip.MACRO_HALO - action_height, strip.MACRO_Y_GRID)
+    # The sensor stands on the middle band in the lane by the row column, its
+    # halo reaching 1 um into the band, and the north pair stands on the
+    # sensor's halo, reaching into the north band. The grid's M5 straps beside
+    # the pair stop about 5 um below the die's edge, so rows above them must
+    # not be cut by the pair's halo.
+    sensor_y = strip.snap_up(north_y - SENSOR_BAND_OVERLAP + strip.SENSOR_HALO, strip.SENSOR_Y_GRID)
+    sensor_top = sensor_y + strip.MACRO_HEIGHT[strip.SENSOR] + strip.SENSOR_HALO
+    north_pair_y = strip.snap_up(sensor_top + strip.MACRO_HALO, strip.MACRO_Y_GRID)
+    if north_pair_y + action_height + strip.MACRO_HALO > numbers["die_height"] - NORTH_PAIR_TOP_CLEARANCE:
+        raise SystemExit("floorplan: the north pair reaches past the grid's straps")
     for index in range(strip.SLICES):
         row, column = SLICE_SITES[index]
         numbers[f"action_x_{index}"] = lane_x if column == "west" else lane_x + action_width + numbers["pair_channel"]
         numbers[f"action_y_{index}"] = south_pair_y if row == "south" else north_pair_y
         numbers[f"action_orientation_{index}"] = "MY" if column == "west" else "R0"
 
-    # sensor on the middle band, in the lane by the row column
     sensor_x = strip.snap_up(lane_x + strip.SENSOR_HALO, strip.X_GRID)
-    sensor_y = strip.snap_up(north_y + strip.SENSOR_HALO, strip.SENSOR_Y_GRID)
     numbers["sensor_x"] = sensor_x
     numbers["sensor_y"] = sensor_y
-    sensor_top = sensor_y + strip.MACRO_HEIGHT[strip.SENSOR] + strip.SENSOR_HALO
-    if sensor_top > north_pair_y - strip.MACRO_HALO:
-        raise SystemExit("floorplan: the sensor and its halo do not fit under the north pair")
     if lane_x - centre_x < ROW_COLUMN_LEAST:
         raise SystemExit("floorplan: the row column is narrower than its least width")
 
