@@ -61,12 +61,21 @@ def read_reference(path):
 
 def main():
     parser = argparse.ArgumentParser(description="compare a rebuilt layout with the checksums of its release")
-    parser.add_argument("--build", required=True, help="build folder that holds the files")
-    parser.add_argument("--reference", required=True, help="checksum list of the release")
+    parser.add_argument("--build", help="build folder that holds the files")
+    parser.add_argument("--reference", help="checksum list of the release")
     parser.add_argument("--release", default="", help="release named in a written list")
     parser.add_argument("--write", nargs="+", metavar="FILE",
                         help="write the list from these files of the build instead of comparing")
+    parser.add_argument("--same", nargs=2, metavar="FILE",
+                        help="only tell whether two files are equal but for a stream's dates (exit 0) or not (1)")
     args = parser.parse_args()
+    if args.same:
+        try:
+            return 0 if file_digest(args.same[0]) == file_digest(args.same[1]) else 1
+        except (CompareError, OSError):
+            return 1
+    if not args.build or not args.reference:
+        parser.error("--build and --reference are needed to write or compare a list")
     try:
         if args.write:
             with open(args.reference, "w") as handle:

@@ -212,6 +212,19 @@ def test_base_compare_ignores_dates_and_finds_changes(tmp_path):
     assert "base compare: FAIL" in output
 
 
+def test_base_compare_same_streams_but_for_dates(tmp_path):
+    small_stream(tmp_path / "old.gds", 2026)
+    small_stream(tmp_path / "new.gds", 2027)
+    compare = [sys.executable, os.path.join(SCRIPTS, "base_compare.py"), "--same"]
+    status, _ = run(compare + [str(tmp_path / "old.gds"), str(tmp_path / "new.gds")])
+    assert status == 0
+    small_stream(tmp_path / "new.gds", 2027, b"LIBB")
+    status, _ = run(compare + [str(tmp_path / "old.gds"), str(tmp_path / "new.gds")])
+    assert status == 1
+    status, _ = run(compare + [str(tmp_path / "old.gds"), str(tmp_path / "missing.gds")])
+    assert status == 1
+
+
 def slack_command(case_table, margin):
     return [sys.executable, os.path.join(SCRIPTS, "slack_compare.py"), "--reference", "own=" + case("slack_own.tsv"),
             "--case", "router=" + case(case_table), "--side", "setup", "--side", "hold", "--count", "2",
