@@ -225,6 +225,9 @@ finish: route
 	$(call pnr_stamp,finish,eco,)
 	$(PNR_FLOW) finish
 
+# The stock flow streams a level again on every call, with new dates, so
+# the routed files are copied only where their content changed. A top's
+# stream and the sign-off runs that judged a level's stream then stay valid.
 # The router's extraction spreads a wire's coupling along it where sign-off's
 # puts it at the far end of each piece, so it read long coupled wires up to
 # 100 ps faster (Parasitics and port reference correlation). The level's
@@ -233,8 +236,9 @@ final: finish
 	mkdir -p $(PNR_DIR)/final
 	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
 		{ cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
-	cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
-	cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
+	cmp -s $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v || cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
+	python3 scripts/base_compare.py --same $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds || \
+		cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
 	test -f $(PNR_DIR)/final/final.spef || \
 		$(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
 			RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl RUN_LOG_NAME_STEM=6_extraction \
