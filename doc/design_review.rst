@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Cases that
 came up later, while the design was built and verified, were settled in the
 same way and are listed after them. Rows 43 to 47 come from the review of
-the plan for release 1.3, and rows 48 to 51 from that of the plan for
-release 2.0, the 1.25 GHz grade. Each row gives a failing case, its
+the plan for release 1.3, rows 48 to 51 from that of the plan for
+release 2.0, the 1.25 GHz grade, and rows 52 to 56 from that of the plan for
+release 2.1, the square derivative ``usedom_acl_2x2``. Each row gives a failing case, its
 severity, the fix now in the design or the reason for none, and the
 testbench run or flow run that covers it. Bench runs are named as in
 Usedom-ACL design specification, Verification, and flow runs by the title of
@@ -587,6 +588,66 @@ and Sign-off of usedom_acl and flat timing is the top's.
        1.0 GHz grade with its own figures, and the grade's drop target is
        release 1.3's scaled by the memory power (1.25%).
      - Release 2.0 record (before-and-after table)
+   * - 52
+     - In the square outline the action pairs stand above each other, 166.6
+       um each (170.6 um with halos), and a pair's halos leave 7.66 um, under
+       the top's least row piece, so no row runs beside them. The north
+       row's requests (about 2 x 147 wires), its reset and scan enable and
+       the clock branches to the south row would cross about 195 um with no
+       buffer, where the strip's 200 um crossings without rows read 0.35 ns
+       of slew against 0.32 ns, and only 22.4 um of column height would be
+       left for the centre's logic.
+     - serious
+     - A column of rows beside the pairs, over the whole height of the
+       centre, holds the north row's first hop, the repeaters of every wire
+       between the bands and the centre's logic. It is 14.204 um wide in
+       the layout (10.2 um of rows between the halos, against the least of
+       12.96 and 8.96 um).
+     - Derivative trial (placement areas, paths by class), sign-off of
+       usedom_acl_2x2 (electrical and slack), flat timing of the derivative
+   * - 53
+     - Band heights from wire counts alone give a middle band of about
+       6.48 um, which puts the north row at 211.68 um, off the 5.4 um strap
+       pitch. An earlier strip layout off that pitch had 649 cut violations
+       on V5 and V6 from the top's straps beside the slices' own.
+     - serious
+     - Every band is a whole number of 5.4 um and the middle band at least
+       10.8 um. The layout has 21.6, 10.8 and 16.2 um, the south band raised
+       from 10.8 um by the first congestion maps.
+     - sign-off of usedom_acl_2x2 (routing and DRC), the derivative's
+       floorplan check
+   * - 54
+     - The action memories' read pins lie 125 to 400 um from O1 at the north
+       end, where A2 to O1 kept +78 ps (resolve and SEC-DED) and +63 ps (ECC
+       counters) with both ends at the strip's centre. About 200 um more
+       wire would give about -13 and -28 ps.
+     - medium
+     - The A2 word register, the ECC registers and the output registers
+       stand at the north end with the resolve, in an area of their own, and
+       the south pair's read data is repeated along the row column, which
+       spends the action read's slack.
+     - flat timing classes action read, A2 to output, resolve and SEC-DED,
+       ECC counters (Derivative trial, Release 2.1 record)
+   * - 55
+     - Closing a derivative path in the RTL of both tops would change the
+       strip, whose release 2.0 layouts must stay equal to their checksums.
+     - medium
+     - The derivative closes by floorplan, placement and repair alone. The
+       RTL, the constraints and every file that the strip and the slice are
+       built from stay as in release 2.0, and release 2.0 stays buildable
+       from its commit.
+     - release run and CI: the slice's and the strip's layouts against the
+       release 2.0 checksums (Release 2.1 record)
+   * - 56
+     - Built from module ``usedom_acl``, the derivative's LEF macro,
+       Liberty cell, GDS top cell and netlist module would carry the strip's
+       name with another outline and other timing.
+     - medium
+     - The hand-off views of the derivative are named ``usedom_acl_2x2``,
+       and the package states that the netlist is module ``usedom_acl`` of
+       the release 2.0 RTL, renamed, and equal to it. The integration notes
+       give the derivative a section of its own.
+     - the hand-off package and its manifest, Usedom-ACL integration notes
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37

@@ -3,8 +3,9 @@ Usedom-ACL design specification
 
 Usedom-ACL is the ingress ACL classifier of one pipeline of a 6.4 Tb/s
 switch, built on ASAP7 at 1.25 GHz (release 2.0). Release 1.3 remains its
-1.0 GHz grade. It classifies one 128-bit key in each core cycle and returns
-the result 12 cycles later. The design has two levels.
+1.0 GHz grade, and release 2.1 places the same top level in a square
+outline as well. It classifies one 128-bit key in each core cycle and
+returns the result 12 cycles later. The design has two levels.
 The classifier slice ``acl_slice`` holds 64 rule groups with their entry and
 rule memories. It is hardened once and placed four times (``u_slice0`` to
 ``u_slice3``). The top ``usedom_acl`` holds the key broadcast and group
@@ -1408,6 +1409,129 @@ against release 1.3's 305 mW, the drop target rose, the setup target is
 +20 ps where release 1.3 asked +50 ps, and hold buffers and insertion are
 only recorded. The measured figures of release 2.0 are in the Release 2.0
 record.
+
+Release 2.1
+-----------
+
+Release 2.1 adds a third level, ``usedom_acl_2x2``, for a second switch chip
+whose floorplan gives each pipeline's classifier a near-square slot of at
+most 480 x 440 um and 200,000 um\ :sup:`2`. It places the release 2.0
+netlist of ``usedom_acl`` and the release 2.0 slice as they stand, under the
+same constraints, clocks, modes, port budgets, latency and testbench. The
+parser stays on the south edge and the next stage on the north, AXI4-Lite,
+the core clock, resets and test on the west, and the sensor clock and alarm
+on the east. The strip and the slice do not change: their layouts are held
+to the release 2.0 checksums (``runs/release_2_0_checksums.txt``), and the
+derivative's flow files are its own or take the level as a parameter. A
+derivative path is closed by its floorplan, placement and repair, never in
+the RTL.
+
+The outline is 448.848 x 437.4 um (196,326 um\ :sup:`2`). From south to
+north it holds a 21.6 um south band, the south row of slices, a 10.8 um
+middle band, the north row and a 16.2 um north band. Every band is a whole
+number of the 5.4 um strap pitch, so both rows stand on the pitch of the
+slices' own straps. The south band was first 10.8 um and then 16.2 um, and
+grew to 21.6 um because the first global routes over-filled it where the
+key reaches the south-west slice's requests (Derivative trial). From west to
+east it holds a 6.48 um column for the west pins, the west slices, a
+66.528 um centre column, the east slices and a 4.32 um east column. No plain
+gap lies between a slice and the centre column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Slices
+     - Orientation
+     - Requests from, results into
+   * - south-west
+     - ``u_slice0``
+     - MY
+     - south band, middle band
+   * - south-east
+     - ``u_slice1``
+     - R0
+     - south band, middle band
+   * - north-west
+     - ``u_slice2``
+     - MY
+     - middle band, north band
+   * - north-east
+     - ``u_slice3``
+     - R0
+     - middle band, north band
+
+Slices 0 and 1 form the south row because they share the south copy of the
+first hop (``data_b1[127:0]`` and the other side-0 registers), and slices 2
+and 3 the north row with the north copy. The slice's request and clock pins
+lie in the west third of its south edge, so the west column is mirrored and
+every request and clock pin faces the centre. No slice is flipped in y, so
+requests enter every slice from the south and results leave it to the
+north.
+
+The centre column holds, from west to east, a 14.204 um column of rows over
+its whole height and the two action pairs. Each pair is a memory at MY and
+one at R0 with their pins towards an 11.664 um channel, 52.324 um in all.
+The south pair (memories 0 and 1) stands on the south band, and the north
+pair (memories 2 and 3) reaches into the north band, so that the sensor and
+its 6 um halo fit between the north pair and the middle band, by the row
+column. The centre is widened from its least width so that the pairs' west
+edge keeps 0.3 um from every M5 strap pair: 20 nm past a strap's reach, the
+via stacks of the rails that the pairs' halo cuts stood too close to the
+memories.
+
+The macro script places by query and steers registers, with the gates
+whose every load lies in the same area, into areas that global placement
+keeps and that are released after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Registers
+   * - south band, under the centre and 43.2 um to each side
+     - T1 with the claimed row slot, the extract selects and every slice's
+       group extraction, the south row's first hop, the write sequencer
+       but its action word and index
+   * - south band, east of the key pins
+     - the staging register, beside the multiplexer that reads it
+   * - row column, from the south to the middle band
+     - the north row's first hop, which halves the hop from the key pins to
+       the north row
+   * - row column, 60 um on each side of the middle band
+     - the bus engine and the register file's response
+   * - row column from the north pair up, and the north band west of it
+     - resolve, the A2 word and index registers, the ECC counters and
+       ECC_LAST_INDEX, and the output registers
+   * - where the row column meets the middle band (exclusive)
+     - the core reset synchronizer with its inverters
+
+The key pins stand over the centre of the south band and the result pins
+over the row column at the north edge. The derivative keeps the strip's
+ports and their order along each edge: the clock, test and reset pins stand
+at the west end of the middle band, the bus pins at the west end of the
+north band, re-spaced two tracks apart to fit it, and the sensor's clock,
+reset and alarm at the east end of the middle band. The generator
+``floorplan/derivative.py`` writes the outline, the sites and the pins from
+the slice's LEF and the strip's pin table.
+
+The clock enters at the west end of the middle band, and the tree builder
+balances the four slices' clock pins, the centre's registers and the action
+memories' gated taps with its skew bound of 40 ps, as on the strip. The
+memories keep their early arrival and the sensor its early clock. The grid,
+the sensor's strap pair, the rail ends and the scan chains are built by the
+strip's scripts on the derivative's placement. The spare islands follow the
+same rules, and the hand-off views are named ``usedom_acl_2x2``.
+
+The targets of the derivative are the strip's release 2.0 bars at the
+strip's corners: setup at least +20 ps at SS at the top and flat with the
+slice, hold at FF not negative, power on the workload at most 390 mW, top
+drop at most 1.25% and 1% at the sensor's pins, clock slew at most 60 ps,
+SLVT at most 32% of cells, at most 15,500 placed cells, every margin of the
+slice budgets positive against what the derivative delivers, and the slot's
+width, height and area. Insertion, clock arrivals at the port registers,
+hold buffers, wire length and flat utilization are recorded. The measured
+figures are in the Release 2.1 record.
 
 Targets
 -------

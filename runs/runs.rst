@@ -491,3 +491,77 @@ rests on the typical-only memory views and is an estimate.
      - 0 edges; ECO clean in round 1
      - 0
      - 194,164
+   * - derivative placement, first areas (Derivative trial, P2)
+     - cbbb803
+     - detailed placement
+     - +0.041
+     - 0
+     - not recorded
+     - 34 cells over (global routing of R1)
+     - not routed
+     - 191,110
+   * - derivative, first route (R1)
+     - cbbb803
+     - detailed routing, stopped in the routed ECO
+     - -0.007 (routed ECO round 0)
+     - not recorded
+     - -0.0003 (routed ECO round 0)
+     - 34 edges over the adjusted capacity, at x = 189 um in the south band
+     - 749
+     - 191,110
+   * - derivative, 16.2 um south band, pairs clear of the straps (R2)
+     - f0060e4
+     - routed, final report stopped on 12 faults
+     - +0.078 (routed ECO round 0)
+     - 0
+     - +0.008 (routed ECO round 0)
+     - 5 edges over
+     - 35
+     - 193,902
+   * - derivative, staging west of the key pins (R3)
+     - f0060e4 and uncommitted areas
+     - detailed routing, stopped (130 to 175 markers)
+     - not read
+     - not read
+     - not read
+     - 115 edges over by 123 tracks
+     - 130 to 175
+     - 193,902
+   * - derivative, areas of 33c6dc9 (R4), sign-off run without the slice's
+     - 33c6dc9
+     - GDS; SIGNOFF FAIL on levels and record only (29 checks passed)
+     - +0.060
+     - 0
+     - +0.005
+     - 12 (one track on 12 edges)
+     - 0
+     - 193,902
+   * - derivative, 21.6 um south band (R5), sign-off run on the working
+       build with the slice's own run beside it
+     - 2c40250
+     - GDS; SIGNOFF FAIL on record only (30 checks passed); placed cells
+       15,590, over the target of 15,500
+     - +0.063
+     - 0
+     - +0.011
+     - 1 (one track on one edge)
+     - 0
+     - 196,326
+   * - derivative, a strap pair in every halo (R6)
+     - 15c0a70
+     - GDS; rail ends: 18 of 3,238 short of a stack
+     - +0.060 (routed ECO)
+     - 0
+     - +0.009 (routed ECO)
+     - 0
+     - 0
+     - 196,893
+   * - derivative, north pair on the sensor's halo (R7)
+     - d1d9fb0
+     - GDS; rail ends: 0 of 3,216 short of a stack
+     - +0.060 (routed ECO)
+     - 0
+     - +0.006 (routed ECO)
+     - 1 (one track on one edge)
+     - 0
+     - 196,893
