@@ -161,11 +161,13 @@ PLACED_NETLIST ?= $(PNR_DIR)/place/placed.v
 
 equiv-placed:
 	test -f $(PLACED_NETLIST) || $(MAKE) --no-print-directory place LEVEL=$(LEVEL)
-	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck LEVEL=$(PNR_DESIGN) EQCHECK_NETLIST=$(PLACED_NETLIST) \
+		EQCHECK_DIR=$(PNR_BUILD)/eqcheck/$(LEVEL)
 
-# the routed netlist against the RTL
+# the routed netlist against the RTL; the derivative against the strip's RTL
 equiv-routed: final
-	$(MAKE) --no-print-directory eqcheck LEVEL=$(LEVEL) EQCHECK_NETLIST=$(PNR_DIR)/final/final.v
+	$(MAKE) --no-print-directory eqcheck LEVEL=$(PNR_DESIGN) EQCHECK_NETLIST=$(PNR_DIR)/final/final.v \
+		EQCHECK_DIR=$(PNR_BUILD)/eqcheck/$(LEVEL)
 
 # clock tree, with timing repaired against the tree's own arrivals
 cts: place
