@@ -50,14 +50,15 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# The core reset synchronizer sits where the row column meets the middle
-# band, the middle of the four slices and the two ends of the centre.
+# The core reset synchronizer sits on the middle band in the lane between
+# the pairs, the middle of the four slices and the two ends of the centre.
+# In the row column it stood 60 um from the north-west slice's reset pin,
+# and its reset came there 5 ps earlier at FF than the slice's budget allows.
 set region [odb::dbRegion_create $block reset_core]
 $region setRegionType EXCLUSIVE
-set reset_box [list [micron [expr {$::floorplan(row_column_x) - 10}]] \
-  [micron [expr {$::floorplan(middle_band_y) + $::floorplan(halo)}]] \
-  [micron [expr {$::floorplan(row_column_x) + 10}]] \
-  [micron [expr {$::floorplan(north_row_y) - $::floorplan(halo)}]]]
+set reset_x [expr {$::floorplan(lane_x) + $::floorplan(pair_width) / 2}]
+set reset_box [list [micron [expr {$reset_x - 15}]] [micron [expr {$::floorplan(middle_band_y) + $::floorplan(halo)}]] \
+  [micron [expr {$reset_x + 15}]] [micron [expr {$::floorplan(north_row_y) - $::floorplan(halo)}]]]
 odb::dbBox_create $region {*}$reset_box
 set synchronizer {}
 foreach inst [$block getInsts] {
