@@ -31,16 +31,16 @@ usedom_acl,wire_length_um,454407
 usedom_acl_2x2,bench_clear_against_set,2
 usedom_acl_2x2,bench_latency_cycles,12
 usedom_acl_2x2,bench_results_per_cycle,1
-usedom_acl_2x2,cell_area_um2,2190.02
+usedom_acl_2x2,cell_area_um2,2170.86
 usedom_acl_2x2,core_area_um2,196893
 usedom_acl_2x2,die_area_um2,196893
 usedom_acl_2x2,excepted_endpoints,4618
 usedom_acl_2x2,exceptions,17
-usedom_acl_2x2,hold_slack_ns,0.005893
+usedom_acl_2x2,hold_slack_ns,0.005063
 usedom_acl_2x2,max_delays_ns,10.8
 usedom_acl_2x2,period_ns,0.8
-usedom_acl_2x2,power_mw,376.213
-usedom_acl_2x2,setup_slack_ns,0.060456
+usedom_acl_2x2,power_mw,376.274
+usedom_acl_2x2,setup_slack_ns,0.069131
 usedom_acl_2x2,synth_cells,8627
 usedom_acl_2x2,timed_endpoints,14560
-usedom_acl_2x2,wire_length_um,549994
+usedom_acl_2x2,wire_length_um,552056
