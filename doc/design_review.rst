@@ -600,8 +600,8 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - serious
      - A column of rows beside the pairs, over the whole height of the
        centre, holds the north row's first hop, the repeaters of every wire
-       between the bands and the centre's logic. It is 14.204 um wide in
-       the layout (10.2 um of rows between the halos, against the least of
+       between the bands and the centre's logic. It is 13.104 um wide in
+       the layout (9.1 um of rows between the halos, against the least of
        12.96 and 8.96 um).
      - Derivative trial (placement areas, paths by class), sign-off of
        usedom_acl_2x2 (electrical and slack), flat timing of the derivative

@@ -459,6 +459,142 @@ within its 1.0%, and the sensor's pins see 0.29% (VDD) and 0.40% (VSS)
 against their 1%. These figures come from the sign-off runs of the release
 2.0 build (Release 2.0 record) and rest on the typical-only memory views.
 
+Derivative usedom_acl_2x2
+-------------------------
+
+``usedom_acl_2x2`` is a second hard block for a chip whose floorplan leaves
+each pipeline's classifier a near-square slot of at most 480 x 440 um. It
+places module ``usedom_acl`` of release 2.0 as it stands, from the same
+synthesized netlist and constraints, with four copies of the release 2.0
+slice (the same build, LEF, GDS and budgets) and the same sensor. Its
+clocks, resets, test, port budgets, latency and registers are those of the
+sections above. The strip and the slice stay release 2.0's, and
+a chip may place either top, or both.
+
+The block is 450.144 x 437.4 um (196,893 um\ :sup:`2`), with its origin at
+its south-west corner. The slices stand in two rows of two, the west ones
+mirrored (MY) and the east ones at R0, so that every slice takes its
+requests on its south edge and returns its results on its north edge. A
+south band of 21.6 um, a middle band of 10.8 um between the rows (y 216.0 to
+226.8 um) and a north band of 16.2 um carry the top's wires. A centre column
+67.08 um wide between the slice columns holds the four action memories in
+two facing pairs, a column of standard cell rows beside them and the sensor
+beside the middle band. The wiring uses M1 to M7 for signals and M8 and M9
+for the grid, as on the strip.
+
+Every port is on the same edge and layer as on the strip, with the same pin
+size, and the ports keep the strip's order along each edge, so the
+neighbours' buses keep their bit order. Sign-off's frozen check of the
+derivative holds its ports and pin order to the strip's layout. The
+positions are the derivative's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (um)
+   * - south
+     - ``key_valid``, ``key_data[127:0]``, ``key_tag[15:0]``
+     - 145
+     - M5
+     - x from 207.3 to 245.4
+   * - north
+     - ``res_valid``, ``res_hit``, ``res_rule[12:0]``, ``res_action[31:0]``,
+       ``res_tag[15:0]``
+     - 63
+     - M5
+     - x from 192.7 to 205.6
+   * - west, north end
+     - AXI4-Lite port, ``s_axi_*``
+     - 114
+     - M4
+     - y from 423.9 to 434.7
+   * - west, middle band
+     - ``clk_core``, ``clk_axi``
+     - 2
+     - M4
+     - y 217.02 and 217.12
+   * - west, middle band
+     - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``scan_mode``,
+       ``rst_core_n``, ``rst_axi_n``
+     - 36
+     - M4
+     - y from 218.2 to 225.0
+   * - east, middle band
+     - ``sensor_alarm``, ``clk_sensor``, ``rst_sensor_n``
+     - 3
+     - M4
+     - y 221.29, 221.39 and 221.48, in that order
+
+The supply pins are the block's M9 straps over the whole height, 1.6 um wide
+at a pitch of 10.8 um as on the strip. There are 42 VSS straps centred at
+4.0 um + k x 10.8 um and 41 VDD straps, each 3.2 um east of a VSS strap. The
+sensor has its own strap pair as on the strip, and the drop shares and the
+bump pitch that the block assumes are those of Power.
+
+The layout database and the sign-off run know the block as module
+``usedom_acl``. ``make handoff`` builds its views beside those of the strip
+and the slice, which stay as they were, and gives them the name
+``usedom_acl_2x2`` so that they can't be taken for the strip's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in the package
+     - Names inside
+   * - ``gds/usedom_acl_2x2.gds``
+     - top cell ``usedom_acl_2x2``, slice cell ``acl_slice``
+   * - ``lef/usedom_acl_2x2.lef``
+     - ``MACRO usedom_acl_2x2`` with ``FOREIGN usedom_acl_2x2``
+   * - ``lib/usedom_acl_2x2_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - library ``usedom_acl_2x2_slow`` (``_typ``, ``_fast``), cell
+       ``usedom_acl_2x2``
+   * - ``netlist/usedom_acl_2x2.v``, ``netlist/usedom_acl_2x2_physical.v``
+     - module ``usedom_acl_2x2`` with instances of ``acl_slice``
+   * - ``spef/usedom_acl_2x2_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - as sign-off extracted them, whose header names the design
+       ``usedom_acl``
+   * - ``sdc/usedom_acl_2x2_func.sdc``, ``sdc/usedom_acl_2x2_shift.sdc``
+     - the strip's constraints, which name ports only
+
+``scripts/rename_views.py`` renames the LEF macro with its FOREIGN name, the
+Liberty library and cell, the GDS top cell and the netlist module, and
+changes nothing else. It fails where the old name stands anywhere else in
+these files. It also compares the stream with the strip's, because a chip
+that places both tops merges the cells of one name. Every cell that both
+streams define (the kit's cells, the slice's tree and the vias of one name)
+must have the same shapes, and a cell that differs is renamed with the
+suffix ``_2x2`` and listed in ``reports/usedom_acl_2x2_rename.txt``. In the
+hand-off of the release layout the derivative's stream holds 277 cells, 258
+of them also in the strip's (237 of the kit's and 223 of the slice's tree,
+which overlap), all with the same shapes, so no other cell was renamed.
+
+The derivative's netlist is module ``usedom_acl`` of the RTL that the strip
+was signed off from, renamed. The hand-off compares the RTL files and the
+synthesized netlist that the two sign-off runs read, and takes the
+derivative only where they are equal and its own run's equiv and rtl checks
+passed, which prove its routed netlist equal to the synthesized netlist and
+to the RTL. The manifest states this on the row of
+``netlist/usedom_acl_2x2.v``, with the run's folder and verdict.
+
+On the workload run at 0.8 ns, with the memory loads of the grade, the
+derivative draws 376.3 mW, in which each slice copy counts with the 86.84 mW
+of its own run (the strip: 376.2 mW). Its static drop is 0.53% on VDD and
+0.61% on VSS, within the top's 1.5% share and the grade's 1.25% target, and
+the sensor's pins see 0.27% (VDD) and 0.32% (VSS) against their 1%. The
+slice's own drop of 0.39% is that of its release 2.0 run. Flat timing of the
+derivative with its slices closes at +62 ps of setup at SS and +5 ps of hold
+at FF in functional mode, every margin of the slice budgets is positive
+against what it delivers (the smallest are 54 ps of setup on ``req_group``
+and 19 ps of hold on ``scan_out``), and the sensor's interface meets its
+Liberty in both modes (Slice port budgets, Flat timing of the hand-off,
+Sensor drop and interface timing of the hand-off). These figures come from
+the release 2.1 run and its hand-off (Release 2.1 record) and rest on the
+typical-only memory views.
+
 Views and estimates
 -------------------
 

@@ -1426,16 +1426,21 @@ derivative's flow files are its own or take the level as a parameter. A
 derivative path is closed by its floorplan, placement and repair, never in
 the RTL.
 
-The outline is 448.848 x 437.4 um (196,326 um\ :sup:`2`). From south to
+The outline is 450.144 x 437.4 um (196,893 um\ :sup:`2`). From south to
 north it holds a 21.6 um south band, the south row of slices, a 10.8 um
 middle band, the north row and a 16.2 um north band. Every band is a whole
 number of the 5.4 um strap pitch, so both rows stand on the pitch of the
 slices' own straps. The south band was first 10.8 um and then 16.2 um, and
 grew to 21.6 um because the first global routes over-filled it where the
 key reaches the south-west slice's requests (Derivative trial). From west to
-east it holds a 6.48 um column for the west pins, the west slices, a
-66.528 um centre column, the east slices and a 4.32 um east column. No plain
-gap lies between a slice and the centre column.
+east it holds a 7.224 um column for the west pins, the west slices, a
+67.08 um centre column, the east slices and a 4.32 um east column. The only
+plain gap, 1.652 um, lies between the pairs and the east slices. The
+generator picks the narrowest west column, row column and gap that put a
+whole M5 strap pair inside every halo that rows face, 0.3 um from the macro,
+so that each rail that a halo cuts is carried on to a via stack, and places
+the mirrored slices at an odd half track so that their pins stay on the M5
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -1469,16 +1474,14 @@ every request and clock pin faces the centre. No slice is flipped in y, so
 requests enter every slice from the south and results leave it to the
 north.
 
-The centre column holds, from west to east, a 14.204 um column of rows over
+The centre column holds, from west to east, a 13.104 um column of rows over
 its whole height and the two action pairs. Each pair is a memory at MY and
 one at R0 with their pins towards an 11.664 um channel, 52.324 um in all.
-The south pair (memories 0 and 1) stands on the south band, and the north
-pair (memories 2 and 3) reaches into the north band, so that the sensor and
-its 6 um halo fit between the north pair and the middle band, by the row
-column. The centre is widened from its least width so that the pairs' west
-edge keeps 0.3 um from every M5 strap pair: 20 nm past a strap's reach, the
-via stacks of the rails that the pairs' halo cuts stood too close to the
-memories.
+The south pair (memories 0 and 1) stands on the south band. The sensor
+stands above the middle band by the row column, its 6 um halo reaching 1 um
+into the band, and the north pair (memories 2 and 3) stands on the sensor's
+halo and reaches into the north band, 5 um below the die's edge, where the
+grid's M5 straps beside the pair still run.
 
 The macro script places by query and steers registers, with the gates
 whose every load lies in the same area, into areas that global placement
@@ -1503,8 +1506,9 @@ keeps and that are released after it.
    * - row column from the north pair up, and the north band west of it
      - resolve, the A2 word and index registers, the ECC counters and
        ECC_LAST_INDEX, and the output registers
-   * - where the row column meets the middle band (exclusive)
-     - the core reset synchronizer with its inverters
+   * - the middle band in the lane between the pairs (exclusive)
+     - the core reset synchronizer with its inverters, about 100 um from
+       the nearest slice's reset pin
 
 The key pins stand over the centre of the south band and the result pins
 over the row column at the north edge. The derivative keeps the strip's

@@ -137,6 +137,33 @@ question.
      - -0.013 ns
      - 3 cells over
      - worse on both counts, and withdrawn
+   * - release run of 46eb12f (R7's layout)
+     - none
+     - as R7
+     - as R7
+     - every sign-off check passed, but the hand-off's slice budgets report
+       failed: the core reset reached the north-west slice's ``rst_core_n``
+       5 ps earlier at FF than its minimum input budget, from the
+       synchronizer 60 um away in the row column
+   * - R8 (not committed)
+     - synchronizer halfway down the row column
+     - +0.032 ns
+     - none over
+     - the reset margin positive, but the north-west slice's ``req_group``
+       2 ps short of its setup budget, and flat setup down to +40 ps
+   * - R9 (not committed)
+     - R8 with areas for the second hop at each slice
+     - -0.351 ns
+     - none over
+     - placement broke: the first stage's row multiplexer and the reset
+       fan-out were pulled apart (1,431 um for 11 um); withdrawn
+   * - R10 (7e2eede)
+     - synchronizer on the middle band in the lane between the pairs
+     - -0.032 ns (before the tree)
+     - none over
+     - detailed routing clean; routed ECO +69.1 ps setup, +5.2 ps hold in
+       round 1; flat +62 ps setup at SS and +5 ps hold at FF; every slice
+       budget margin positive; 15,054 placed cells with 427 hold buffers
 
 Paths by class
 --------------

@@ -565,3 +565,34 @@ rests on the typical-only memory views and is an estimate.
      - 1 (one track on one edge)
      - 0
      - 196,893
+   * - first release 2.1 run, derivative (make signoff on a clean clone,
+       --record)
+     - 46eb12f
+     - GDS, SIGNOFF PASS (30 checks); own checks pass; the hand-off's slice
+       budgets failed on rst_core_n hold (-5 ps)
+     - +0.060
+     - 0
+     - +0.006
+     - 1 (one track on one edge)
+     - 0
+     - 196,893
+   * - derivative, core reset synchronizer in the lane (R10)
+     - 7e2eede
+     - GDS; every slice budget margin positive (own flat timing)
+     - +0.069 (routed ECO)
+     - 0
+     - +0.005 (routed ECO)
+     - 0
+     - 0
+     - 196,893
+   * - release 2.1 whole build, derivative (make signoff on a clean clone,
+       --record); the slice and strip as in release 2.0, file for file
+     - 7e2eede
+     - GDS, SIGNOFF PASS (30 checks, frozen among them); own checks pass;
+       hand-off passes
+     - +0.069
+     - 0
+     - +0.005
+     - 0 edges; ECO clean in round 1
+     - 0
+     - 196,893
