@@ -39,7 +39,8 @@ and the run was repeated. Its slice and strip are the same files as the
 first run's, and their runs with the release bars were made on the first
 run's build: ``SIGNOFF PASS acl_slice: 30 passed`` and ``SIGNOFF PASS
 usedom_acl: 31 passed``. The derivative's run with the release bars was made
-on this run's build.
+on this run's build: ``SIGNOFF PASS usedom_acl_2x2: 31 passed; not
+applicable: antenna, rebuilt, faults``.
 
 .. image:: ../doc/images/usedom_acl_2x2.png
    :width: 480
