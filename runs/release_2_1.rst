@@ -214,6 +214,15 @@ shows each top's margins beside the other's (Slice port budgets), and the
 flat timing and sensor excerpts have a section for each top (Flat timing of
 the hand-off, Sensor drop and interface timing of the hand-off).
 
+CI
+--
+
+``.ci/run`` passed on a clean clone of 7e2eede in 1,203 s and on a clean
+clone of 57406bf (the records commit) in 1,366 s, each with an empty HOME
+and the shared folder beside it. Both runs compared the slice and the strip
+with the release 2.0 checksums (10 of 10 files as released) and release 1.3
+with its own.
+
 Not checked, or left as it is
 -----------------------------
 
@@ -228,3 +237,8 @@ Not checked, or left as it is
   survives at both tops with the design's own bench, as in release 2.0; the
   bars allow it.
 * DRC ran on the deck's sampled windows (396 of 1,980 at the derivative).
+* The derivative's macro script repeats the strip's cone-marking procedures
+  rather than sharing them, since the strip's script is an input of its
+  release 2.0 build and stays as it is.
+* The hand-off's SPEF files keep the design name ``usedom_acl`` in their
+  header; the LEF, Liberty, GDS and netlist carry ``usedom_acl_2x2``.
