@@ -359,7 +359,9 @@ def derivative(package, args, runs, build):
         raise HandoffError(f"the sign-off run {run.folder} holds no parasitics")
     for spef in spefs:
         corner = os.path.splitext(os.path.basename(spef))[0]
-        package.take(spef, f"spef/{level}_{corner}.spef", f"sign-off run {shown(run.folder)}, extraction {corner}")
+        entry = renamed.take(spef, "spef")
+        package.take(entry["out"], f"spef/{level}_{corner}.spef", f"sign-off run {shown(run.folder)}, extraction "
+                     f"{corner}, design name renamed {level} by scripts/rename_views.py")
 
     # the strip's constraints, as the derivative's run read them
     for mode in args.modes:

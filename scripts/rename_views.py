@@ -87,6 +87,13 @@ def rename_verilog(path, out, old, new):
     return rename_text(path, out, old, new, rules, "netlist")
 
 
+def rename_spef(path, out, old, new):
+    # the header's design name; instance and net names below the top are kept
+    name = re.escape(old)
+    rules = [("DESIGN lines", re.compile(rf'^(\*DESIGN\s+")({name})("\s*)$'), (1,))]
+    return rename_text(path, out, old, new, rules, "SPEF")
+
+
 def records(data, path):
     position = 0
     while position < len(data):
@@ -272,6 +279,7 @@ def main():
     parser.add_argument("--lef", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
     parser.add_argument("--verilog", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
+    parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
     parser.add_argument("--gds", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
     parser.add_argument("--reference-gds", help="stream of the other top that a chip may place beside this one")
     parser.add_argument("--kit-gds", nargs="*", default=[], help="streams of the kit's cells")
@@ -289,7 +297,8 @@ def main():
     entries = []
     try:
         jobs = [(rename_lef, pair, "lef") for pair in args.lef] + [(rename_liberty, pair, "liberty") for pair in args.liberty] \
-            + [(rename_verilog, pair, "verilog") for pair in args.verilog]
+            + [(rename_verilog, pair, "verilog") for pair in args.verilog] \
+            + [(rename_spef, pair, "spef") for pair in args.spef]
         for rename, (source, out), kind in jobs:
             print(f"rename views: {rename(source, out, args.old, args.new)}")
             entries.append({"kind": kind, "source": source, "source_sha256": digest(source), "out": out,

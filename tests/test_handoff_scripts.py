@@ -145,6 +145,27 @@ def test_rename_views_text(tmp_path):
     assert "line 16 names block_top outside the lines that are renamed" in output
 
 
+def test_rename_views_spef(tmp_path):
+    out = tmp_path / "out.spef"
+    status, output = rename("--spef", case("rename_top.spef"), str(out), "--record", str(tmp_path / "record.json"))
+    assert status == 0, output
+    assert "rename views: SPEF" in output and "1 line renamed (2)" in output
+    before = open(case("rename_top.spef")).read().split("\n")
+    after = out.read_text().split("\n")
+    assert len(before) == len(after)
+    assert [number + 1 for number in range(len(before)) if before[number] != after[number]] == [2]
+    assert after[1] == '*DESIGN "block_top_2x2"'
+    assert json.loads((tmp_path / "record.json").read_text())[0]["kind"] == "spef"
+
+    # a net or instance that names the old top, or a header without the name, stops the renaming
+    status, output = rename("--spef", case("rename_top_wrapped.spef"), str(tmp_path / "wrapped.spef"))
+    assert status == 1
+    assert "line 18 names block_top outside the lines that are renamed" in output
+    status, output = rename("--spef", case("rename_top_nodesign.spef"), str(tmp_path / "nodesign.spef"))
+    assert status == 1
+    assert "holds 0 DESIGN lines of block_top, and the SPEF needs 1" in output
+
+
 def gds_real(value):
     exponent = 64
     while value >= 1:
