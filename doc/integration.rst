@@ -299,8 +299,8 @@ and no margin there is negative in either mode.
 Spare cells
 -----------
 
-Both levels carry spare islands in their base layers for a change in metal
-only: 162 cells in six islands in each slice and 216 in eight at the top.
+Every level carries spare islands in its base layers for a change in metal
+only: 162 cells in six islands in each slice and 216 in eight at each top.
 Every island holds four plain flops (DFFHQNx1), four NAND2, four NOR2,
 three AOI21, three OAI21, four inverters, three buffers and a tie pair, all
 RVT. Their inputs are tied to the island's TIEHI or TIELO, and the flops'
@@ -317,6 +317,12 @@ a flop of its ecc island for ALARM_SEEN (Usedom-ACL design specification,
 Release 1.2 patch). Release 1.3 builds both as ordinary logic and uses no
 spare cell, so every island of both levels is free. The islands of release
 1.3 stand in the same clusters, at places of the new base.
+
+Releases 2.0 and 2.1 use no spare cell either. The tables below were
+written by ``make spares-table`` from the final layouts of the release 2.1
+build of commit 7e2eede (Release 2.1 record), whose slice and strip are
+release 2.0's file for file. Until release 2.1 they still showed the
+release 1.3 layouts.
 
 .. include:: spare_cells.rst
    :start-line: 5

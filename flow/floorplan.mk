@@ -17,9 +17,10 @@ check-floorplan:
 		--numbers $(FLOORPLAN_BUILD)/$(LEVEL)/floorplan/floorplan.tcl --config flow/$(LEVEL)/config.mk \
 		$(CHECK_INPUTS_$(LEVEL))
 
-# the spare islands of both routed levels, for the integration notes
+# the spare islands of the three routed levels, for the integration notes
 spares-table:
 	python3 scripts/spares_table.py --out doc/spare_cells.rst \
 		--layout acl_slice=$(FLOORPLAN_BUILD)/acl_slice/final/final.def \
 		--layout usedom_acl=$(FLOORPLAN_BUILD)/usedom_acl/final/final.def \
+		--layout usedom_acl_2x2=$(FLOORPLAN_BUILD)/usedom_acl_2x2/final/final.def \
 		--lef $(SLICE_VIEWS)/acl_slice.lef --lef views/tvsensor.lef
