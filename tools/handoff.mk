@@ -185,6 +185,8 @@ handoff-rename:
 				$(HANDOFF_RENAMED)/$${level}_$(corner).lib) \
 			--verilog $(call netlist_final,$$level) $(HANDOFF_RENAMED)/$$level.v \
 			--verilog $(HANDOFF_WORK)/netlist/$${level}_physical.v $(HANDOFF_RENAMED)/$${level}_physical.v \
+			$(foreach corner,$(HANDOFF_CORNERS),--spef $(SIGNOFF_OUT)/$$level/parasitics/$(spef_corner_$(corner)).spef \
+				$(HANDOFF_RENAMED)/$${level}_$(spef_corner_$(corner)).spef) \
 			--gds $(BUILD)/$$level/final/final.gds $(HANDOFF_RENAMED)/$$level.gds \
 			--reference-gds $(BUILD)/$(HANDOFF_TOP)/final/final.gds \
 			--kit-gds $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_*.gds) \
