@@ -258,7 +258,7 @@ VIEW_INPUTS = $(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.def $
 views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
 	mkdir -p $(VIEW_DIR)
 	cat $(VIEW_INPUTS) | sha256sum > $(VIEW_DIR)/inputs.new
-	if ! cmp -s $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs || ! test -f $(VIEW_DIR)/$(LEVEL)_fast.lib; then \
+	if ! cmp -s $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs || ! test -f $(VIEW_DIR)/$(PNR_DESIGN)_fast.lib; then \
 		for corner in slow typ fast; do \
 			$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) \
