@@ -561,14 +561,14 @@ and the slice, which stay as they were, and gives them the name
    * - ``netlist/usedom_acl_2x2.v``, ``netlist/usedom_acl_2x2_physical.v``
      - module ``usedom_acl_2x2`` with instances of ``acl_slice``
    * - ``spef/usedom_acl_2x2_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - as sign-off extracted them, whose header names the design
-       ``usedom_acl``
+     - as sign-off extracted them, with the header's ``*DESIGN`` line
+       naming ``usedom_acl_2x2``
    * - ``sdc/usedom_acl_2x2_func.sdc``, ``sdc/usedom_acl_2x2_shift.sdc``
      - the strip's constraints, which name ports only
 
 ``scripts/rename_views.py`` renames the LEF macro with its FOREIGN name, the
-Liberty library and cell, the GDS top cell and the netlist module, and
-changes nothing else. It fails where the old name stands anywhere else in
+Liberty library and cell, the GDS top cell, the netlist module and the
+design name in each SPEF header, and changes nothing else. It fails where the old name stands anywhere else in
 these files. It also compares the stream with the strip's, because a chip
 that places both tops merges the cells of one name. Every cell that both
 streams define (the kit's cells, the slice's tree and the vias of one name)

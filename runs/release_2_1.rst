@@ -205,14 +205,29 @@ Hand-off
 ``make handoff`` on this build (4 threads) gave the package of the three
 levels, 68 files, with the derivative's views named ``usedom_acl_2x2``
 beside the strip's and the slice's (Usedom-ACL integration notes,
-Derivative usedom_acl_2x2). The renaming script renamed seven views and no
-other cell, since the 258 cells that the derivative's stream shares with the
-strip's have the same shapes. The view check of the derivative's Liberty
-against a timing run of its routed netlist is within -0.3 to +1.0 ps (5 ps
-allowed). The slice budgets report
-shows each top's margins beside the other's (Slice port budgets), and the
-flat timing and sensor excerpts have a section for each top (Flat timing of
-the hand-off, Sensor drop and interface timing of the hand-off).
+Derivative usedom_acl_2x2). The renaming script renamed seven views (the
+LEF, three Liberty files, two netlists and the stream) and no other cell,
+since the 258 cells that the derivative's stream shares with the strip's
+have the same shapes. The view check of the derivative's Liberty against a
+timing run of its routed netlist is within -0.3 to +1.0 ps (5 ps allowed).
+The slice budgets report shows each top's margins beside the other's (Slice
+port budgets), and the flat timing and sensor excerpts have a section for
+each top (Flat timing of the hand-off, Sensor drop and interface timing of
+the hand-off).
+
+In that package the derivative's SPEF files still named the design
+``usedom_acl`` in their header. From commit f54b88a the renaming script
+also renames the ``*DESIGN`` line of each SPEF file. ``make handoff`` of
+commit 35acc38 on the same build (78 s) renamed ten views and gave the same
+68 files, except for the three SPEF files (one header line each), the
+renaming report and the manifest. No other file changed. The regenerated
+reports in runs/ were equal to the committed ones.
+
+``make spares-table`` on the same build wrote the Spare islands table of
+the integration notes for all three levels (commit 16757cc). Until then the
+table showed the release 1.3 layouts of the slice and strip. Each level's
+islands are all unused: 162 cells in 6 islands in the slice and 216 in 8 at
+each top.
 
 CI
 --
@@ -240,5 +255,3 @@ Not checked, or left as it is
 * The derivative's macro script repeats the strip's cone-marking procedures
   rather than sharing them, since the strip's script is an input of its
   release 2.0 build and stays as it is.
-* The hand-off's SPEF files keep the design name ``usedom_acl`` in their
-  header; the LEF, Liberty, GDS and netlist carry ``usedom_acl_2x2``.
