@@ -238,6 +238,41 @@ and the shared folder beside it. Both runs compared the slice and the strip
 with the release 2.0 checksums (10 of 10 files as released) and release 1.3
 with its own.
 
+The CI run that followed the first landing attempt, on c1fb939, failed
+after 521 s: the disk filled while the slice was routed (``No space left on
+device``), because the machine still held about 119 GB of working and
+release builds. Those builds were removed, and ``.ci/run`` on a clean clone
+of c1fb939 then passed in 1,343 s and filled 6.0 GB. Since commit 66418f1,
+``.ci/run`` reports the free space first and stops at once when the build
+has less than 15 GB free.
+
+Repeat on commit 66418f1
+------------------------
+
+The commits after 7e2eede changed the hand-off (the SPEF headers), the
+spare table's generator, a test in the view writing that only the
+derivative's names missed, CI's space check and documents. The release was
+therefore built once more, on a clean clone of 66418f1 with an empty build
+folder, an empty HOME and the shared folder beside it:
+
+* ``make signoff SIGNOFF_ARGS=--record``: ``make signoff: PASS`` in 73
+  minutes (4,366 s), with SIGNOFF PASS at acl_slice (29 checks), usedom_acl
+  (30) and usedom_acl_2x2 (30), every own check passing, release 1.3 and
+  the release 2.0 checksums 10 of 10 each. runs/signoff.csv came out as
+  committed, figure for figure.
+* With the release bars, one level at a time on that build: ``SIGNOFF PASS
+  acl_slice: 30 passed`` (346 s), ``SIGNOFF PASS usedom_acl: 31 passed``
+  (1,545 s) and ``SIGNOFF PASS usedom_acl_2x2: 31 passed`` (1,639 s). All
+  three runs with the release bars now stand on one build.
+* ``make handoff``: 68 files in 85 s, ten views renamed. The package equals
+  the one of the 7e2eede build with the SPEF headers renamed, dates and
+  paths aside: the three streams are the same by ``base_compare.py
+  --same``, each SPEF file differs only in its ``*DATE`` line, and the
+  reports only in the folder that they name. Flat timing of the hand-off
+  (runs/) was rewritten from this run; it now names the build's files by
+  relative path.
+* ``.ci/run`` on a clean clone of 66418f1 passed in 1,335 s.
+
 Not checked, or left as it is
 -----------------------------
 

@@ -596,3 +596,16 @@ rests on the typical-only memory views and is an estimate.
      - 0 edges; ECO clean in round 1
      - 0
      - 196,893
+   * - release 2.1 repeated on the landing commit, derivative (make signoff
+       on a clean clone, --record; --release at all three levels on that
+       build)
+     - 66418f1
+     - GDS, SIGNOFF PASS (30 checks; 31 with the release bars); own checks
+       pass; hand-off passes, the same files dates aside but for the SPEF
+       headers
+     - +0.069
+     - 0
+     - +0.005
+     - 0 edges; ECO clean in round 1
+     - 0
+     - 196,893
