@@ -271,7 +271,8 @@ folder, an empty HOME and the shared folder beside it:
   reports only in the folder that they name. Flat timing of the hand-off
   (runs/) was rewritten from this run; it now names the build's files by
   relative path.
-* ``.ci/run`` on a clean clone of 66418f1 passed in 1,335 s.
+* ``.ci/run`` on a clean clone of 66418f1 passed in 1,335 s, and on a
+  clean clone of 60d1550 (these records) in 1,306 s.
 
 Not checked, or left as it is
 -----------------------------
