@@ -32,7 +32,10 @@ module acl_sensor_core (
   // sensor domain flags
   input  logic        loaded,
   input  logic        alarm,
-  input  logic        up
+  input  logic        up,
+
+  // sensor clock edges, the toggle's QN in the sensor domain
+  input  logic        tick_n
 );
 
   // synchronizers
@@ -124,15 +127,42 @@ module acl_sensor_core (
     end
   end
 
+  // Sensor clock edges after a core reset. The toggle of the sensor domain
+  // is synchronized by two registers and a third holds the synchronized
+  // value of the edge before, so that a change shows as an edge. All three
+  // are built as spare cells build them, flops with QN only and no reset
+  // pin: acl_sync passes tick_n through, and tick_seen is the QN of a flop
+  // that takes the synchronized tick_n, so there is no edge while the two
+  // differ.
+  logic tick_sync_n;
+  logic tick_seen;
+  logic no_edge;
+
+  acl_sync u_tick_sync (
+    .clk (clk),
+    .d   (tick_n),
+    .q   (tick_sync_n)
+  );
+
+  DFFHQNx1_ASAP7_75t_R u_tick_seen (
+    .QN  (tick_seen),
+    .D   (tick_sync_n),
+    .CLK (clk)
+  );
+
+  assign no_edge = tick_sync_n ^ tick_seen;
+
   // settings handshake
   logic       dirty;
   logic [4:0] guard;
   logic       start;
 
-  // after a core reset the first transfer waits 31 cycles, about four
-  // sensor clock cycles, so that a request cut by the reset has left the
-  // sensor side's synchronizer before a new one with new settings is raised
-  assign start = rst_n & ~settings_request & ~settings_ack_sync & (&guard) & (dirty | ~loaded_sync);
+  // After a core reset the first transfer waits until guard has counted
+  // four sensor clock edges, so that a request cut by the reset has left the
+  // sensor side's synchronizer, and its answer has come back, before a new
+  // one with new settings is raised. The wait is counted in sensor edges
+  // because the sensor clock and the reset length are each chip's own.
+  assign start = rst_n & ~settings_request & ~settings_ack_sync & (|guard[4:2]) & (dirty | ~loaded_sync);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,7 +170,7 @@ module acl_sensor_core (
       dirty <= 1'b1;
       guard <= '0;
     end else begin
-      if (!(&guard)) begin
+      if (!no_edge && !(&guard)) begin
         guard <= guard + 5'd1;
       end
 

@@ -23,6 +23,9 @@ module acl_sensor_side (
   output logic        alarm,
   output logic        up,
 
+  // sensor clock edges, for the core side's wait after a core reset
+  output logic        tick_n,
+
   // sensor pins
   output logic        sensor_enable,
   output logic [5:0]  sensor_trim,
@@ -55,6 +58,22 @@ module acl_sensor_side (
       up <= 1'b1;
     end
   end
+
+  // Sensor clock edges: a register that inverts at every edge and is
+  // cleared by the domain reset, which the core side counts after a core
+  // reset. It is written as a spare cell builds it, a flop with QN only and
+  // no reset pin, since release 2.2 adds it in metal to released layouts.
+  // tick_n is its QN, so the flop holds the toggle and takes tick_n while
+  // the domain is out of reset.
+  logic tick_next;
+
+  assign tick_next = tick_n & rst_n;
+
+  DFFHQNx1_ASAP7_75t_R u_tick (
+    .QN  (tick_n),
+    .D   (tick_next),
+    .CLK (clk)
+  );
 
   // settings handshake
   logic take;

@@ -438,6 +438,7 @@ module usedom_acl
   logic [9:0]  sample_volt;
   logic        loaded;
   logic        up;
+  logic        tick_n;
   logic        sensor_enable;
   logic [5:0]  sensor_trim;
   logic [1:0]  sensor_select;
@@ -471,7 +472,8 @@ module usedom_acl
     .sample_volt      (sample_volt),
     .loaded           (loaded),
     .alarm            (sensor_alarm),
-    .up               (up)
+    .up               (up),
+    .tick_n           (tick_n)
   );
 
   acl_sensor_side u_sensor_side (
@@ -492,6 +494,7 @@ module usedom_acl
     .loaded           (loaded),
     .alarm            (sensor_alarm),
     .up               (up),
+    .tick_n           (tick_n),
     .sensor_enable    (sensor_enable),
     .sensor_trim      (sensor_trim),
     .sensor_select    (sensor_select),
