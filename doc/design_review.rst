@@ -6,8 +6,10 @@ working concrete cases through it and recomputing its budgets. Cases that
 came up later, while the design was built and verified, were settled in the
 same way and are listed after them. Rows 43 to 47 come from the review of
 the plan for release 1.3, rows 48 to 51 from that of the plan for
-release 2.0, the 1.25 GHz grade, and rows 52 to 56 from that of the plan for
-release 2.1, the square derivative ``usedom_acl_2x2``. Each row gives a failing case, its
+release 2.0, the 1.25 GHz grade, rows 52 to 56 from that of the plan for
+release 2.1, the square derivative ``usedom_acl_2x2``, and rows 57 to 60 from
+that of the plan for release 2.2, the sensor interface's wait after a core
+reset counted in sensor clock edges. Each row gives a failing case, its
 severity, the fix now in the design or the reason for none, and the
 testbench run or flow run that covers it. Bench runs are named as in
 Usedom-ACL design specification, Verification, and flow runs by the title of
@@ -209,6 +211,9 @@ and Sign-off of usedom_acl and flat timing is the top's.
      - serious
      - The first settings transfer after a core reset waits 31 clk_core
        cycles, about four sensor cycles, which the specification states.
+       Release 2.2 counts the wait in sensor clock edges instead, because
+       31 core cycles are too short for a slow sensor clock (rows 57 and
+       59).
      - bench runs resets (a core reset in each cycle of a settings transfer
        and of a sample transfer) and random_reset, seeds 1 and 2
    * - 21
@@ -648,6 +653,80 @@ and Sign-off of usedom_acl and flat timing is the top's.
        the release 2.0 RTL, renamed, and equal to it. The integration notes
        give the derivative a section of its own.
      - the hand-off package and its manifest, Usedom-ACL integration notes
+   * - 57
+     - A toggle, two synchronizer registers and a change detector take all
+       four flops of the island beside the sensor logic, and a separate
+       saturating count to four would need three more, which stand 20 um
+       (strip) to 100 um (derivative) away. Reusing the five guard
+       registers with their all-ones decode would make the wait 31 sensor
+       edges (248 ns at 125 MHz), while the locked testbench wants the new
+       settings at the pins within 31 core cycles and 16 sensor cycles of a
+       core reset (about 154 ns at 0.8 ns), so every run with a core reset
+       would fail. A count of two would change the pins before the bench's
+       31 core cycles and one sensor period at 1.0 ns.
+     - serious
+     - The count is four, inside the bench's window of about 3 to 12 edges
+       at 125 MHz. The guard registers count the edges, with an increment
+       enable on all five bits and a decode of a count of at least four
+       (about 15 gates), so the island's four flops hold the new registers.
+     - the locked testbench after every core reset (runs enable, resets and
+       random_reset), Release 2.2 patch (spare cells used and their
+       islands)
+   * - 58
+     - On the release 2.1 RTL at 0.8 ns and 125 MHz the request rises
+       25.6 ns after the reset, before the fourth sensor edge in most
+       phases. A check that no transfer starts before the new wait would
+       fail the old RTL although the right settings arrive, and at 50, 25
+       and 10 MHz it would fail every run, so the recorded clock range of
+       the old releases would be empty. The real fault needs the cut
+       request taken in the two or three core cycles before the new
+       request, and at 50 MHz a reset of at most about 20 core cycles.
+     - serious
+     - On the old RTL the sensor bench judges only the end state, with
+       8-cycle core resets at phase steps of 0.4 ns or less. It must pass
+       at 125 MHz and fail at the slow clocks, and the number of failing
+       phases is recorded. The wait's own bound is checked on the new RTL
+       only.
+     - the sensor bench ``tb/usedom_acl_sensor_tb.sv``, ``make
+       sensor-bench`` on the release 2.2 RTL and ``make sensor-bench-old``
+       on the release 2.1 and 1.3 RTL
+   * - 59
+     - The plan's thresholds (85 MHz at 0.8 ns, 70 MHz at 1.0 ns) counted
+       31 cycles from the cut, but the domain reset lasts its pulse and its
+       synchronizer too, so the new request rises about L + 33 core cycles
+       after the cut, for a core reset held low L cycles. With the shortest
+       8-cycle reset the fault needs a sensor clock below about 65 MHz at
+       0.8 ns and 52 MHz at 1.0 ns, and with a 100-cycle reset below about
+       19 MHz. The planned clocks of 125, 50, 25 and 10 MHz could confirm
+       neither figure.
+     - medium
+     - The specification states the fault in terms of the reset length,
+       with the figures for the shortest reset, and the sensor bench adds
+       70 and 60 MHz at 0.8 ns and 55 MHz at 1.0 ns.
+     - the sensor bench (``make sensor-bench`` and ``make
+       sensor-bench-old``) on the release 2.2, 2.1 and 1.3 RTL, Usedom-ACL
+       interface, Sensor (the sensor clock range)
+   * - 60
+     - The plan did not name the sensor clock net that the moved flop
+       joins. Behind the settings clock gate the toggle changes only when a
+       transfer is taken, so no transfer starts after a core reset. Behind
+       the sample clock gate it changes only at VALID, which never comes
+       while EN is 0 after power-up. On the branch to the sensor's CLK pin
+       the added wire delays CLK, whose hold at FF on EN, TRIM and SEL
+       keeps 18 to 22 ps (strip) and 21 to 43 ps (derivative).
+     - medium
+     - The toggle takes an ungated leaf of clk_sensor, on the branch of the
+       synchronizer and handshake registers and off the branch to the
+       sensor's CLK pin. The sensor interface timing is checked at FF in
+       both modes at both tops.
+     - sign-off slack (sensor interface timing) and the clocks check at
+       both tops, Release 2.2 patch (the clk_sensor net and leaf named)
+
+The review of the release 2.2 plan also checked three points and found no
+fault in them: counting sensor edges keeps the testbench's window at every
+listed clock pair, the bounds between clk_core and clk_sensor already cover
+the new crossing, and the registers without a reset hold defined values
+before the core reset ends under the documented power-up order.
 
 The bench runs, the gate-level simulations and the scan shift simulation
 passed in the release 1.0 build, in the whole builds of commits 1282d37

@@ -16,8 +16,10 @@ masks). Release 1.3 builds both levels again from RTL on a new base and
 keeps the abstract of release 1.2 (Release 1.3). Its sign-off and figures
 are in the Release 1.3 record. Release 2.0 is the 1.25 GHz speed grade,
 built again from RTL with the ports, pins and outline of release 1.3
-(Release 2.0), while release 1.3 remains the 1.0 GHz grade. The clocks and
-budgets below are those of release 2.0.
+(Release 2.0), while release 1.3 remains the 1.0 GHz grade. Release 2.2
+changes the routing layers of the release 2.0 strip and of the release 2.1
+derivative ``usedom_acl_2x2`` for the sensor interface's wait after a core
+reset (Release 2.2). The clocks and budgets below are those of release 2.0.
 
 Outline and pins
 ----------------
@@ -600,6 +602,95 @@ Liberty in both modes (Slice port budgets, Flat timing of the hand-off,
 Sensor drop and interface timing of the hand-off). These figures come from
 the release 2.1 run and its hand-off (Release 2.1 record) and rest on the
 typical-only memory views.
+
+Release 2.2
+-----------
+
+Release 2.2 changes the routing layers of the release 2.0 strip and of the
+release 2.1 derivative and keeps their base layers, so a chip that has taken
+either base needs new metal masks only. The slice and its views and budgets
+stay release 2.0's. The change is the wait before the first settings
+transfer to the sensor after a core reset, which is now counted in sensor
+clock edges (Usedom-ACL interface, Changes in release 2.2). The ports, pins,
+pin order, outline, constraints, port budgets and register map do not
+change, and drivers of release 2.1 run unchanged.
+
+Up to release 2.1 the wait was 31 clk_core cycles, and a core reset that
+cut a settings transfer could leave the sensor with its old settings when
+clk_sensor was slow. The range of clk_sensor over which the settings after a
+core reset reach the sensor is therefore part of the choice of release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - clk_core
+     - clk_sensor at which the settings after a core reset reach the sensor
+   * - 1.3
+     - 1.0 ns
+     - from about 52 MHz with an 8-cycle core reset, and lower with a
+       longer reset
+   * - 2.0 and 2.1
+     - 0.8 ns
+     - from about 65 MHz with an 8-cycle core reset, and lower with a
+       longer reset (about 19 MHz with 100 cycles)
+   * - 2.2
+     - 0.8 ns or 1.0 ns
+     - 10 to 125 MHz, with any core reset length
+
+The figures of releases 1.3 to 2.1 are the specification's estimates
+(Usedom-ACL design specification, Release 2.2). The measured ranges come
+from the sensor bench on each release's RTL and are given in the bench table
+of the run record Release 2.2 patch. A chip on release 2.0 or 2.1 that runs
+clk_sensor below that range for its own core reset length needs release
+2.2, which patches the release 2.0 and 2.1 layouts only.
+
+No spare island of the release 2.0 and 2.1 layouts holds a flop on
+clk_sensor, since every island's flops are on clk_core or clk_axi (Spare
+cells). The toggle whose changes the core side counts belongs to the sensor
+domain, so the patch takes a clk_core spare flop for it and moves its clock
+pin in metal onto a leaf of the clk_sensor tree. That leaf is ungated and
+lies on the branch of the sensor domain's synchronizers, off the branch to
+the sensor's CLK pin, whose hold on EN, TRIM and SEL must not lose margin.
+The spare cells used at each top, their islands and the clk_sensor net and
+leaf are given in the run record Release 2.2 patch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.2, strip and derivative
+   * - GDS of the top, merged with the slices
+     - new routing layers, base layers as released
+   * - netlists of the top, with and without physical cells
+     - new
+   * - Liberty views of the top at the slow, typical and fast corners
+     - new, written from the patched layout
+   * - parasitics of the top
+     - new
+   * - LEF of the top
+     - ports, pins, pin order and outline as released, which the frozen
+       check holds
+   * - every view of the slice, the constraints, the slice's budget table,
+       and the sensor's LEF and Liberty views
+     - unchanged
+
+The hand-off package gives the parasitics of each level at SS, TT and FF
+(Hand-off package). The three files of a level are the same, because the
+kit has one RC rule set: its extraction rules hold a single process corner,
+and the platform's wire RC for the router is one set of values as well.
+Sign-off extracts each level once from its final layout with those rules
+and writes that extraction for every corner. The corners therefore differ
+in their Liberty views only, and wire RC does not move between them in the
+block's own timing.
+
+Masks touched at each top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wire and via layers that the patch changes, at the strip and at the
+derivative with their slices merged in, are listed in the run record
+Release 2.2 patch (Masks), from a comparison of each patched stream with
+its rebuilt start, layer by layer.
 
 Views and estimates
 -------------------

@@ -28,7 +28,8 @@ Clocks and resets
        rising with every other ``clk_core`` rising edge
    * - ``clk_sensor``
      - in
-     - sensor clock, 125 MHz, asynchronous to the other two
+     - sensor clock, 125 MHz and down to 10 MHz (see Sensor), asynchronous
+       to the other two
    * - ``rst_core_n``
      - in
      - core domain reset, active low
@@ -82,10 +83,11 @@ A reset of one domain alone has the following effect.
   answered after the reset ends. Its access is then either performed before
   the reset, which clears its effect, or held and performed after the reset,
   and software must not rely on which.
-  After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (now
-  at their reset values) are sent to the sensor domain once, 31 ``clk_core``
-  cycles after the reset ends, so that a request cut by the reset has left
-  the sensor side's synchronizer first.
+  After the reset the settings in SENSOR_CONTROL and SENSOR_THRESHOLD (at
+  their reset values, or as written since) are sent to the sensor domain
+  once the core side has counted four ``clk_sensor`` edges, so that a
+  request cut by the reset has left the sensor side's synchronizer and its
+  acknowledge has come back first (see Sensor).
 * ``rst_axi_n``: the AXI4-Lite engine returns to idle. A transfer in progress
   is abandoned without a response, and its register write may or may not
   have taken effect. STAGING keeps its contents and an operation that is
@@ -557,6 +559,20 @@ is at least SET and deasserts it when TEMP is below CLEAR. Where both hold
 sample that causes it, and new settings reach EN, TRIM and SEL within 16
 ``clk_sensor`` cycles of the BVALID of the register write.
 
+After a core reset the first settings transfer starts once the core side has
+counted four ``clk_sensor`` edges after the core domain reset ends. Only
+edges at which the sensor domain is out of reset are counted. The start's
+other conditions are those above. After a core reset alone that cuts no
+settings transfer, EN, TRIM and SEL keep their values for at least 31
+``clk_core`` cycles and one ``clk_sensor`` period after the core domain
+reset ends. After any core reset alone they show the settings that the core
+side holds within 31 ``clk_core`` cycles and 16 ``clk_sensor`` cycles of
+its end. This holds for any ``clk_sensor`` from 10 to 125 MHz with
+``clk_core`` at 0.8 ns or 1.0 ns, and for any length of the core reset.
+While ``clk_sensor`` is stopped, no transfer starts after a core reset,
+since none could end. Settings written in the meantime are sent once the
+clock runs.
+
 .. list-table::
    :header-rows: 1
 
@@ -607,8 +623,10 @@ domain and chain 15 through the sensor domain. Every chain stays in one clock
 domain. In shift mode every clock port runs at 100 MHz, the reset
 synchronizers are bypassed so that each domain reset follows its pin, and
 clock gates are enabled by ``scan_en``. The two asynchronous-reset stages of
-each reset synchronizer are not on a chain. ``scan_mode`` must be 0 in
-functional operation, and ``scan_out`` is then undefined.
+each reset synchronizer are not on a chain, nor are the four registers that
+release 2.2 adds to the sensor interface (Changes in release 2.2).
+``scan_mode`` must be 0 in functional operation, and ``scan_out`` is then
+undefined.
 
 Classifier slice
 ----------------
@@ -769,3 +787,38 @@ ports, the pins, the register map and every function described above are
 unchanged, so drivers of release 1.3 run unchanged. Software that leaves 12
 cycles between an EXTRACT write and the keys that depend on it, as Lookup
 requires, sees no difference from the earlier sampling edge.
+
+Changes in release 2.2
+----------------------
+
+Release 2.2 changes the wait before the first settings transfer after a core
+reset, in the routing layers of the release 2.0 strip and the release 2.1
+derivative. Both patched tops differ from release 2.1 at the ports only in
+the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - first settings transfer after a core reset
+     - 31 ``clk_core`` cycles after the core domain reset ends
+     - once four ``clk_sensor`` edges have been counted after the core
+       domain reset ends
+   * - ``clk_sensor`` at which the settings after a core reset reach the
+       sensor
+     - from about 65 MHz at 0.8 ns (about 52 MHz at 1.0 ns, release 1.3)
+       with an 8-cycle core reset, and from about 19 MHz at 0.8 ns with a
+       100-cycle reset
+     - 10 to 125 MHz at 0.8 ns or 1.0 ns, with any core reset length
+
+In release 2.1 and earlier, a core reset that cuts a settings transfer
+with the sensor clock below that range can leave the sensor with the
+settings that it held before the reset, while SENSOR_CONTROL and
+SENSOR_THRESHOLD show the new ones and LOADED stays set. The release 2.1
+figures are the specification's estimates (Usedom-ACL design specification,
+Release 2.2), and the measured ranges are
+in the run record Release 2.2 patch. The register map, the bus timing, every
+other latency and the scan chains' lengths do not change, and drivers of
+release 2.1 run unchanged.

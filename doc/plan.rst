@@ -3,16 +3,18 @@ Usedom-ACL design specification
 
 Usedom-ACL is the ingress ACL classifier of one pipeline of a 6.4 Tb/s
 switch, built on ASAP7 at 1.25 GHz (release 2.0). Release 1.3 remains its
-1.0 GHz grade, and release 2.1 places the same top level in a square
-outline as well. It classifies one 128-bit key in each core cycle and
-returns the result 12 cycles later. The design has two levels.
-The classifier slice ``acl_slice`` holds 64 rule groups with their entry and
-rule memories. It is hardened once and placed four times (``u_slice0`` to
-``u_slice3``). The top ``usedom_acl`` holds the key broadcast and group
-extraction, the cross-slice resolve, the action memories under SEC-DED, the
-AXI4-Lite port, the configuration registers and the interface to the thermal
-and voltage sensor ``tvsensor``, which is a black box. What is seen at the
-ports and registers is specified in Usedom-ACL interface.
+1.0 GHz grade, and release 2.1 places the same top level in a square outline
+as well. Release 2.2 changes the sensor interface's wait after a core reset
+in the routing layers of both tops. It classifies one 128-bit key in each
+core cycle and returns the result 12 cycles later. The design has two
+levels. The classifier slice ``acl_slice`` holds 64 rule groups with their
+entry and rule memories. It is hardened once and placed four times
+(``u_slice0`` to ``u_slice3``). The top ``usedom_acl`` holds the key
+broadcast and group extraction, the cross-slice resolve, the action memories
+under SEC-DED, the AXI4-Lite port, the configuration registers and the
+interface to the thermal and voltage sensor ``tvsensor``, which is a black
+box. What is seen at the ports and registers is specified in Usedom-ACL
+interface.
 
 .. list-table::
    :header-rows: 1
@@ -872,12 +874,16 @@ transfer whatever the loaded flag says, and an AXI reset leaves the settings
 alone. A sensor reset clears the loaded flag, and the core side then sends
 the held settings again.
 
-After a core reset the first settings transfer waits 31 clk_core cycles,
-about three sensor cycles at 0.8 ns (four at release 1.3's 1.0 ns). A
-request cut by the core reset can still be high in the sensor side's
-synchronizer, and a new request raised at once could merge with it, so that
-the sensor side keeps settings other than those that the core side believes
-it has sent. The wait lets the cut request leave the synchronizer first.
+After a core reset the first settings transfer waits until the core side
+has counted four edges of the sensor clock. A request cut by the core reset
+can still be high in the sensor side's synchronizer, and its acknowledge can
+still be on its way back. A new request raised before that acknowledge is
+seen would be taken as answered, so that the sensor side keeps settings
+other than those that the core side believes it has sent. The four edges let
+the cut request leave the synchronizer and its acknowledge reach the core
+first, at any sensor clock and any reset length. Up to release 2.1 the wait
+was 31 clk_core cycles, which is too short for a slow sensor clock (see
+Release 2.2).
 
 The sensor's behavioural model, a module ``tvsensor`` among the testbench
 files, stands in for the black box in every simulation, and no port stub of
@@ -1090,7 +1096,9 @@ takes them as sinks. The floorplan check counts the islands and holds the
 share to 1 to 2%. Release 1.2 used one spare cell in the slice and 19 at the
 top for its two changes (Release 1.2 patch). Release 1.3 builds those changes
 as ordinary logic and uses no spare cell, so every island of both levels is
-free. Positions and mix of each island are in Spare islands.
+free. Release 2.2 builds the new wait of the sensor interface from spare
+cells at both tops (Release 2.2). Positions and mix of each island are in
+Spare islands.
 
 Release 1.2 patch
 -----------------
@@ -1537,6 +1545,155 @@ width, height and area. Insertion, clock arrivals at the port registers,
 hold buffers, wire length and flat utilization are recorded. The measured
 figures are in the Release 2.1 record.
 
+Release 2.2
+-----------
+
+Release 2.2 changes one function of the sensor interface, the wait before
+the first settings transfer after a core reset, in the routing layers of
+both tops. It is made on the release 2.0 strip and on the release 2.1
+derivative, so a chip that has taken either base needs new metal masks only.
+The slice is not touched and stays release 2.0's, file for file. The ports,
+the register map, the periods, the latency and every other function stay as
+in release 2.1, and the locked testbench applies as it stands.
+
+Changes since release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 2.1 the first settings transfer after a core reset waited 31
+clk_core cycles after the domain reset ended. The wait was meant to let a
+request cut by the reset leave the sensor side's synchronizer, and its
+acknowledge reach the core, before a new request is raised, but it was
+counted in the wrong clock. The sensor side takes a cut request at the
+first or second sensor edge after the cut, and the new request rises about
+L + 33 core cycles after the cut, where L is the number of clk_core cycles
+for which rst_core_n is held low. When two sensor periods are longer than
+that, the new request can rise within the two core cycles before the
+acknowledge of the cut request is seen. The core side then takes that
+acknowledge for its own and drops the new request after about two core
+cycles, which a slow sensor clock does not sample. The sensor keeps the
+settings that it held before the reset, while SENSOR_CONTROL shows the new
+ones.
+
+With the shortest core reset (8 cycles) this fault needs a sensor clock
+below about 65 MHz at 0.8 ns (releases 2.0 and 2.1) or below about 52 MHz at
+1.0 ns (release 1.3). A longer reset lowers the bound, to about 19 MHz at
+0.8 ns with a 100-cycle reset. These are estimates from the cycle counts
+above. Each chip chooses its own sensor clock and reset length, and the two
+clocks are asynchronous, so the wait is now counted in sensor clock edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Function
+   * - ``u_sensor_side.u_tick``
+     - clk_sensor
+     - inverts at every sensor clock edge and is cleared by the sensor domain
+       reset, its QN is ``tick_n``
+   * - ``u_sensor_core.u_tick_sync``, two stages
+     - clk_core
+     - synchronizes ``tick_n``
+   * - ``u_sensor_core.u_tick_seen``
+     - clk_core
+     - holds the synchronized value of the cycle before, so that each change
+       shows as one edge
+   * - ``u_sensor_core.guard``, five bits
+     - clk_core
+     - cleared by the core reset, counts the edges and stops at 31
+
+The guard registers that counted 31 core cycles now count edges, with an
+increment enable on all five bits. The first settings transfer after a core
+reset starts once the count has reached four, and the start's other
+conditions stay as before (no request up, the acknowledge low, and settings
+written since the last transfer or not loaded on the sensor side). Four
+edges cover a cut request leaving the sensor side's synchronizer, its
+acknowledge and the synchronization of that acknowledge back to the core.
+Four also keeps the locked testbench's window after a core reset, which
+holds the sensor pins for 31 core cycles and one sensor period and wants the
+new settings within 31 core cycles and 16 sensor cycles (about 3 to 12 edges
+at 125 MHz). The wait holds for any sensor clock from 10 to 125 MHz, with
+clk_core at 0.8 ns or 1.0 ns, and for any core reset length (Usedom-ACL
+interface, Sensor). The toggle is held by the sensor domain reset, so the
+count advances only while the sensor domain is out of reset. With the
+sensor clock stopped no transfer starts after a core reset, since none could
+end, and settings written in the meantime are sent once the clock runs.
+
+The toggle must be clocked from an ungated leaf of clk_sensor, on the branch
+of the synchronizer and handshake registers. Behind the settings clock gate
+it would change only when a transfer is taken, so no transfer would start
+after a core reset, and behind the sample clock gate only at VALID, which
+never comes while EN is 0 after power-up. It must not join the branch to the
+sensor's CLK pin either, because the added wire would delay CLK, whose hold
+at FF on EN, TRIM and SEL keeps only 18 to 22 ps on the strip and 21 to
+43 ps on the derivative. The new crossing from ``tick_n`` into the core
+domain is covered by the existing bounds between clk_core and clk_sensor
+(see Timing exceptions). The synchronizer and change detector take no
+reset. Under the power-up order of Usedom-ACL interface, Clocks and resets,
+they hold defined values before the core reset ends.
+
+Patch
+~~~~~
+
+Each top starts from its released routed database, rebuilt from committed
+files and held to its release's checksums, the strip to release 2.0's and
+the derivative to release 2.1's. A database carried over from another build
+is never used. As in the Release 1.2 patch, the patch moves pins of that
+database onto spare cells and routes the touched nets again, and no cell is
+added, removed, moved or resized. The RTL change is written as the spare
+cells build it (DFFHQNx1 flops without reset, NAND2, NOR2, AOI21, OAI21,
+INV and BUF), so that equivalence proves each patched top against the
+resynthesised RTL.
+
+The four new flops take the four flops of the island beside the sensor logic
+at each top. No island has a flop on clk_sensor (Spare islands), so the
+toggle is a clk_core spare whose clock pin is moved in metal onto a leaf of
+clk_sensor, behind a spare buffer if the clock slew check needs one. The
+count reuses the five guard registers, and its increment enable and the
+decode of a count of at least four take about 15 gates. If the islands can't
+build the change within the clock, slew and timing bars, the islands tried,
+the cell count and the failing path are recorded, and the change is made on
+a new base of both tops, signed off as a whole, with the reason stated.
+
+The spare cells used, their islands, the pins moved, the clk_sensor net and
+leaf that the toggle joins and the masks touched at each top are given in
+the run record Release 2.2 patch (Spare cells used, Sensor clock leaf and
+Masks).
+
+Each patched top has a frozen check against its own start, which keeps the
+base layers, the pins, the pin order and the outline, and equivalence of its
+routed netlist with the resynthesised RTL. Flat timing with the slice runs in
+both modes at SS and FF, the sensor interface timing is checked at FF in
+both modes, and the clocks check covers the moved clock pin. The new flops
+have no scan version and stay off the chains, so the scan shift simulation
+runs through the sixteen chains with them listed, and their cost to the
+stuck-at coverage is recorded (Release 2.2 patch, Scan). The four-state
+check after reset is run on the new RTL, because the spare flops have no
+reset pin. The sensor bench described under Verification covers the fault
+on the old and the new RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.2, at each patched top
+     - Value
+   * - release 2.0 and 2.1 targets of that top
+     - still met
+   * - setup slack at SS, top and flat
+     - at least +20 ps
+   * - hold slack at FF, top and flat
+     - not negative
+   * - frozen check against the rebuilt start
+     - passed, no cell added, removed, moved or resized
+   * - slice budget margins
+     - every margin positive
+   * - sensor bench on the new RTL
+     - passes at every clock pair
+
+The targets hold at the release 2.0 corners and bars. Releases 1.3, 2.0 and
+2.1 stay buildable from their commits. The measured figures of release 2.2
+are in the run record Release 2.2 patch.
+
 Targets
 -------
 
@@ -1606,7 +1763,10 @@ the ports does not change, and on that RTL sign-off proved the mutant that
 holds ``enable_a1`` at 1 equivalent, since a word register that loads in
 every cycle changes no output. Release 2.0 changes the RTL for the speed
 grade inside the same cycles (commit bb9f305, see Release 2.0), and function
-at the ports does not change either.
+at the ports does not change either. Release 2.2 changes the RTL of the
+sensor interface's wait after a core reset and reaches both tops as a
+metal-only patch (Release 2.2), which equivalence proves against the
+resynthesised RTL.
 
 A Python reference model implements the lookup, the loads, SEC-DED with
 ECC_INJECT, the enable, the counters, GROUP_OFF, ALARM_SEEN and the register
@@ -1748,6 +1908,25 @@ locked benches.
 With it, the top's mutant check catches 30 of 30 mutants and 19 of 20 in
 control logic on the release 2.0 RTL, as in release 1.3, and the slice's
 bench 30 of 30 and 20 of 20.
+
+Release 2.2 adds the sensor bench (``tb/usedom_acl_sensor_tb.sv``), which
+judges the settings that reach the sensor after a core reset.
+``make sensor-bench`` runs it on the release 2.2 RTL and
+``make sensor-bench-old`` on the release 2.1 and release 1.3 RTL. It applies
+8-cycle core resets at phase steps of 0.4 ns or less across two sensor
+periods and across each phase of a settings transfer, changes the settings
+at once after each reset, and adds a few longer resets. The clock pairs are
+125, 70, 60, 50, 25 and 10 MHz with the core at 0.8 ns, and 125, 55 and
+25 MHz with the core at 1.0 ns. It judges the end state: once the transfers
+have ended, the sensor's EN, TRIM and SEL and the alarm thresholds must
+equal what the core side holds and reports. On the release 2.2 RTL it must
+pass at every clock pair, and only there is the wait's own bound checked as
+well. On the release 2.1 and 1.3 RTL it judges the end state alone, since
+the old wait ends before the fourth sensor edge at 125 MHz in most phases
+even where the right settings arrive. It must pass at 125 MHz and fail at
+50 MHz and below with the core at 0.8 ns and at 25 MHz with the core at 1.0 ns, and
+the number of failing phases at each clock pair gives the sensor clock range
+that each release keeps (Release 2.2 patch, Sensor bench).
 
 Every load of rule macro E+2 writes bits 255:168 in both benches, with
 GROUP_OFF set in a few random rows. The twelve runs of the top's bench pass
