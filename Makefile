@@ -23,12 +23,18 @@ ci: model-test signoff-quick
 	$(MAKE) --no-print-directory layout-check
 
 # the slice through the whole flow against its RTL, release 1.3 rebuilt
-# from its commit and held to its checksums, and the slice and strip held to
-# release 2.0's
+# from its commit and held to its checksums, release 2.1 rebuilt and held
+# to the checksums of releases 2.0 and 2.1, and the patch of both tops in
+# the routing layers only
 layout-check:
 	$(MAKE) --no-print-directory equiv-routed LEVEL=acl_slice
 	$(MAKE) --no-print-directory release-compare
 	$(MAKE) --no-print-directory release-2-0-compare
+	$(MAKE) --no-print-directory release-2-1-compare
+	$(MAKE) --no-print-directory final LEVEL=usedom_acl
+	$(MAKE) --no-print-directory final LEVEL=usedom_acl_2x2
+	$(MAKE) --no-print-directory mask-diff LEVEL=usedom_acl
+	$(MAKE) --no-print-directory mask-diff LEVEL=usedom_acl_2x2
 
 test: ci
 

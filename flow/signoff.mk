@@ -10,7 +10,7 @@ SIGNOFF_ARGS ?=
 OWN_STAGE ?= final
 
 .PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views release-compare slice-lef \
-	release-2-0-compare
+	release-2-0-compare release-2-1-compare patch-timing mask-diff
 
 # The derivative places the strip's netlist, so its checks name the module
 # usedom_acl. The checks of a top alone judge the derivative when it is the
@@ -35,9 +35,10 @@ $(BUILD)/%/final/final.def:
 
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends release-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends patch-timing mask-diff release-compare \
+	release-2-0-compare)
 OWN_CHECKS_usedom_acl_2x2 = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends release-2-0-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends patch-timing mask-diff release-2-1-compare)
 
 own-checks:
 	@failed=""; \
@@ -172,13 +173,41 @@ sensor-ir:
 release-compare: release-1-3
 	python3 scripts/base_compare.py --build $(BUILD)/release_1_3/build --reference runs/release_1_3_checksums.txt
 
-# The derivative is built beside release 2.0's slice and strip, whose
-# layouts must stay those of the release. Both are brought up to date first,
-# which does nothing when they are, at the thread count of the checksums.
-release-2-0-compare:
+# The slice of this tree and the slice and strip that release 2.1's tree
+# builds must stay release 2.0's, at the thread count of the checksums.
+RELEASE_2_0_SLICE = $(OWN_BUILD)/release_2_0_slice.txt
+
+release-2-0-compare: release-2-1
 	$(MAKE) --no-print-directory final LEVEL=acl_slice PNR_THREADS=$(RELEASE_THREADS)
-	$(MAKE) --no-print-directory final LEVEL=usedom_acl PNR_THREADS=$(RELEASE_THREADS)
-	python3 scripts/base_compare.py --build $(BUILD) --reference runs/release_2_0_checksums.txt
+	@mkdir -p $(OWN_BUILD)
+	grep -e '^#' -e '^acl_slice/' runs/release_2_0_checksums.txt > $(RELEASE_2_0_SLICE)
+	python3 scripts/base_compare.py --build $(BUILD) --reference $(RELEASE_2_0_SLICE)
+	python3 scripts/base_compare.py --build $(BUILD)/release_2_1/build --reference runs/release_2_0_checksums.txt
+
+# the derivative that release 2.1's tree builds, the start of its patch
+release-2-1-compare: release-2-1
+	python3 scripts/base_compare.py --build $(BUILD)/release_2_1/build --reference runs/release_2_1_checksums.txt
+
+# The paths through the nets of the release 2.2 patch, on the level's own
+# extraction, one session a corner
+PATCH_NETS = patch_* u_sensor_side.tick_* u_sensor_core.tick_* u_sensor_core.u_tick_sync.first_n u_sensor_core.no_edge
+PATCH_TIMING_DIR = $(OWN_BUILD)/patch_timing/$(LEVEL)
+
+patch_session = PATCH_CORNER=$(1) PATCH_TOP=usedom_acl PATCH_NETS='$(PATCH_NETS)' \
+	PATCH_LIBERTY="$(LIBERTY_$(1)) $(SLICE_VIEWS)/acl_slice_$(2).lib" PATCH_SDC=constraints/usedom_acl_func.sdc \
+	PATCH_NETLIST=$(call netlist_routed,$(LEVEL)) PATCH_SPEF=$(call spef_routed,$(LEVEL)) \
+	$(TIMING_EXE) scripts/patch_timing.tcl > $(PATCH_TIMING_DIR)/$(1).log 2>&1 || failed=1; \
+	grep -h -e '^patch timing' -e '^Error' $(PATCH_TIMING_DIR)/$(1).log;
+
+patch-timing:
+	@mkdir -p $(PATCH_TIMING_DIR)
+	@failed=0; $(call patch_session,SS,slow) $(call patch_session,FF,fast) exit $$failed
+
+# the layers in which the patched stream differs from its release 2.1
+# start; any difference under M1 fails
+mask-diff:
+	python3 scripts/mask_diff.py --before $(BUILD)/release_2_1/build/$(LEVEL)/final/final.gds \
+		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
 
 # The top places the slice by its LEF, whose size, pins and pin shapes must
 # stay those of release 1.3. A difference in the blockages is listed.

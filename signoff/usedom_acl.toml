@@ -8,10 +8,11 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl/final/final.def"
 gds = "build/usedom_acl/final/final.gds"
 
-# release 2.0 is built anew from RTL and keeps release 1.3's abstract
+# Release 2.2 changes the release 2.0 layout, rebuilt by release 2.1's
+# tree, in the routing layers only.
 [frozen]
-start = "build/release_1_3/build/usedom_acl/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/release_2_1/build/usedom_acl/final/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # release 2.0 target on the workload at 0.8 ns
 [[goal]]
@@ -112,6 +113,11 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only scan inputs, which scan_en deselects in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_side.tick_n"]
+reason = "the sensor clock's toggle, counted in the core domain after a core reset, through a two-flop synchronizer"
 
 [[extra_bench]]
 top = "usedom_acl_grade_tb"

@@ -10,11 +10,12 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl_2x2/final/final.def"
 gds = "build/usedom_acl_2x2/final/final.gds"
 
-# Ports and their order along each edge are the strip's, so the neighbours'
-# buses keep their bit order. Pins and outline are the derivative's own.
+# Release 2.2 changes the release 2.1 layout, rebuilt from its tree, in
+# the routing layers only. Its ports and their order along each edge stay
+# the strip's.
 [frozen]
-start = "build/usedom_acl/final/final.def"
-keep = ["ports", "pin_order"]
+start = "build/release_2_1/build/usedom_acl_2x2/final/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
 
 # release 2.0 target on the workload at 0.8 ns
 [[goal]]
@@ -115,6 +116,11 @@ scheme = "static"
 from = ["scan_in"]
 modes = ["func"]
 reason = "scan_in reaches only scan inputs, which scan_en deselects in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sensor_side.tick_n"]
+reason = "the sensor clock's toggle, counted in the core domain after a core reset, through a two-flop synchronizer"
 
 [[extra_bench]]
 top = "usedom_acl_grade_tb"

@@ -267,3 +267,37 @@ def test_parasitics_compare_ranks_far_coupled_wires():
     status, output = run(coupled_command("coupled_cut.spef"))
     assert status == 1
     assert "parasitics compare: FAIL: 2 nets of the table are not in the reference SPEF" in output
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_patch_timing_without_patch_nets(tmp_path):
+    env = dict(os.environ, PATCH_CORNER="SS", PATCH_TOP="unscanned_case", PATCH_NETS="patch_*",
+               PATCH_LIBERTY=" ".join(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_*_RVT_SS_*.lib*"))),
+               PATCH_NETLIST=case("unscanned.v"), PATCH_SDC=case("flat_case.sdc"), PATCH_SPEF=case("flat_top.spef"))
+    status, output = run(TIMING.split() + [os.path.join(SCRIPTS, "patch_timing.tcl")], env=env)
+    assert status == 1
+    assert "patch timing SS: FAIL: no net matches patch_*" in output
+
+
+def small_layout(path, boxes):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("level")
+    for (layer, datatype), box in boxes.items():
+        top.shapes(layout.layer(layer, datatype)).insert(db.Box(*box))
+    layout.write(str(path))
+
+
+def test_mask_diff_names_metal_and_fails_on_base(tmp_path):
+    layers = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout", "asap7.lyp")
+    small_layout(tmp_path / "before.gds", {(1, 0): (0, 0, 100, 100), (20, 0): (0, 0, 50, 10)})
+    small_layout(tmp_path / "metal.gds", {(1, 0): (0, 0, 100, 100), (20, 0): (0, 20, 50, 30)})
+    small_layout(tmp_path / "base.gds", {(1, 0): (0, 0, 100, 120), (20, 0): (0, 0, 50, 10)})
+    command = [sys.executable, os.path.join(SCRIPTS, "mask_diff.py"), "--layers", layers,
+               "--before", str(tmp_path / "before.gds")]
+    status, output = run(command + ["--after", str(tmp_path / "metal.gds")])
+    assert status == 0
+    assert "mask diff: 1 of 2 layers differ: M2 drawing" in output
+    status, output = run(command + ["--after", str(tmp_path / "base.gds")])
+    assert status == 1
+    assert "mask diff: FAIL, base layers differ: well drawing" in output
