@@ -17,7 +17,13 @@ RELEASE_1_2_DIR = $(PNR_BUILD)/release_1_2
 RELEASE_1_3_COMMIT = e6c820d5665f45ceb9a32822fc2021906df679f0
 RELEASE_1_3_DIR = $(PNR_BUILD)/release_1_3
 
-# The release 1.3 rebuild runs at the 8 threads that its checksums were
+# Release 2.1's tree builds the release 2.0 slice and strip unchanged and
+# the release 2.1 derivative: the two tops are the starts of release 2.2,
+# the metal-only patch.
+RELEASE_2_1_COMMIT = 107cd82f0d4b1502b5def41a5adb724c45f5b29a
+RELEASE_2_1_DIR = $(PNR_BUILD)/release_2_1
+
+# The release rebuilds run at the 8 threads that their checksums were
 # taken at, because the router's threaded stages need not repeat a layout
 # exactly at another count.
 RELEASE_THREADS = 8
@@ -102,7 +108,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed equiv-routed cts grt route release-1-2 release-1-3 finish final views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed equiv-routed cts grt route release-1-2 release-1-3 release-2-1 finish patch final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -189,13 +195,15 @@ route: cts
 
 # A release's tree, built in an environment of its own so that no setting
 # of this tree leaks in.
-# $(call release_build,COMMIT,FOLDER OF THE TREE,BUILD FOLDER[,THREADS])
+# $(call release_build,COMMIT,FOLDER OF THE TREE,BUILD FOLDER[,THREADS[,LEVELS]])
 define release_build
 	mkdir -p $(2)/tree && git -C $(CURDIR) archive $(1) | tar -x -C $(2)/tree && \
-	env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
-		PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
-		make -C $(2)/tree final LEVEL=usedom_acl BUILD=$(3) PNR_THREADS=$(or $(4),$(PNR_THREADS)) \
-		> $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }; \
+	for level in $(or $(5),usedom_acl); do \
+		env -i PATH="$$PATH" HOME="$$HOME" TMPDIR="$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
+			PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE" \
+			make -C $(2)/tree final LEVEL=$$level BUILD=$(3) PNR_THREADS=$(or $(4),$(PNR_THREADS)) \
+			>> $(2)/build.log 2>&1 || { tail -30 $(2)/build.log; exit 1; }; \
+	done; \
 	echo $(1) > $(2)/commit
 endef
 
@@ -218,6 +226,14 @@ release-1-3:
 		$(call release_build,$(RELEASE_1_3_COMMIT),$(RELEASE_1_3_DIR),$(RELEASE_1_3_DIR)/build,$(RELEASE_THREADS)); \
 	fi
 
+# The three levels of release 2.1, from its commit.
+release-2-1:
+	if [ "$$(cat $(RELEASE_2_1_DIR)/commit 2>/dev/null)" != $(RELEASE_2_1_COMMIT) ] || \
+			! test -f $(RELEASE_2_1_DIR)/build/usedom_acl_2x2/final/final.def; then \
+		rm -rf $(RELEASE_2_1_DIR) && \
+		$(call release_build,$(RELEASE_2_1_COMMIT),$(RELEASE_2_1_DIR),$(RELEASE_2_1_DIR)/build,$(RELEASE_THREADS),usedom_acl usedom_acl_2x2); \
+	fi
+
 # global routing alone, to judge a layout before detailed routing
 grt: cts
 	$(PNR_FLOW) grt
@@ -234,17 +250,45 @@ finish: route
 # puts it at the far end of each piece, so it read long coupled wires up to
 # 100 ps faster (Parasitics and port reference correlation). The level's
 # parasitics are therefore extracted again in openroad, as sign-off does.
-final: finish
+final: $(if $(filter $(PNR_TOPS),$(LEVEL)),patch,finish)
 	mkdir -p $(PNR_DIR)/final
-	cmp -s $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
-		{ cp $(PNR_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
-	cmp -s $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v || cp $(PNR_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
-	python3 scripts/base_compare.py --same $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds || \
-		cp $(PNR_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
+	cmp -s $(FINAL_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
+		{ cp $(FINAL_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
+	cmp -s $(FINAL_RESULTS)/6_final.v $(PNR_DIR)/final/final.v || cp $(FINAL_RESULTS)/6_final.v $(PNR_DIR)/final/final.v
+	python3 scripts/base_compare.py --same $(FINAL_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds || \
+		cp $(FINAL_RESULTS)/6_final.gds $(PNR_DIR)/final/final.gds
 	test -f $(PNR_DIR)/final/final.spef || \
-		$(PNR_FLOW) run OPENROAD_EXE=$(shell command -v openroad) \
+		$(PNR_FLOW) $(FINAL_VARIANT) run OPENROAD_EXE=$(shell command -v openroad) \
 			RUN_SCRIPT=$(CURDIR)/flow/extraction.tcl RUN_LOG_NAME_STEM=6_extraction \
 			EXTRACTION_DEF=$(PNR_DIR)/final/final.def EXTRACTION_SPEF=$(PNR_DIR)/final/final.spef
+
+# Release 2.2 is a metal-only patch of both tops on their release 2.1
+# databases. The patch moves pins of the base onto spare cells, routes the
+# touched nets again and writes the fill stage's database of its own
+# variant, which the stock final report and stream then take. The netlist
+# of the current RTL is what sign-off proves the patch against.
+PATCH_VARIANT = patch_2_2
+PATCH_TABLE = flow/patch_2_2.tcl
+PATCH_BASE = $(RELEASE_2_1_DIR)/build/$(LEVEL)/orfs/results/asap7/$(LEVEL)/base/6_final.odb
+PATCH_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/$(PATCH_VARIANT)
+PATCH_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/$(PATCH_VARIANT)
+PATCH_INPUTS = $(PATCH_BASE) flow/metal_eco.tcl $(PATCH_TABLE) flow/route_layers.tcl $(PNR_SDC) \
+	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL)) $(PNR_INPUTS_finish)
+FINAL_RESULTS = $(if $(filter $(PNR_TOPS),$(LEVEL)),$(PATCH_RESULTS),$(PNR_RESULTS))
+FINAL_VARIANT = $(if $(filter $(PNR_TOPS),$(LEVEL)),FLOW_VARIANT=$(PATCH_VARIANT))
+
+patch: release-2-1 slice-views
+	$(MAKE) --no-print-directory netlist LEVEL=usedom_acl
+	mkdir -p $(PNR_STAMPS)
+	cat $(PATCH_INPUTS) | sha256sum > $(PNR_STAMPS)/patch.new
+	if ! cmp -s $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch || ! test -f $(PATCH_RESULTS)/6_final.gds; then \
+		rm -rf $(PATCH_RESULTS) $(PATCH_LOGS) && mkdir -p $(PATCH_RESULTS) && \
+		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl RUN_LOG_NAME_STEM=6_0_patch \
+			PATCH_BASE_ODB=$(PATCH_BASE) PATCH_TABLE=$(CURDIR)/$(PATCH_TABLE) && \
+		cp $(PNR_SDC) $(PATCH_RESULTS)/6_1_fill.sdc && \
+		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds || exit 1; \
+	fi
+	mv $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch
 
 # One session a corner, since a view written with several loaded takes the
 # slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
@@ -260,7 +304,7 @@ views: $(if $(filter 6_final,$(VIEW_SOURCE)),final,place)
 	cat $(VIEW_INPUTS) | sha256sum > $(VIEW_DIR)/inputs.new
 	if ! cmp -s $(VIEW_DIR)/inputs.new $(VIEW_DIR)/inputs || ! test -f $(VIEW_DIR)/$(PNR_DESIGN)_fast.lib; then \
 		for corner in slow typ fast; do \
-			$(PNR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
+			$(PNR_FLOW) $(if $(filter 6_final,$(VIEW_SOURCE)),$(FINAL_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl \
 				RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) ABSTRACT_DIR=$(VIEW_DIR) \
 				CHECK_SDC_FILE=$(PNR_SDC) VIEW_SPEF=$(if $(filter 6_final,$(VIEW_SOURCE)),$(PNR_DIR)/final/final.spef) || exit 1; \
 		done; \
