@@ -33,7 +33,7 @@ handoff-views:
 			test -f $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef || \
 				{ echo "handoff: FAIL: no sign-off parasitics $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef"; exit 1; }; \
 		done; \
-		test -f $(PNR_BUILD)/$$level/orfs/results/asap7/$$level/base/6_final.odb || \
+		test -f $(PNR_BUILD)/$$level/orfs/results/asap7/$$level/$(PATCH_VARIANT)/6_final.odb || \
 			{ echo "handoff: FAIL: no routed database of $$level in $(PNR_BUILD)"; exit 1; }; \
 		VIEW_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/$$level/parasitics \
 			$(MAKE) --no-print-directory views LEVEL=$$level -o final || exit 1; \
@@ -226,6 +226,6 @@ handoff:
 		--top $(HANDOFF_TOP) --block $(HANDOFF_BLOCK) --sensor tvsensor --modes func shift \
 		--corners $(HANDOFF_CORNERS) --physical $(HANDOFF_WORK)/netlist --reports $(HANDOFF_WORK)/reports \
 		--budgets $(SLICE_BUDGETS) --verdicts $(HANDOFF_VERDICTS) \
-		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/base/6_final.def \
+		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/$(PATCH_VARIANT)/6_final.def \
 		$(foreach level,$(HANDOFF_DERIVATIVE),--derivative $(level) --renamed $(HANDOFF_RENAMED)/record.json \
-			--derivative-view-layout $(PNR_BUILD)/$(level)/orfs/results/asap7/$(level)/base/6_final.def)
+			--derivative-view-layout $(PNR_BUILD)/$(level)/orfs/results/asap7/$(level)/$(PATCH_VARIANT)/6_final.def)
