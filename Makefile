@@ -12,7 +12,7 @@ all: ci
 -include flow/*.mk
 
 # the landing checks, in order of cost
-ci: model-test signoff-quick
+ci: model-test signoff-quick sensor-bench sensor-bench-old sensor-mutants
 	$(MAKE) --no-print-directory place LEVEL=acl_slice
 	$(MAKE) --no-print-directory check-floorplan LEVEL=acl_slice
 	$(MAKE) --no-print-directory equiv-placed LEVEL=acl_slice
