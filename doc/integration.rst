@@ -639,9 +639,13 @@ core reset reach the sensor is therefore part of the choice of release.
      - 10 to 125 MHz, with any core reset length
 
 The figures of releases 1.3 to 2.1 are the specification's estimates
-(Usedom-ACL design specification, Release 2.2). The measured ranges come
-from the sensor bench on each release's RTL and are given in the bench table
-of the run record Release 2.2 patch. A chip on release 2.0 or 2.1 that runs
+(Usedom-ACL design specification, Release 2.2). The sensor bench, with
+8-cycle core resets, confirms them on each release's RTL: releases 1.3 to
+2.1 (whose sensor logic is the same) kept the settings at 125 and 70 MHz
+with clk_core at 0.8 ns and lost them at 60 MHz and below, kept them at 125
+and 55 MHz at 1.0 ns and lost them at 25 MHz, and release 2.2 kept them at
+every point from 10 to 125 MHz (Release 2.2 patch, Sensor bench). A chip on
+release 2.0 or 2.1 that runs
 clk_sensor below that range for its own core reset length needs release
 2.2, which patches the release 2.0 and 2.1 layouts only.
 
@@ -687,10 +691,22 @@ block's own timing.
 Masks touched at each top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The wire and via layers that the patch changes, at the strip and at the
-derivative with their slices merged in, are listed in the run record
-Release 2.2 patch (Masks), from a comparison of each patched stream with
-its rebuilt start, layer by layer.
+A comparison of each patched stream with its rebuilt start, layer by layer
+and with the slices merged in, gives the masks of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Masks touched
+   * - ``usedom_acl`` (release 2.0 base)
+     - M2 to M7, V1 to V6
+   * - ``usedom_acl_2x2`` (release 2.1 base)
+     - M2 to M6, V1 to V5
+
+Every other layer, the base layers and M1 among them, is as released.
+
+The figures are in the run record Release 2.2 patch (Masks).
 
 Views and estimates
 -------------------
