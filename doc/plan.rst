@@ -1648,12 +1648,17 @@ resynthesised RTL.
 The four new flops take the four flops of the island beside the sensor logic
 at each top. No island has a flop on clk_sensor (Spare islands), so the
 toggle is a clk_core spare whose clock pin is moved in metal onto a leaf of
-clk_sensor, behind a spare buffer if the clock slew check needs one. The
-count reuses the five guard registers, and its increment enable and the
-decode of a count of at least four take about 15 gates. If the islands can't
+clk_sensor; the clocks check passed without a spare buffer in front of it.
+The count reuses the five guard registers. Its increment enable takes three
+gates, because only guard[0] and its carry need a new term, and the decode
+of a count of at least four two more, so the change takes 9 of the island's
+21 gates. If the islands can't
 build the change within the clock, slew and timing bars, the islands tried,
 the cell count and the failing path are recorded, and the change is made on
 a new base of both tops, signed off as a whole, with the reason stated.
+
+The reference model in Python works on register values and transactions
+and has no notion of the wait, so it does not change.
 
 The spare cells used, their islands, the pins moved, the clk_sensor net and
 leaf that the toggle joins and the masks touched at each top are given in
