@@ -609,3 +609,25 @@ rests on the typical-only memory views and is an estimate.
      - 0 edges; ECO clean in round 1
      - 0
      - 196,893
+   * - release 2.2, strip: release 2.0's layout rebuilt by release 2.1's
+       tree and patched in metal (make signoff on a clean clone, --record)
+     - 7c9e5b3
+     - GDS, SIGNOFF PASS (30 checks, frozen among them: 0 cells added,
+       removed, resized or moved); own checks pass
+     - +0.064
+     - 0
+     - +0.006
+     - incremental; 24 nets rerouted
+     - 0
+     - 194,164
+   * - release 2.2, derivative: release 2.1's layout rebuilt from its
+       commit and patched in metal (same run)
+     - 7c9e5b3
+     - GDS, SIGNOFF PASS (30 checks, frozen among them: 0 cells added,
+       removed, resized or moved); own checks pass
+     - +0.069
+     - 0
+     - +0.005
+     - incremental; 26 nets rerouted
+     - 0
+     - 196,893
