@@ -560,8 +560,11 @@ sample that causes it, and new settings reach EN, TRIM and SEL within 16
 ``clk_sensor`` cycles of the BVALID of the register write.
 
 After a core reset the first settings transfer starts once the core side has
-counted four ``clk_sensor`` edges after the core domain reset ends. Only
-edges at which the sensor domain is out of reset are counted. The start's
+counted four ``clk_sensor`` edges after the core domain reset ends. An
+edge that reached the core side's synchronizer in the last two
+``clk_core`` cycles of the reset is among them, since the synchronizer
+passes it on after the reset. Only edges at which the sensor domain is out
+of reset are counted. The start's
 other conditions are those above. After a core reset alone that cuts no
 settings transfer, EN, TRIM and SEL keep their values for at least 31
 ``clk_core`` cycles and one ``clk_sensor`` period after the core domain
