@@ -148,7 +148,8 @@ passed on a clean clone of commit 12465c6 in 2,209 s, filling 9.8 GB. It
 rebuilt release 2.1 and release 1.3, held them and this tree's slice to
 their checksums, patched both tops, compared their streams with their
 starts, and ran the sensor bench on the 2.2, 2.1 and 1.3 RTL and its
-mutants. CI_HEAD
+mutants. It passed again on a clean clone of ef97595, which adds the
+records, in 1,880 s; later commits change documents only.
 
 Not checked, or left as it is
 -----------------------------
