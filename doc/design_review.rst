@@ -660,10 +660,10 @@ and Sign-off of usedom_acl and flat timing is the top's.
        (strip) to 100 um (derivative) away. Reusing the five guard
        registers with their all-ones decode would make the wait 31 sensor
        edges (248 ns at 125 MHz), while the locked testbench wants the new
-       settings at the pins within 31 core cycles and 16 sensor cycles of a
+       settings at the pins within 31 core cycles plus 16 sensor cycles of a
        core reset (about 154 ns at 0.8 ns), so every run with a core reset
        would fail. A count of two would change the pins before the bench's
-       31 core cycles and one sensor period at 1.0 ns.
+       31 core cycles plus one sensor period at 1.0 ns.
      - serious
      - The count is four, inside the bench's window of about 3 to 12 edges
        at 125 MHz. The guard registers count the edges, with an increment

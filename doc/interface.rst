@@ -95,10 +95,15 @@ A reset of one domain alone has the following effect.
   no transfer while the AXI domain is in reset.
 * ``rst_sensor_n``: the alarm is deasserted and the sensor side forgets its
   settings (its loaded flag is cleared). The core side then sends
-  SENSOR_CONTROL and SENSOR_THRESHOLD again without software action.
+  SENSOR_CONTROL and SENSOR_THRESHOLD again without software action. They
+  reach EN, TRIM and SEL within 16 ``clk_sensor`` cycles of the end of the
+  sensor domain reset.
   SENSOR_CODES keeps the last sample received. While the core side sees the
   sensor domain in reset (STATUS.SENSOR_DOWN), every access to a SENSOR_
-  register is answered with SLVERR and changes nothing.
+  register is answered with SLVERR and changes nothing. SENSOR_DOWN is set
+  within three ``clk_core`` cycles of the ``clk_sensor`` edge at which the
+  sensor domain reset takes effect, and cleared within three ``clk_core``
+  cycles of the first ``clk_sensor`` edge after its release.
 
 With ``rst_core_n`` released before rising edge k of ``clk_core``, the core
 domain reset is asserted up to and including edge k+4. A key sampled at edge
@@ -353,15 +358,19 @@ AWVALID, AWREADY, WDATA, WSTRB, WVALID, WREADY, BRESP, BVALID, BREADY,
 ARADDR, ARVALID, ARREADY, RDATA, RRESP, RVALID and RREADY signals, prefixed
 ``s_axi_`` and in lower case. There is no AWPROT or ARPROT. The engine serves
 one transfer at a time. A write needs both its address and its data
-handshake, in either order or together, before it is performed. Address bits
-1:0 are ignored.
+handshake, in either order or together, before it is performed. A read
+taken while a write has only one of its two handshakes is served after that
+write. Address bits 1:0 are ignored.
 
 An idle engine hands a transfer to the register file three ``clk_core``
 edges after the ``clk_axi`` edge at which the transfer is taken (its last
 handshake). Since both clocks rise together at that edge, call it core edge
 h. A write takes effect at core edge h+3, and a read takes the register's
-word at that edge. This holds whenever neither domain is in reset. Release
-2.0 does not change this access timing, nor any other bus cycle at the port.
+word at that edge. A transfer taken while the engine serves another is
+handed to the register file three ``clk_core`` edges after the ``clk_axi``
+edge at which the other's response is taken. This holds whenever neither
+domain is in reset. Release 2.0 does not change this access timing, nor any
+other bus cycle at the port.
 
 Responses are OKAY (0) or SLVERR (2). A transfer answered with SLVERR changes
 nothing, and a read answered with SLVERR returns 0. SLVERR is given for an
@@ -554,7 +563,9 @@ The sensor side drives EN, TRIM and SEL from registers. At each VALID it
 takes TEMP and VOLT, and sends the latest sample to the core domain by a
 second handshake of the same kind. With EN set it asserts the alarm when TEMP
 is at least SET and deasserts it when TEMP is below CLEAR. Where both hold
-(CLEAR above SET), asserting wins. With EN clear the alarm is deasserted.
+(CLEAR above SET), asserting wins. TEMP, SET and CLEAR compare as unsigned
+12-bit numbers. With EN clear the alarm is deasserted at the next
+``clk_sensor`` edge.
 ``sensor_alarm`` changes within three ``clk_sensor`` edges of the VALID
 sample that causes it, and new settings reach EN, TRIM and SEL within 16
 ``clk_sensor`` cycles of the BVALID of the register write.
@@ -567,9 +578,9 @@ passes it on after the reset. Only edges at which the sensor domain is out
 of reset are counted. The start's
 other conditions are those above. After a core reset alone that cuts no
 settings transfer, EN, TRIM and SEL keep their values for at least 31
-``clk_core`` cycles and one ``clk_sensor`` period after the core domain
+``clk_core`` cycles plus one ``clk_sensor`` period after the core domain
 reset ends. After any core reset alone they show the settings that the core
-side holds within 31 ``clk_core`` cycles and 16 ``clk_sensor`` cycles of
+side holds within 31 ``clk_core`` cycles plus 16 ``clk_sensor`` cycles of
 its end. This holds for any ``clk_sensor`` from 10 to 125 MHz with
 ``clk_core`` at 0.8 ns or 1.0 ns, and for any length of the core reset.
 While ``clk_sensor`` is stopped, no transfer starts after a core reset,
@@ -591,7 +602,7 @@ they follow the sensor domain a few core cycles late. ALARM_SEEN is set at
 every ``clk_core`` edge at which the synchronized alarm is 1, and holds until
 a write to SENSOR_STATUS is accepted or the core domain is reset. The clear
 wins over a set at the same edge, as for the ECC counters. A write is
-accepted only with all four strobes, at exactly address 0x08C, and while
+accepted only with all four strobes, at address 0x08C, and while
 SENSOR_DOWN is 0, like any other register write. Otherwise it is answered
 SLVERR and ALARM_SEEN is kept. An alarm of one sample, shorter than the
 software's poll interval, is therefore still seen. LOADED is cleared only

@@ -1610,8 +1610,8 @@ written since the last transfer or not loaded on the sensor side). Four
 edges cover a cut request leaving the sensor side's synchronizer, its
 acknowledge and the synchronization of that acknowledge back to the core.
 Four also keeps the locked testbench's window after a core reset, which
-holds the sensor pins for 31 core cycles and one sensor period and wants the
-new settings within 31 core cycles and 16 sensor cycles (about 3 to 12 edges
+holds the sensor pins for 31 core cycles plus one sensor period and wants the
+new settings within 31 core cycles plus 16 sensor cycles (about 3 to 12 edges
 at 125 MHz). The wait holds for any sensor clock from 10 to 125 MHz, with
 clk_core at 0.8 ns or 1.0 ns, and for any core reset length (Usedom-ACL
 interface, Sensor). The toggle is held by the sensor domain reset, so the
