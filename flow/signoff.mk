@@ -9,8 +9,8 @@ SIGNOFF_ARGS ?=
 # the placed databases with estimated parasitics
 OWN_STAGE ?= final
 
-.PHONY: signoff own-checks scan-shift vt-share flat-timing sensor-ir placed-views release-compare slice-lef \
-	release-2-0-compare release-2-1-compare patch-timing mask-diff
+.PHONY: signoff own-checks scan-shift vt-share flat-timing clock-skew sensor-ir sensor-timing placed-views \
+	release-compare slice-lef release-2-0-compare release-2-1-compare patch-timing mask-diff
 
 # The derivative places the strip's netlist, so its checks name the module
 # usedom_acl. The checks of a top alone judge the derivative when it is the
@@ -34,11 +34,11 @@ $(BUILD)/%/final/final.def:
 	$(MAKE) --no-print-directory final LEVEL=$*
 
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
-OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends patch-timing mask-diff release-compare \
+OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing clock-skew \
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir sensor-timing memory-timing check-rail-ends patch-timing mask-diff release-compare \
 	release-2-0-compare)
-OWN_CHECKS_usedom_acl_2x2 = scan-shift vt-share flat-timing \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir memory-timing check-rail-ends patch-timing mask-diff release-2-1-compare)
+OWN_CHECKS_usedom_acl_2x2 = scan-shift vt-share flat-timing clock-skew \
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir sensor-timing memory-timing check-rail-ends patch-timing mask-diff release-2-1-compare)
 
 own-checks:
 	@failed=""; \
@@ -128,6 +128,7 @@ flat_session = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY="$(LIBERTY_$(1))" \
 	FLAT_SDC=constraints/usedom_acl_$(2).sdc FLAT_BLOCK_SDC=constraints/acl_slice_$(2).sdc \
 	FLAT_TOP_SPEF=$(call own_spef,$(OWN_TOP),$(1)) FLAT_BLOCK_SPEF=$(call own_spef,acl_slice,$(1)) \
 	FLAT_REPORT=$(FLAT_DIR)/$(2)_$(1).rpt FLAT_CLASS_REPORT=$(FLAT_DIR)/$(2)_$(1).classes \
+	FLAT_CLOCK_PAIR="clk_axi clk_core" \
 	$(TIMING_EXE) scripts/flat_timing.tcl > $(FLAT_DIR)/$(2)_$(1).log 2>&1 || failed=1; \
 	grep -h -e '^flat timing' -e '^Error' $(FLAT_DIR)/$(2)_$(1).log;
 
@@ -135,6 +136,34 @@ flat-timing: $(call own_placed,$(OWN_TOP))
 	@mkdir -p $(FLAT_DIR)
 	@failed=0; \
 	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)))) \
+	exit $$failed
+
+# The skew that the chip may leave between the clk_axi and clk_core pins,
+# from the paths between the two domains in the flat timing of each mode
+clock-skew:
+	python3 scripts/clock_skew.py --first clk_axi --second clk_core \
+		$(foreach mode,func shift,$(foreach corner,$(FLAT_CORNERS),--log $(mode) $(corner) $(FLAT_DIR)/$(mode)_$(corner).log))
+
+# The sensor interface on the routed top and its own extraction, in both
+# modes at SS and FF: settings into the sensor against its Liberty, and the
+# codes captured for any launch from 0 to 1.2 ns after its CLK.
+SENSOR_TIMING_DIR = $(OWN_BUILD)/sensor_timing/$(OWN_TOP)
+SENSOR_CHECK = SENSOR_INSTANCE=u_sensor SENSOR_INPUTS="EN TRIM SEL" SENSOR_OUTPUTS="TEMP VOLT VALID" \
+	SENSOR_SETUP=0.8 SENSOR_HOLD=0.3 SENSOR_EARLIEST=0 SENSOR_LATEST=1.2 \
+	SENSOR_EARLY_DERATE=0.95 SENSOR_LATE_DERATE=1.05
+
+sensor_session = $(SENSOR_CHECK) SENSOR_LABEL="$(2) $(1)" \
+	SENSOR_LIBERTY="$(LIBERTY_$(1)) $(SLICE_VIEWS)/acl_slice_$(if $(filter SS,$(1)),slow,fast).lib" \
+	SENSOR_NETLIST=$(call netlist_routed,$(OWN_TOP)) SENSOR_TOP=usedom_acl \
+	SENSOR_SPEF=$(call spef_routed,$(OWN_TOP)) SENSOR_SDC=constraints/usedom_acl_$(2).sdc \
+	$(TIMING_EXE) scripts/sensor_timing.tcl > $(SENSOR_TIMING_DIR)/$(2)_$(1).log 2>&1 || failed=1; \
+	grep -h -e '^sensor timing' -e '^Error' $(SENSOR_TIMING_DIR)/$(2)_$(1).log | grep -v ' endpoint '; \
+	grep -h ' endpoint .* FAIL' $(SENSOR_TIMING_DIR)/$(2)_$(1).log | head -5;
+
+sensor-timing:
+	@mkdir -p $(SENSOR_TIMING_DIR)
+	@failed=0; \
+	$(foreach corner,SS FF,$(foreach mode,func shift,$(call sensor_session,$(corner),$(mode)))) \
 	exit $$failed
 
 # clock gates and inputs of the action memories on the routed top and its own

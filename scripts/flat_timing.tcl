@@ -393,6 +393,34 @@ if {[info exists ::env(FLAT_BOUNDARY_REPORT)] && $::env(FLAT_BOUNDARY_REPORT) ne
   }
 }
 
+# Worst setup and hold path each way between the registers and gates of two
+# clocks that enter at pins of their own, for the skew that the chip may
+# leave between those pins. Paths from or to a port count against the
+# port's budget, not the other clock, and are passed over.
+if {[info exists ::env(FLAT_CLOCK_PAIR)] && $::env(FLAT_CLOCK_PAIR) ne ""} {
+  lassign $::env(FLAT_CLOCK_PAIR) first second
+  foreach {from to} [list $first $second $second $first] {
+    foreach {side check} {max setup min hold} {
+      set path ""
+      foreach candidate [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+                           -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+        if {[string match */* [get_full_name [get_property $candidate startpoint]]]
+            && [string match */* [get_full_name [get_property $candidate endpoint]]]} {
+          set path $candidate
+          break
+        }
+      }
+      if {$path eq ""} {
+        puts "flat timing $label: FAIL: no $check path between registers from $from to $to"
+        exit 1
+      }
+      puts [format "flat timing %s crossing %s to %s %s: slack %.4f ns from %s to %s" $label $from $to $check \
+        [expr {[get_property $path slack] * $to_ns}] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # worst path of each pipeline class, where asked for
 if {[info exists ::env(FLAT_CLASS_REPORT)] && $::env(FLAT_CLASS_REPORT) ne ""} {
   source [file join [file dirname [info script]] path_classes.tcl]

@@ -76,7 +76,9 @@ def main():
             flat_tops.append((top, *flat_excerpt(paths)))
         for top, path in args.sensor:
             sensor = read(path)
-            lines = [line for line in sensor.split("\n") if re.match(r"sensor (timing|ir)", line)]
+            # the lines of every endpoint stay in the full report
+            lines = [line for line in sensor.split("\n")
+                     if re.match(r"sensor (timing|ir)", line) and " endpoint " not in line]
             if not any(line.startswith("sensor ir") for line in lines) or not any("timing" in line for line in lines):
                 raise ExcerptError(f"{path} lacks its drop or timing lines")
             verdicts = [line for line in lines if re.search(r": (PASS|FAIL)$", line)]
@@ -141,7 +143,9 @@ def main():
         "",
         "The drop at the pins of ``u_sensor`` comes from each top's sign-off drop run, in which the",
         "sensor draws its Liberty leakage and nothing more. The interface is timed on the routed top,",
-        "with its slices as views, at SS and FF in both modes.",
+        "with its slices as views, at SS and FF in both modes, with the codes launched at the earliest",
+        "(0 ns) for hold and the latest (1.2 ns) for setup at both corners. The full report lists the",
+        "worst slack from each code and VALID pin to every register and gate that it reaches.",
     ]
     for top, lines, verdicts in sensor_tops:
         record += section(f"Sensor of {top}")

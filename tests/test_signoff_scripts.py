@@ -301,3 +301,107 @@ def test_mask_diff_names_metal_and_fails_on_base(tmp_path):
     status, output = run(command + ["--after", str(tmp_path / "base.gds")])
     assert status == 1
     assert "mask diff: FAIL, base layers differ: well drawing" in output
+
+
+def sensor_case(path, padded):
+    """A sensor whose codes reach registers clocked two buffers after its CLK,
+    with six buffers on each code path where padded."""
+    pins = [f"temp[{bit}]" for bit in range(12)] + [f"volt[{bit}]" for bit in range(10)] + ["valid"]
+    lines = ["module sensor_case (clk, en, trim, sel, q);", " input clk;", " input en;", " input [5:0] trim;",
+             " input [1:0] sel;", f" output [{len(pins) - 1}:0] q;", " wire [11:0] temp;", " wire [9:0] volt;",
+             " wire valid;", " wire clk_1;", " wire clk_2;",
+             " BUFx2_ASAP7_75t_R u_clock1 (.A(clk), .Y(clk_1));",
+             " BUFx2_ASAP7_75t_R u_clock2 (.A(clk_1), .Y(clk_2));",
+             " tvsensor u_sensor (.CLK(clk), .EN(en), .TRIM(trim), .SEL(sel), .TEMP(temp), .VOLT(volt), .VALID(valid));"]
+    for index, pin in enumerate(pins):
+        source = pin
+        if padded:
+            for stage in range(6):
+                lines.append(f" wire pad_{index}_{stage};")
+                lines.append(f" BUFx2_ASAP7_75t_R u_pad_{index}_{stage} (.A({source}), .Y(pad_{index}_{stage}));")
+                source = f"pad_{index}_{stage}"
+        lines.append(f" DFFHQNx1_ASAP7_75t_R u_take_{index} (.CLK(clk_2), .D({source}), .QN(q[{index}]));")
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def sensor_run(tmp_path, padded, earliest="0"):
+    netlist = tmp_path / "sensor_case.v"
+    sensor_case(netlist, padded)
+    sdc = tmp_path / "sensor_case.sdc"
+    sdc.write_text("create_clock -name clk_sensor -period 8000 [get_ports clk]\n"
+                   "set_input_delay -clock clk_sensor -max 1000 [get_ports {en trim* sel*}]\n"
+                   "set_input_delay -clock clk_sensor -min 400 [get_ports {en trim* sel*}]\n"
+                   "set_output_delay -clock clk_sensor 0 [get_ports q*]\n")
+    spef = tmp_path / "sensor_case.spef"
+    spef.write_text('*SPEF "ieee 1481-1999"\n*DESIGN "sensor_case"\n*DATE ""\n*VENDOR ""\n*PROGRAM ""\n'
+                    '*VERSION ""\n*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"\n*DIVIDER /\n*DELIMITER :\n'
+                    '*BUS_DELIMITER []\n*T_UNIT 1 NS\n*C_UNIT 1 PF\n*R_UNIT 1 OHM\n*L_UNIT 1 HENRY\n\n'
+                    '*D_NET clk_1 0.001\n*CONN\n*I u_clock1:Y O\n*I u_clock2:A I\n*CAP\n1 u_clock1:Y 0.0005\n'
+                    '2 u_clock2:A 0.0005\n*RES\n1 u_clock1:Y u_clock2:A 10.0\n*END\n')
+    env = dict(os.environ, SENSOR_LABEL="case FF", SENSOR_INSTANCE="u_sensor", SENSOR_TOP="sensor_case",
+               SENSOR_LIBERTY=" ".join(glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib"))
+                                       + glob.glob(os.path.join(LIBERTY, "asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib*"))
+                                       + [os.path.join(ROOT, "views", "tvsensor_fast.lib")]),
+               SENSOR_NETLIST=str(netlist), SENSOR_SPEF=str(spef), SENSOR_SDC=str(sdc),
+               SENSOR_INPUTS="EN TRIM SEL", SENSOR_OUTPUTS="TEMP VOLT VALID", SENSOR_SETUP="0.8",
+               SENSOR_HOLD="0.3", SENSOR_EARLIEST=earliest, SENSOR_LATEST="1.2", SENSOR_EARLY_DERATE="0.95",
+               SENSOR_LATE_DERATE="1.05")
+    return run(TIMING.split() + [os.path.join(SCRIPTS, "sensor_timing.tcl")], env=env)
+
+
+@pytest.mark.skipif(not TIMING, reason="TIMING_EXE comes from the make include")
+def test_sensor_timing_codes_at_the_earliest_launch(tmp_path):
+    status, output = sensor_run(tmp_path, padded=False)
+    assert status == 1
+    assert re.search(r"sensor timing case FF TEMP hold: slack -[0-9.]+ ns to u_take_\d+/D, launched 0.000 ns", output)
+    assert re.search(r"sensor timing case FF endpoint u_sensor/VALID hold: slack -[0-9.]+ ns to u_take_22/D FAIL",
+                     output)
+    assert "sensor timing case FF: FAIL" in output
+
+    status, output = sensor_run(tmp_path, padded=True)
+    assert status == 0, output
+    assert re.search(r"sensor timing case FF VOLT hold: slack [0-9.]+ ns to u_take_\d+/D, launched 0.000 ns", output)
+    assert re.search(r"sensor timing case FF TEMP setup: slack [0-9.]+ ns to u_take_\d+/D, launched 1.200 ns", output)
+    assert len(re.findall(r"sensor timing case FF endpoint u_sensor/\S+ hold: slack [0-9.]+ ns to u_take_\d+/D pass",
+                          output)) == 23
+    assert "sensor timing case FF: PASS" in output
+
+    status, output = sensor_run(tmp_path, padded=True, earliest="")
+    assert status == 1
+    assert "sensor timing: FAIL: SENSOR_EARLIEST is not set" in output
+
+
+def skew_log(path, mode, corner, lines):
+    path.write_text("".join(f"flat timing {mode} {corner} crossing {line}\n" for line in lines))
+    return ["--log", mode, corner, str(path)]
+
+
+def test_clock_skew_allowance(tmp_path):
+    command = [sys.executable, os.path.join(SCRIPTS, "clock_skew.py"), "--first", "clk_axi", "--second", "clk_core"]
+    slow = ["clk_axi to clk_core setup: slack 0.1000 ns from a to b", "clk_axi to clk_core hold: slack 0.3000 ns from a to b",
+            "clk_core to clk_axi setup: slack 0.0600 ns from c to d", "clk_core to clk_axi hold: slack 0.2000 ns from c to d"]
+    fast = ["clk_axi to clk_core setup: slack 0.3000 ns from a to b", "clk_axi to clk_core hold: slack 0.0200 ns from a to e",
+            "clk_core to clk_axi setup: slack 0.4000 ns from c to d", "clk_core to clk_axi hold: slack 0.0450 ns from c to f"]
+    status, output = run(command + skew_log(tmp_path / "ss.log", "func", "SS", slow)
+                         + skew_log(tmp_path / "ff.log", "func", "FF", fast))
+    assert status == 0, output
+    assert "clock skew func: clk_axi early by at most 20.0 ps against clk_core (hold clk_axi to clk_core at FF, a to e) pass" in output
+    assert "clock skew func: clk_axi late by at most 45.0 ps against clk_core (hold clk_core to clk_axi at FF, c to f) pass" in output
+
+    status, output = run(command + skew_log(tmp_path / "ss.log", "func", "SS", slow[:2] + slow[3:])
+                         + skew_log(tmp_path / "ff.log", "func", "FF", fast))
+    assert status == 1
+    assert "clock skew func: FAIL: no setup crossing from clk_core to clk_axi at SS" in output
+    assert "clock skew: FAIL" in output
+
+    broken = fast[:3] + ["clk_core to clk_axi hold: slack -0.0100 ns from c to f"]
+    status, output = run(command + skew_log(tmp_path / "ss.log", "func", "SS", slow)
+                         + skew_log(tmp_path / "ff.log", "func", "FF", broken))
+    assert status == 1
+    assert "clock skew func: clk_axi late by at most -10.0 ps against clk_core (hold clk_core to clk_axi at FF, c to f) FAIL" in output
+
+    (tmp_path / "odd.log").write_text("flat timing func FF crossing clk_axi to clk_core hold: slack many ns\n")
+    status, output = run(command + skew_log(tmp_path / "ss.log", "func", "SS", slow) + ["--log", "func", "FF", str(tmp_path / "odd.log")])
+    assert status == 1
+    assert "clock skew: FAIL: " in output and "cannot read" in output

@@ -178,10 +178,10 @@ library (tvsensor_fast) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         rise_transition (tvsensor_slew) {
           values ("0.010, 0.075");
@@ -200,10 +200,10 @@ library (tvsensor_fast) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         rise_transition (tvsensor_slew) {
           values ("0.010, 0.075");
@@ -221,10 +221,10 @@ library (tvsensor_fast) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.200, 0.200", "0.200, 0.200");
+          values ("0.000, 0.000", "0.000, 0.000");
         }
         rise_transition (tvsensor_slew) {
           values ("0.010, 0.075");

@@ -178,10 +178,10 @@ library (tvsensor_typ) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         rise_transition (tvsensor_slew) {
           values ("0.014, 0.108");
@@ -200,10 +200,10 @@ library (tvsensor_typ) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         rise_transition (tvsensor_slew) {
           values ("0.014, 0.108");
@@ -221,10 +221,10 @@ library (tvsensor_typ) {
         timing_type : rising_edge;
         timing_sense : non_unate;
         cell_rise (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         cell_fall (tvsensor_delay) {
-          values ("0.700, 0.700", "0.700, 0.700");
+          values ("0.600, 0.600", "0.600, 0.600");
         }
         rise_transition (tvsensor_slew) {
           values ("0.014, 0.108");
