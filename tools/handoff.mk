@@ -33,7 +33,7 @@ handoff-views:
 			test -f $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef || \
 				{ echo "handoff: FAIL: no sign-off parasitics $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef"; exit 1; }; \
 		done; \
-		test -f $(PNR_BUILD)/$$level/orfs/results/asap7/$$level/$(PATCH_VARIANT)/6_final.odb || \
+		test -f $(PNR_BUILD)/$$level/orfs/results/asap7/$$level/$(SENSOR_ECO_VARIANT)/6_final.odb || \
 			{ echo "handoff: FAIL: no routed database of $$level in $(PNR_BUILD)"; exit 1; }; \
 		VIEW_SPEF_DIR=$(abspath $(SIGNOFF_OUT))/$$level/parasitics \
 			$(MAKE) --no-print-directory views LEVEL=$$level -o final || exit 1; \
@@ -135,12 +135,10 @@ handoff_sensor_ir = python3 scripts/sensor_ir.py --vdd $(1)/VDD.voltage.csv --vs
 	cat $(2)/sensor.txt;
 
 # $(call handoff_sensor_session,CORNER,MODE,LEVEL,FOLDER)
-handoff_sensor_session = SENSOR_LABEL="$(2) $(1)" SENSOR_INSTANCE=u_sensor \
+handoff_sensor_session = $(SENSOR_CHECK) SENSOR_LABEL="$(2) $(1)" \
 	SENSOR_LIBERTY="$(LIBERTY_$(1)) $(SLICE_VIEWS)/$(HANDOFF_BLOCK)_$(if $(filter SS,$(1)),slow,fast).lib" \
 	SENSOR_NETLIST=$(call netlist_final,$(3)) SENSOR_TOP=$(HANDOFF_TOP) \
 	SENSOR_SPEF=$(call spef_final,$(3),$(1)) SENSOR_SDC=$(HANDOFF_WORK)/sdc/$(3)_$(2).sdc \
-	SENSOR_INPUTS="EN TRIM SEL" SENSOR_OUTPUTS="TEMP VOLT VALID" \
-	SENSOR_SETUP=0.8 SENSOR_HOLD=0.3 SENSOR_LAUNCH=1.2 SENSOR_LATE_DERATE=1.05 \
 	$(HANDOFF_TIMING) scripts/sensor_timing.tcl > $(4)/$(2)_$(1).log 2>&1 || failed=1; \
 	grep -h -e '^sensor timing' -e '^Error' $(4)/$(2)_$(1).log | tee -a $(4)/sensor.txt;
 
@@ -226,6 +224,6 @@ handoff:
 		--top $(HANDOFF_TOP) --block $(HANDOFF_BLOCK) --sensor tvsensor --modes func shift \
 		--corners $(HANDOFF_CORNERS) --physical $(HANDOFF_WORK)/netlist --reports $(HANDOFF_WORK)/reports \
 		--budgets $(SLICE_BUDGETS) --verdicts $(HANDOFF_VERDICTS) \
-		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/$(PATCH_VARIANT)/6_final.def \
+		--view-layout $(PNR_BUILD)/$(HANDOFF_TOP)/orfs/results/asap7/$(HANDOFF_TOP)/$(SENSOR_ECO_VARIANT)/6_final.def \
 		$(foreach level,$(HANDOFF_DERIVATIVE),--derivative $(level) --renamed $(HANDOFF_RENAMED)/record.json \
-			--derivative-view-layout $(PNR_BUILD)/$(level)/orfs/results/asap7/$(level)/$(PATCH_VARIANT)/6_final.def)
+			--derivative-view-layout $(PNR_BUILD)/$(level)/orfs/results/asap7/$(level)/$(SENSOR_ECO_VARIANT)/6_final.def)

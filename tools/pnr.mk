@@ -108,7 +108,7 @@ define pnr_stamp
 	mv $(PNR_STAMPS)/$(1).new $(PNR_STAMPS)/$(1)
 endef
 
-.PHONY: netlist floorplan place equiv-placed equiv-routed cts grt route release-1-2 release-1-3 release-2-1 finish patch final views slice-views abstract \
+.PHONY: netlist floorplan place equiv-placed equiv-routed cts grt route release-1-2 release-1-3 release-2-1 finish patch sensor-eco final views slice-views abstract \
 	layout-picture
 
 # synthesis reruns only when its sources change in content
@@ -250,7 +250,7 @@ finish: route
 # puts it at the far end of each piece, so it read long coupled wires up to
 # 100 ps faster (Parasitics and port reference correlation). The level's
 # parasitics are therefore extracted again in openroad, as sign-off does.
-final: $(if $(filter $(PNR_TOPS),$(LEVEL)),patch,finish)
+final: $(if $(filter $(PNR_TOPS),$(LEVEL)),sensor-eco,finish)
 	mkdir -p $(PNR_DIR)/final
 	cmp -s $(FINAL_RESULTS)/6_final.def $(PNR_DIR)/final/final.def || \
 		{ cp $(FINAL_RESULTS)/6_final.def $(PNR_DIR)/final/final.def && rm -f $(PNR_DIR)/final/final.spef; }
@@ -265,17 +265,19 @@ final: $(if $(filter $(PNR_TOPS),$(LEVEL)),patch,finish)
 # Release 2.2 is a metal-only patch of both tops on their release 2.1
 # databases. The patch moves pins of the base onto spare cells, routes the
 # touched nets again and writes the fill stage's database of its own
-# variant, which the stock final report and stream then take. The netlist
-# of the current RTL is what sign-off proves the patch against.
+# variant, which the stock final report and stream then take.
+PATCH_RESULTS_DIR = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)
+PATCH_LOGS_DIR = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)
 PATCH_VARIANT = patch_2_2
 PATCH_TABLE = flow/patch_2_2.tcl
 PATCH_BASE = $(RELEASE_2_1_DIR)/build/$(LEVEL)/orfs/results/asap7/$(LEVEL)/base/6_final.odb
-PATCH_RESULTS = $(PNR_DIR)/orfs/results/asap7/$(LEVEL)/$(PATCH_VARIANT)
-PATCH_LOGS = $(PNR_DIR)/orfs/logs/asap7/$(LEVEL)/$(PATCH_VARIANT)
+PATCH_RESULTS = $(PATCH_RESULTS_DIR)/$(PATCH_VARIANT)
+PATCH_LOGS = $(PATCH_LOGS_DIR)/$(PATCH_VARIANT)
 PATCH_INPUTS = $(PATCH_BASE) flow/metal_eco.tcl $(PATCH_TABLE) flow/route_layers.tcl $(PNR_SDC) \
 	flow/common/asap7.mk flow/$(LEVEL)/config.mk $(PNR_BLOCKS_$(LEVEL)) $(PNR_INPUTS_finish)
-FINAL_RESULTS = $(if $(filter $(PNR_TOPS),$(LEVEL)),$(PATCH_RESULTS),$(PNR_RESULTS))
-FINAL_VARIANT = $(if $(filter $(PNR_TOPS),$(LEVEL)),FLOW_VARIANT=$(PATCH_VARIANT))
+
+# the release 2.2 layout of the level, the start of release 2.2.1
+RELEASE_2_2_LAYOUT = $(PNR_BUILD)/release_2_2/$(LEVEL)/final
 
 patch: release-2-1 slice-views
 	$(MAKE) --no-print-directory netlist LEVEL=usedom_acl
@@ -289,6 +291,41 @@ patch: release-2-1 slice-views
 		$(PNR_FLOW) FLOW_VARIANT=$(PATCH_VARIANT) do-6_report do-gds || exit 1; \
 	fi
 	mv $(PNR_STAMPS)/patch.new $(PNR_STAMPS)/patch
+	mkdir -p $(RELEASE_2_2_LAYOUT)
+	for kind in def v; do \
+		cmp -s $(PATCH_RESULTS)/6_final.$$kind $(RELEASE_2_2_LAYOUT)/final.$$kind || \
+			cp $(PATCH_RESULTS)/6_final.$$kind $(RELEASE_2_2_LAYOUT)/final.$$kind; \
+	done
+	python3 scripts/base_compare.py --same $(PATCH_RESULTS)/6_final.gds $(RELEASE_2_2_LAYOUT)/final.gds || \
+		cp $(PATCH_RESULTS)/6_final.gds $(RELEASE_2_2_LAYOUT)/final.gds
+
+# Release 2.2.1 mends hold at the sensor's code and VALID pins for a launch
+# at 0 ns by the routed ECO on the release 2.2 databases: the repair adds
+# hold buffers where the fast view misses, no cell of the start moves, and
+# the stock final report and stream follow. The ECO's rounds run in a
+# results folder of their own, which holds the start as the fill stage.
+SENSOR_ECO_VARIANT = eco_2_2_1
+SENSOR_ECO_RESULTS = $(PATCH_RESULTS_DIR)/$(SENSOR_ECO_VARIANT)
+SENSOR_ECO_INPUTS = $(PATCH_RESULTS)/6_final.odb tools/eco.mk tools/eco_repair.tcl flow/routed_eco.tcl \
+	flow/extraction.tcl flow/route_layers.tcl $(PNR_SDC) flow/common/asap7.mk flow/$(LEVEL)/config.mk \
+	$(PNR_BLOCKS_$(LEVEL)) $(PNR_INPUTS_finish) $(wildcard views/tvsensor_*.lib)
+
+sensor-eco: patch
+	cat $(SENSOR_ECO_INPUTS) | sha256sum > $(PNR_STAMPS)/sensor_eco.new
+	if ! cmp -s $(PNR_STAMPS)/sensor_eco.new $(PNR_STAMPS)/sensor_eco || ! test -f $(SENSOR_ECO_RESULTS)/6_final.gds; then \
+		rm -rf $(SENSOR_ECO_RESULTS) $(PATCH_LOGS_DIR)/$(SENSOR_ECO_VARIANT) && mkdir -p $(SENSOR_ECO_RESULTS) && \
+		cp $(PATCH_RESULTS)/6_final.odb $(SENSOR_ECO_RESULTS)/5_3_fillcell.odb && \
+		$(MAKE) --no-print-directory routed-eco LEVEL=$(LEVEL) FLOW_VARIANT=$(SENSOR_ECO_VARIANT) \
+			PNR_RESULTS=$(SENSOR_ECO_RESULTS) PNR_LOGS=$(PATCH_LOGS_DIR)/$(SENSOR_ECO_VARIANT) \
+			ECO_DIR=$(PNR_DIR)/$(SENSOR_ECO_VARIANT) && \
+		cp $(SENSOR_ECO_RESULTS)/5_4_eco.odb $(SENSOR_ECO_RESULTS)/6_1_fill.odb && \
+		cp $(PNR_SDC) $(SENSOR_ECO_RESULTS)/6_1_fill.sdc && \
+		$(PNR_FLOW) FLOW_VARIANT=$(SENSOR_ECO_VARIANT) do-6_report do-gds || exit 1; \
+	fi
+	mv $(PNR_STAMPS)/sensor_eco.new $(PNR_STAMPS)/sensor_eco
+
+FINAL_RESULTS = $(if $(filter $(PNR_TOPS),$(LEVEL)),$(SENSOR_ECO_RESULTS),$(PNR_RESULTS))
+FINAL_VARIANT = $(if $(filter $(PNR_TOPS),$(LEVEL)),FLOW_VARIANT=$(SENSOR_ECO_VARIANT))
 
 # One session a corner, since a view written with several loaded takes the
 # slow clock-to-output. VIEW_SOURCE picks the database (3_place for the
