@@ -24,8 +24,8 @@ ci: model-test signoff-quick sensor-bench sensor-bench-old sensor-mutants
 
 # the slice through the whole flow against its RTL, release 1.3 rebuilt
 # from its commit and held to its checksums, release 2.1 rebuilt and held
-# to the checksums of releases 2.0 and 2.1, and the patch of both tops in
-# the routing layers only
+# to the checksums of releases 2.0 and 2.1, its patch in the routing layers
+# held to the checksums of release 2.2, and the hold ECO of both tops
 layout-check:
 	$(MAKE) --no-print-directory equiv-routed LEVEL=acl_slice
 	$(MAKE) --no-print-directory release-compare
@@ -33,6 +33,8 @@ layout-check:
 	$(MAKE) --no-print-directory release-2-1-compare
 	$(MAKE) --no-print-directory final LEVEL=usedom_acl
 	$(MAKE) --no-print-directory final LEVEL=usedom_acl_2x2
+	$(MAKE) --no-print-directory release-2-2-compare LEVEL=usedom_acl
+	$(MAKE) --no-print-directory release-2-2-compare LEVEL=usedom_acl_2x2
 	$(MAKE) --no-print-directory mask-diff LEVEL=usedom_acl
 	$(MAKE) --no-print-directory mask-diff LEVEL=usedom_acl_2x2
 

@@ -10,7 +10,7 @@ SIGNOFF_ARGS ?=
 OWN_STAGE ?= final
 
 .PHONY: signoff own-checks scan-shift vt-share flat-timing clock-skew sensor-ir sensor-timing placed-views \
-	release-compare slice-lef release-2-0-compare release-2-1-compare patch-timing mask-diff
+	release-compare slice-lef release-2-0-compare release-2-1-compare release-2-2-compare patch-timing mask-diff
 
 # The derivative places the strip's netlist, so its checks name the module
 # usedom_acl. The checks of a top alone judge the derivative when it is the
@@ -36,9 +36,10 @@ $(BUILD)/%/final/final.def:
 OWN_CHECKS_acl_slice = scan-shift vt-share $(if $(filter final,$(OWN_STAGE)),slice-lef)
 OWN_CHECKS_usedom_acl = scan-shift vt-share flat-timing clock-skew \
 	$(if $(filter final,$(OWN_STAGE)),sensor-ir sensor-timing memory-timing check-rail-ends patch-timing mask-diff release-compare \
-	release-2-0-compare)
+	release-2-0-compare release-2-2-compare)
 OWN_CHECKS_usedom_acl_2x2 = scan-shift vt-share flat-timing clock-skew \
-	$(if $(filter final,$(OWN_STAGE)),sensor-ir sensor-timing memory-timing check-rail-ends patch-timing mask-diff release-2-1-compare)
+	$(if $(filter final,$(OWN_STAGE)),sensor-ir sensor-timing memory-timing check-rail-ends patch-timing mask-diff release-2-1-compare \
+	release-2-2-compare)
 
 own-checks:
 	@failed=""; \
@@ -217,6 +218,16 @@ release-2-0-compare: release-2-1
 release-2-1-compare: release-2-1
 	python3 scripts/base_compare.py --build $(BUILD)/release_2_1/build --reference runs/release_2_1_checksums.txt
 
+# The release 2.2 layout that this tree rebuilds as the start of release
+# 2.2.1 must be the one released, at the thread count of the checksums.
+RELEASE_2_2_LEVEL = $(OWN_BUILD)/release_2_2_$(LEVEL).txt
+
+release-2-2-compare:
+	$(MAKE) --no-print-directory patch LEVEL=$(LEVEL) PNR_THREADS=$(RELEASE_THREADS)
+	@mkdir -p $(OWN_BUILD)
+	grep -e '^#' -e '^$(LEVEL)/' runs/release_2_2_checksums.txt > $(RELEASE_2_2_LEVEL)
+	python3 scripts/base_compare.py --build $(BUILD)/release_2_2 --reference $(RELEASE_2_2_LEVEL)
+
 # The paths through the nets of the release 2.2 patch, on the level's own
 # extraction, one session a corner
 PATCH_NETS = patch_* u_sensor_side.tick_* u_sensor_core.tick_* u_sensor_core.u_tick_sync.first_n u_sensor_core.no_edge
@@ -232,11 +243,15 @@ patch-timing:
 	@mkdir -p $(PATCH_TIMING_DIR)
 	@failed=0; $(call patch_session,SS,slow) $(call patch_session,FF,fast) exit $$failed
 
-# the layers in which the patched stream differs from its release 2.1
-# start; any difference under M1 fails
+# The layers in which the final stream differs from the release 2.2 layout,
+# its start, and from the release 2.1 tree's layout, the base of chips on
+# release 2.0 or 2.1. The hold buffers of release 2.2.1 are new cells, so
+# base layers may differ and are listed.
 mask-diff:
+	python3 scripts/mask_diff.py --before $(BUILD)/release_2_2/$(LEVEL)/final/final.gds \
+		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --base-changes
 	python3 scripts/mask_diff.py --before $(BUILD)/release_2_1/build/$(LEVEL)/final/final.gds \
-		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+		--after $(BUILD)/$(LEVEL)/final/final.gds --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --base-changes
 
 # The top places the slice by its LEF, whose size, pins and pin shapes must
 # stay those of release 1.3. A difference in the blockages is listed.

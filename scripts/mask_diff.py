@@ -7,8 +7,9 @@ import sys
 
 import klayout.db as db
 
-# layers under M1 (wells to V0) belong to the base masks
-BASE_LAYERS = range(1, 19)
+# layers under M1 (wells to V0) and the SDT, SLVT and LVT implants belong to
+# the base masks
+BASE_LAYERS = set(range(1, 19)) | {88, 97, 98}
 
 
 def layer_names(path):
@@ -27,6 +28,8 @@ def main():
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
     parser.add_argument("--layers", required=True, help="KLayout layer properties (.lyp) that name the layers")
+    parser.add_argument("--base-changes", action="store_true",
+                        help="the change adds cells, so base layers may differ: they are listed, not failed")
     args = parser.parse_args()
     try:
         names = layer_names(args.layers)
@@ -59,6 +62,9 @@ def main():
         base = [entry for entry in changed if entry[0][0] in BASE_LAYERS]
         print(f"mask diff: {len(changed)} of {len(keys)} layers differ: "
               + (", ".join(entry[1] for entry in changed) or "none"))
+        if base and args.base_changes:
+            print("mask diff: PASS, base layers differ as the change allows: " + ", ".join(entry[1] for entry in base))
+            return 0
         if base:
             print("mask diff: FAIL, base layers differ: " + ", ".join(entry[1] for entry in base))
             return 1

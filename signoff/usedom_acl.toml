@@ -8,11 +8,12 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl/final/final.def"
 gds = "build/usedom_acl/final/final.gds"
 
-# Release 2.2 changes the release 2.0 layout, rebuilt by release 2.1's
-# tree, in the routing layers only.
+# Release 2.2.1 adds hold buffers to the release 2.2 layout, rebuilt from
+# committed files, by a routed ECO: no cell of the start moves or goes, the
+# clock tree stays, and the logic differs only by buffers.
 [frozen]
-start = "build/release_2_1/build/usedom_acl/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+start = "build/release_2_2/usedom_acl/final/final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # release 2.0 target on the workload at 0.8 ns
 [[goal]]

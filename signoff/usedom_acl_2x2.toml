@@ -10,12 +10,13 @@ synth = "build/usedom_acl/synth/synth.v"
 def = "build/usedom_acl_2x2/final/final.def"
 gds = "build/usedom_acl_2x2/final/final.gds"
 
-# Release 2.2 changes the release 2.1 layout, rebuilt from its tree, in
-# the routing layers only. Its ports and their order along each edge stay
+# Release 2.2.1 adds hold buffers to the release 2.2 layout, rebuilt from
+# committed files, by a routed ECO: no cell of the start moves or goes, the
+# clock tree stays, and the logic differs only by buffers. Its ports and their order along each edge stay
 # the strip's.
 [frozen]
-start = "build/release_2_1/build/usedom_acl_2x2/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
+start = "build/release_2_2/usedom_acl_2x2/final/final.def"
+keep = ["logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 
 # release 2.0 target on the workload at 0.8 ns
 [[goal]]

@@ -301,6 +301,13 @@ def test_mask_diff_names_metal_and_fails_on_base(tmp_path):
     status, output = run(command + ["--after", str(tmp_path / "base.gds")])
     assert status == 1
     assert "mask diff: FAIL, base layers differ: well drawing" in output
+    status, output = run(command + ["--after", str(tmp_path / "base.gds"), "--base-changes"])
+    assert status == 0
+    assert "mask diff: PASS, base layers differ as the change allows: well drawing" in output
+    small_layout(tmp_path / "implant.gds", {(1, 0): (0, 0, 100, 100), (20, 0): (0, 0, 50, 10), (97, 0): (0, 0, 10, 10)})
+    status, output = run(command + ["--after", str(tmp_path / "implant.gds")])
+    assert status == 1
+    assert "mask diff: FAIL, base layers differ: SLVT drawing" in output
 
 
 def sensor_case(path, padded):
