@@ -140,7 +140,36 @@ Inside the block the clk_axi tree is delayed to meet the clk_core tree at the
 top's registers, so the two trees are matched from the pins inward. The chip
 must therefore deliver the two clocks with their rising edges aligned at the
 block's pins. Any skew between the two pins comes straight out of the paths
-between the domains.
+between the domains. The skew that the two pins may have is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - clk_axi early at most
+     - clk_axi late at most
+   * - ``usedom_acl`` (strip)
+     - 14.7 ps, hold of staging data into the core's response register
+       at FF
+     - 23.7 ps, hold of the response into the AXI read data at FF
+   * - ``usedom_acl_2x2`` (derivative)
+     - 19.6 ps, hold of staging data into the key broadcast's B1
+       register at FF
+     - 51.8 ps, hold of the response into the AXI read data at FF
+
+Each figure is the smallest slack, in either mode, of the register-to-register
+paths between the two domains (the bus request, staging and register data
+into the core, the acknowledge, the read data and the core reset's early
+release back to the bus side) that a skew in that direction takes from:
+clk_axi early takes it from the hold of the paths into the core at FF and
+from the setup of the paths back at SS, clk_axi late from the setup of the
+paths into the core at SS and the hold of the paths back at FF. The slacks
+come from flat timing of the release 2.2.1 layouts with the slices, after
+the block's 30 ps setup and 8 ps hold uncertainty and its 5% derates, and
+``make clock-skew`` computes them from the flat timing of a build. The chip's
+own clock uncertainty between the two pins comes out of the same figures.
+The top's Liberty has port arcs only, so chip timing on the hand-off views
+does not see these paths.
 
 clk_sensor has no phase relation to the others, and the paths between it and
 clk_core pass through synchronizers inside the block. In shift mode the
@@ -708,6 +737,80 @@ Every other layer, the base layers and M1 among them, is as released.
 
 The figures are in the run record Release 2.2 patch (Masks).
 
+Release 2.2.1
+-------------
+
+Release 2.2.1 mends hold at the registers that take the sensor's TEMP, VOLT
+and VALID. The sensor's figures give only their latest launch, 1.2 ns after
+CLK, and up to release 2.2 the capture was timed against an assumed earliest
+launch of 0.2 ns. On the release 2.2 tops a launch at 0 ns missed hold at 25
+registers and gates by up to 0.137 ns at FF and 0.214 ns at SS (strip) and
+0.140 ns at FF (derivative), so a sensor whose codes change within about
+0.14 ns of CLK could have its sample taken while it changes, SENSOR_CODES run
+a conversion behind, or the alarm decided on a changing code. Release 2.2.1
+meets hold for any launch from 0 to 1.2 ns at SS and FF in both modes.
+
+The mend is hold buffers on those paths, 99 at the strip and 96 at the
+derivative, added by a routed ECO on the release 2.2 layouts. They are new
+cells, so a chip that has taken a release 2.0, 2.1 or 2.2 base needs new
+base masks as well as metal masks; the spare cells could not hold the delay
+(Usedom-ACL design specification, Release 2.2.1). No cell of release 2.2
+moves, the clock tree is unchanged, and the ports, pins, pin order, outline,
+constraints, port budgets, register map and every function stay as in
+release 2.2, which the frozen check against the rebuilt release 2.2 layout
+holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 2.2.1, strip and derivative
+   * - GDS of the top, merged with the slices
+     - new base and routing layers
+   * - netlists of the top, with and without physical cells
+     - new (release 2.2's with the hold buffers)
+   * - Liberty views of the top at the slow, typical and fast corners
+     - new, written from the new layout
+   * - parasitics of the top
+     - new
+   * - LEF of the top
+     - ports, pins, pin order and outline as released
+   * - the sensor's fast and typical Liberty views
+     - new: the codes launch at 0 ns (fast) and 0.6 ns (typical)
+   * - every view of the slice, the constraints, the slice's budget table,
+       the sensor's slow view and its LEF
+     - unchanged
+
+A comparison of each new stream with its start, layer by layer and with the
+slices merged in, gives the masks of the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Layers that differ from release 2.2
+     - Layers that differ from the release 2.0 or 2.1 base
+   * - ``usedom_acl``
+     - GCut, Active, LIG, LISD, V0, SDT, SLVT, LVT, M1 to M6, V1 to V5
+     - the same, and M7 and V6
+   * - ``usedom_acl_2x2``
+     - GCut, Active, LIG, LISD, V0, SDT, M1 to M7, V1 to V6
+     - the same
+
+The base layers differ where the hold buffers stand and where the rows
+around them were filled again; the wells, fins, gates and selects, M8 and M9
+are as released. The figures are in the run record Release 2.2.1 record.
+
+Release 1.3, the 1.0 GHz grade, is not mended. It is built from its own
+commit with that commit's sensor views, so its capture of TEMP, VOLT and
+VALID is timed against a launch of 0.2 ns at FF and 1.2 ns at SS. Timed on
+the rebuilt release 1.3 layout with a launch at 0 ns, its hold at those
+registers is -0.170 ns at FF and -0.263 ns at SS, so it captures the codes
+only if they change no earlier than about 0.18 ns after CLK at FF and
+0.28 ns at SS (with the 5% early derate). Release 2.2 and earlier 1.25 GHz
+tops need about 0.15 ns at FF and 0.23 ns at SS in the same way. A chip on
+one of those releases needs a sensor that promises such an earliest launch.
+
 Views and estimates
 -------------------
 
@@ -725,7 +828,12 @@ in the slice and V6 at the top) closed over that band.
 The memories have a typical timing view only. Paths through them carry a
 10% derate, and every slack, power and drop figure of either level rests on
 that view and is an estimate. The sensor's LEF and Liberty are taken from its
-specification and have not been characterized.
+specification and have not been characterized. The specification gives only
+the latest launch of TEMP, VOLT and VALID, 1.2 ns after CLK, so the fast view
+launches them at 0 ns, the slow view at 1.2 ns and the typical view at
+0.6 ns, and the block captures them for any launch in that range (release
+2.2.1; release 1.3 and release 2.2 and earlier only for a launch of 0.2 ns or
+later, see Release 2.2.1).
 
 Hand-off package
 ----------------
@@ -813,8 +921,10 @@ Open items
   1.0% for the top. Its figure is in the Release 1.3 record.
 * Drivers of release 1.1 must be changed to write bits 255:168 of every
   load of rule macro E+2 (Usedom-ACL interface, Changes since release 1.1).
-* The match of clk_axi to clk_core is measured at the tree, at SS only. Hold
-  between the two clocks passes at FF at the top and in flat timing.
+* The skew allowed between the clk_axi and clk_core pins (Clocks) is small,
+  14.7 ps early and 23.7 ps late at the strip, because hold between the two
+  domains is closed at FF with about 15 to 25 ps of slack. Inside the block
+  the match of the two trees is measured at SS only.
 * The key broadcast's ``req_valid`` reset mutant cannot be seen at any port
   of the top, and sign-off's proof, which cuts the slices out, lists it as a
   survivor (Usedom-ACL design specification, Verification).

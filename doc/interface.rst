@@ -539,16 +539,19 @@ launch from its CLK pin (``clk_sensor``).
      - conversion interval of 2^(SEL+3) clock cycles
    * - TEMP[11:0]
      - out
-     - 0.2 ns to 1.2 ns after CLK
+     - at most 1.2 ns after CLK
      - temperature code
    * - VOLT[9:0]
      - out
-     - 0.2 ns to 1.2 ns after CLK
+     - at most 1.2 ns after CLK
      - supply voltage code
    * - VALID
      - out
-     - 0.2 ns to 1.2 ns after CLK
+     - at most 1.2 ns after CLK
      - high for one cycle when TEMP and VOLT hold a new sample
+
+The sensor domain takes TEMP, VOLT and VALID for any launch from 0 to
+1.2 ns after CLK, and the sensor's figures give only the latest.
 
 Settings reach the sensor domain by a four-phase request and acknowledge
 handshake from the core domain, with two-flop synchronizers on request and
@@ -836,3 +839,12 @@ Release 2.2), and the measured ranges are
 in the run record Release 2.2 patch. The register map, the bus timing, every
 other latency and the scan chains' lengths do not change, and drivers of
 release 2.1 run unchanged.
+
+Changes in release 2.2.1
+------------------------
+
+Release 2.2.1 changes nothing at the ports, the registers or the sensor's
+pins. The sensor domain of both tops takes TEMP, VOLT and VALID for any
+launch from 0 to 1.2 ns after the sensor's CLK, where release 2.2 and
+earlier took them only for a launch of 0.2 ns or later, a figure that the
+sensor's own figures do not give. Drivers of release 2.2 run unchanged.

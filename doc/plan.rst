@@ -688,7 +688,7 @@ At the top, clk_core and clk_axi enter at the south end of the west edge,
 and each tree is built from its pin with its skew bounded to 40 ps. The
 slices are balanced by the insertion that their views state, the action
 memories are clocked 40 ps early by the same step as the slice's memories,
-and the sensor's CLK pin up to 500 ps early (see below). The floorplan's
+and the sensor's CLK pin is asked 500 ps early (see below). The floorplan's
 areas are released before the tree is built, so that its buffers stand next
 to what they drive (see Top). Hold repair may add buffers up to 40% of the
 cell count, twice its default, and before routing it mends only the ends
@@ -785,10 +785,13 @@ slices bound the insertion: their pins are reached at about 340 ps through
 ten BUFx12f stages along the strip, and their own tree adds about 200 ps.
 
 clk_sensor enters on the east edge and feeds the sensor domain beside the
-sensor. The sensor's CLK pin is clocked up to 500 ps before those registers,
-which moves most of the 0.3 ns hold of EN, TRIM and SEL into the 8 ns period
-instead of hold buffers. The codes launch as little as 0.2 ns after CLK, so
-the early clock asks for hold delay on the code paths instead.
+sensor. The tree builder is asked to clock the sensor's CLK pin 500 ps
+before those registers, and on the release layouts it arrives about 113 ps
+before them at FF (110 ps against 223 to 256 ps at the strip), which moves
+part of the 0.3 ns hold of EN, TRIM and SEL into the 8 ns period instead of
+hold buffers. The codes may launch at CLK itself, so the early clock asks
+for hold delay on the code paths instead: the hold buffers of release 2.2.1
+(Release 2.2.1).
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -904,19 +907,23 @@ sampled there.
      - 0.021 ns, 0.172 ns
    * - typical
      - PVT_0P7V_25C (TT, 0.70 V, 25 C)
-     - 0.7 ns
+     - 0.6 ns
      - 0.014 ns, 0.108 ns
    * - fast
      - PVT_0P77V_0C (FF, 0.77 V, 0 C)
-     - 0.2 ns
+     - 0 ns
      - 0.010 ns, 0.075 ns
 
-The sensor's specification gives only the latest launch delay, and the
-smallest launch delay was chosen as 0.2 ns. It keeps the codes stable past
-the hold time of the capturing registers at FF with room for the skew between
-the sensor's CLK pin and those registers. The slow view carries the latest
-delay and the fast view the smallest, and the typical view takes the middle
-of the range. The delays do not depend on load up to the 46 fF limit, and the
+The sensor's specification gives only the latest launch delay, 1.2 ns after
+CLK, and no earliest, so TEMP, VOLT and VALID are captured for any launch
+from 0 to 1.2 ns after CLK. The slow view carries the latest delay and the
+fast view the earliest, 0 ns, and the typical view takes the middle of the
+range. A view holds one delay an arc, so sign-off times hold at FF against
+the earliest launch and setup at SS against the latest. The project's own
+sensor timing check times the codes at SS and FF in both modes with each
+arc from CLK set to the earliest launch for hold and the latest for setup,
+so hold at SS, where the skew between the sensor's clock pin and the
+registers is largest, is timed against a launch at CLK too. The delays do not depend on load up to the 46 fF limit, and the
 output slews are close to those of the kit's BUFx4 at each corner. All three
 views ask 0.8 ns setup and 0.3 ns hold on EN, TRIM and SEL against the rising
 edge of CLK, give 0.5 fF on each input and 1 fF on CLK, and state the
@@ -1698,6 +1705,94 @@ on the old and the new RTL.
 The targets hold at the release 2.0 corners and bars. Releases 1.3, 2.0 and
 2.1 stay buildable from their commits. The measured figures of release 2.2
 are in the run record Release 2.2 patch.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 mends the capture of the sensor's codes on both release 2.2
+tops. The sensor's figures give TEMP, VOLT and VALID only a latest launch,
+1.2 ns after CLK (Sensor interface), and up to release 2.2 the fast view
+launched them at 0.2 ns, a figure that the sensor does not promise. The
+sensor's CLK pin is clocked about 113 ps before the registers that take the
+codes (Clocks), and hold at those registers was met only for the assumed
+0.2 ns. With a launch at CLK itself, 25 endpoints of each top missed hold:
+the twelve latest_temp and ten latest_volt registers, fresh, the alarm
+register and the enable of the latest-sample clock gate, by up to 0.137 ns
+at FF and 0.214 ns at SS on the strip and 0.140 ns at FF on the derivative
+(Release 2.2.1 record). A sensor whose codes change that early after CLK
+would have the latest sample taken while it changes, fresh set and cleared
+so that SENSOR_CODES runs a conversion behind, and the alarm decided on a
+changing TEMP.
+
+Changes since release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast view launches the codes at 0 ns and the typical view at 0.6 ns,
+and hold buffers on the code and VALID paths of both tops meet hold for any
+launch from 0 to 1.2 ns at SS and FF. The RTL, the ports, the register map,
+the periods, the latency and every function stay as in release 2.2, and the
+locked testbench applies as it stands. The slice is not touched and stays
+release 2.0's, file for file.
+
+The mend needs delay on 25 paths of each top: about 0.14 ns at FF and
+0.21 ns at SS on each, which the router's hold repair builds from 96 to 99
+buffers. A change in metal only was weighed first and cannot build it:
+
+* Spare cells: the island beside the sensor logic has 12 free gates after
+  release 2.2, three of them buffers of about 10 to 15 ps each at FF, and
+  the other islands stand 20 um (strip) to 100 um (derivative) and more
+  away. The eight islands of a top hold 24 spare buffers and 187 free
+  cells in all, against the 96 to 99 buffers that the repair needs.
+* Clock pins moved in metal: the capture registers hang on leaves at 223 to
+  256 ps at FF and the sensor's CLK at 110 ps. Moving the sensor's CLK onto
+  their leaf takes away the skew of about 113 ps but leaves about -21 ps at
+  FF from the registers' hold time and the hold uncertainty, and it takes
+  the same 113 ps from the 18 to 22 ps of hold that EN, TRIM and SEL keep
+  against the sensor's 0.3 ns, so both directions then need delay.
+* The sensor on the falling edge of clk_sensor, through one spare inverter
+  in front of its CLK, would give the codes and the settings half a period
+  of hold each. It changes the RTL's clock of the sensor, and the locked
+  testbench's alarm_seen run then fails (no write of SENSOR_STATUS met the
+  last sample of an alarm, since its stimulus follows the sensor's
+  conversions at the rising edge), so it was not taken.
+
+The hold buffers are new cells, so each top is changed by a routed ECO on
+its release 2.2 database, rebuilt from committed files and held to release
+2.2's checksums. Only the new cells are placed and legalized; every cell of
+the start keeps its place, the clock tree is untouched, and the logic
+differs only by buffers. A chip that has taken a release 2.0, 2.1 or 2.2
+base takes new base masks with the metal masks that the comparison lists
+(Usedom-ACL integration notes, Release 2.2.1).
+
+Each top has a frozen check against its release 2.2 layout that keeps the
+logic (buffers aside), the placement, the clock tree, the pins, the pin
+order and the outline, and equivalence of its routed netlist with the
+resynthesised RTL. Flat timing with the slice, the sensor timing check, the
+scan shift through the sixteen chains and the drop at the sensor's pins run
+again on the new layouts.
+
+Release 1.3, the 1.0 GHz grade, is built from its own commit with the views
+of that commit, whose fast view launches the codes at 0.2 ns. Its capture
+of TEMP, VOLT and VALID is timed against a launch of 0.2 ns or later and is
+not mended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of release 2.2.1, at each top
+     - Value
+   * - hold at the sensor's code and VALID pins for a launch at 0 ns, SS and
+       FF, both modes, top and flat
+     - not negative
+   * - release 2.0, 2.1 and 2.2 targets of that top
+     - still met
+   * - frozen check against the rebuilt release 2.2 layout
+     - passed: only buffers added, no start cell moved or removed, clock
+       tree, pins, pin order and outline kept
+
+The targets hold at the release 2.0 corners and bars. Releases 1.3, 2.0,
+2.1 and 2.2 stay buildable from their commits. The measured figures are in
+the run record Release 2.2.1 record.
 
 Targets
 -------
