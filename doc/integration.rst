@@ -349,11 +349,11 @@ Release 1.2 patch). Release 1.3 builds both as ordinary logic and uses no
 spare cell, so every island of both levels is free. The islands of release
 1.3 stand in the same clusters, at places of the new base.
 
-Releases 2.0 and 2.1 use no spare cell either. The tables below were
-written by ``make spares-table`` from the final layouts of the release 2.1
-build of commit 7e2eede (Release 2.1 record), whose slice and strip are
-release 2.0's file for file. Until release 2.1 they still showed the
-release 1.3 layouts.
+Releases 2.0 and 2.1 use no spare cell either. Release 2.2 uses 13 cells
+of the sensor island at each top, and release 2.2.1 none more. The tables
+below were written by ``make spares-table`` from the final layouts of the
+release 2.2.1 build of commit 6c85aa0 (Release 2.2.1 record), and the
+release 2.2 layouts give the same tables.
 
 .. include:: spare_cells.rst
    :start-line: 5

@@ -1718,11 +1718,11 @@ codes (Clocks), and hold at those registers was met only for the assumed
 0.2 ns. With a launch at CLK itself, 25 endpoints of each top missed hold:
 the twelve latest_temp and ten latest_volt registers, fresh, the alarm
 register and the enable of the latest-sample clock gate, by up to 0.137 ns
-at FF and 0.214 ns at SS on the strip and 0.140 ns at FF on the derivative
-(Release 2.2.1 record). A sensor whose codes change that early after CLK
-would have the latest sample taken while it changes, fresh set and cleared
-so that SENSOR_CODES runs a conversion behind, and the alarm decided on a
-changing TEMP.
+at FF and 0.214 ns at SS on the strip and 0.140 and 0.216 ns on the
+derivative (Release 2.2.1 record). A sensor whose codes change that early
+after CLK would have the latest sample taken while it changes, fresh set
+and cleared so that SENSOR_CODES runs a conversion behind, and the alarm
+decided on a changing TEMP.
 
 Changes since release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1739,10 +1739,11 @@ The mend needs delay on 25 paths of each top: about 0.14 ns at FF and
 buffers. A change in metal only was weighed first and cannot build it:
 
 * Spare cells: the island beside the sensor logic has 12 free gates after
-  release 2.2, three of them buffers of about 10 to 15 ps each at FF, and
-  the other islands stand 20 um (strip) to 100 um (derivative) and more
-  away. The eight islands of a top hold 24 spare buffers and 187 free
-  cells in all, against the 96 to 99 buffers that the repair needs.
+  release 2.2, three of them BUFx2 of about 13 to 15 ps each at FF (the
+  kit's Liberty at light load), and the other islands stand 20 um (strip)
+  to 100 um (derivative) and more away. The eight islands of a top hold 24
+  spare buffers and 187 free cells in all, against the 96 to 99 buffers
+  that the repair needs.
 * Clock pins moved in metal: the capture registers hang on leaves at 223 to
   256 ps at FF and the sensor's CLK at 110 ps. Moving the sensor's CLK onto
   their leaf takes away the skew of about 113 ps but leaves about -21 ps at
@@ -1772,9 +1773,9 @@ scan shift through the sixteen chains and the drop at the sensor's pins run
 again on the new layouts.
 
 Release 1.3, the 1.0 GHz grade, is built from its own commit with the views
-of that commit, whose fast view launches the codes at 0.2 ns. Its capture
-of TEMP, VOLT and VALID is timed against a launch of 0.2 ns or later and is
-not mended.
+of that commit. Its capture of TEMP, VOLT and VALID is timed against a
+launch of 0.2 ns at FF and 1.2 ns at SS, as those views give it, and is not
+mended (Usedom-ACL integration notes, Release 2.2.1).
 
 .. list-table::
    :header-rows: 1

@@ -631,3 +631,46 @@ rests on the typical-only memory views and is an estimate.
      - incremental; 26 nets rerouted
      - 0
      - 196,893
+   * - release 2.2.1, strip, before: the release 2.2 layout rebuilt, timed
+       with the fast view at 0 ns (sign-off --only slack,clocks)
+     - 274afe6
+     - GDS of release 2.2; slack FAIL, hold/func/FF and hold/shift/FF at
+       25 endpoints
+     - +0.064
+     - 0
+     - -0.137
+     - as release 2.2
+     - 0
+     - 194,164
+   * - release 2.2.1, derivative, before (sign-off --only slack)
+     - 274afe6
+     - GDS of release 2.2; slack FAIL, hold/func/FF and hold/shift/FF at
+       25 endpoints
+     - +0.069
+     - 0
+     - -0.140
+     - as release 2.2
+     - 0
+     - 196,893
+   * - release 2.2.1, strip: release 2.2's layout with 99 hold buffers by
+       the routed ECO (make signoff on a clean clone, --record)
+     - 6c85aa0
+     - GDS, SIGNOFF PASS (30 checks, frozen among them: 99 cells added, 0
+       removed, resized or moved); own checks pass
+     - +0.064
+     - 0
+     - +0.006
+     - incremental; 126 nets rerouted
+     - 0
+     - 194,164
+   * - release 2.2.1, derivative: release 2.2's layout with 96 hold buffers
+       (same run)
+     - 6c85aa0
+     - GDS, SIGNOFF PASS (30 checks, frozen among them: 96 cells added, 0
+       removed, resized or moved); own checks pass
+     - +0.069
+     - 0
+     - +0.005
+     - incremental; 129 nets rerouted
+     - 0
+     - 196,893
