@@ -253,6 +253,15 @@ no margin is negative: smallest setup +0.056 and +0.054 ns, hold +0.023 and
 launch at 0 ns for hold and 1.2 ns for setup at SS and FF, and the full
 report in the package lists every endpoint of each code and VALID pin.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 4abf83c (records included), with an
+empty HOME and the shared folder beside it, passed in 2,412 s and filled
+12 GB. Besides the earlier targets it rebuilt release 2.2 and held it to
+its checksums, ran the ECO of both tops and listed the layers that each
+changes.
+
 Not run
 -------
 
